@@ -1,0 +1,207 @@
+===============================
+Normanton-CSU design review
+===============================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed before design work by working concrete cases through it
+(ordinary traffic, limits and resets, and the area, routing, timing and power
+budgets). A second review of the idle, reset and randoms rules followed. Every
+fault shown with a failing case is listed below with its fix and the test or
+run that covers it. Rows DR-01 to DR-14 come from the first review and rows
+R2-1 to R2-6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - High
+     - The window held its input while the delay buffer was full. With more
+       than 256 singles inside one ``delay_offset`` no copy fell due, and the
+       core stopped until reset.
+     - The prompt window never waits for the delay buffer. A copy that finds
+       it full is left out and counted (``delay_drops``). The offset bound has
+       a margin.
+     - Bench case with the buffer driven full at the largest offset
+     - planned
+   * - DR-02
+     - High
+     - One delayed copy a cycle. Copies 100 and 107 both fell due on prompt
+       107, copy 107 entered after prompt 107, and the random (107, 109) was
+       lost.
+     - The delayed window takes the two oldest singles a cycle from a merge
+       of the buffer's prefetched head queue and the prompt-copy FIFO.
+     - Bench case with two copies due on one prompt single, workload randoms
+       against the model
+     - planned
+   * - DR-03
+     - Medium
+     - Groups were anchored on their opener. Singles at 0, 4 and 6 (modules 0,
+       16, 2) with a window of 5 gave only (a, b), and the valid pair (b, c)
+       was lost.
+     - Sliding group rule. Each new single is compared with every entry, and
+       a single beyond the newest member closes the group.
+     - Case a_b_c under policies 0, 1 and 2
+     - planned
+   * - DR-04
+     - Medium
+     - Three head entries gave three pops in four cycles, so a backlogged
+       module older than all others took about 85 cycles for 64 singles.
+     - Four head entries a module.
+     - Bench run with one module older than all others, one pop a cycle
+       measured
+     - planned
+   * - DR-05
+     - Medium
+     - Two full singles filled all 128 record bits and left no room for the
+       type.
+     - The second timestamp is a 16-bit signed difference, ``window_width``
+       stays below 2^15, and 16 bits hold the type.
+     - Record layout, every field decoded by the bench
+     - planned
+   * - DR-06
+     - High
+     - The root's reference had no valid bit. After a core reset alone, or a
+       pause in the upper half of 2^32 ticks, every single compared as older
+       and was dropped.
+     - Reference valid bit, restart beyond ``restart_ticks``, windows closed on
+       restart and on root idle.
+     - Core reset with module time far ahead, time-base jump, long silence,
+       timestamp wrap
+     - planned
+   * - DR-07
+     - High
+     - A one-domain reset broke the FIFOs. Link reset with pointers 40 and 37
+       showed 91 entries, a core reset replayed 37 singles, and a link reset
+       between beats misframed every later single.
+     - Each FIFO side cleared by either reset through a synchronizer,
+       ``mod_ready`` low until both sides are out of reset, senders reset with
+       the links, minimum lengths stated.
+     - Reset runs alone and together at minimum length, from a random state,
+       in each cycle of a crossing, with an access right after each
+     - planned
+   * - DR-08
+     - Medium
+     - The configuration handshake was reset from one side. A core reset left
+       the core on reset values while APB read the programmed ones.
+     - Both ends reset by either reset, reload after core reset with the
+       window input held, ``apb_pslverr`` meanwhile.
+     - APB run with core reset alone and ``presetn`` alone mid-transfer
+     - planned
+   * - DR-09
+     - Medium
+     - A 12-member multiple under policy 1 gives 66 records, and a later group
+       overran the resolver while they drained.
+     - One multiple buffer. The window holds when a multiple would close
+       while it is occupied. Record-limited rate stated.
+     - Bursts of full-depth multiples under policy 1, every pair once
+     - planned
+   * - DR-10
+     - High
+     - Policy 2 searched 66 energy sums at close, about 13 ns against 6.8 ns
+       usable.
+     - Running best pair, updated the cycle after each join. Resolve in cycle
+       2, output register in cycle 4.
+     - Placed timing of ``csu_resolve``, five-cycle bound checked by the bench
+     - planned
+   * - DR-11
+     - High
+     - Metal1 rails every 3.78 um fall 0.42 um off the 1.68 um reservation
+       pitch, so the via to Metal5 lands on a reserved track and a supply is
+       left open.
+     - Metal4 ladders under the TopMetal1 straps, rising only between
+       reserved tracks.
+     - Grid check in sign-off, rules report clean at both levels
+     - planned
+   * - DR-12
+     - High
+     - ``coinc_ready`` fed only a register, so a record taken at edge k was
+       presented again and taken twice.
+     - ``coinc_ready`` drives the output load enable and skid select directly.
+     - Bench with ``coinc_ready`` toggled at random, port timing in sign-off
+     - planned
+   * - DR-13
+     - Medium
+     - The columns beside the macros carried about 290 nets against about 300
+       tracks, plus repeaters and two clock trunks.
+     - First two merge levels in each pair band, one stream a pair crosses
+       (about 220 nets). Halos counted out of the utilization.
+     - Global-route congestion of the partition, no overflow in the columns
+     - planned
+   * - DR-14
+     - Low
+     - The hold into the macros was taken as 1.03 ns, while the Liberty gives
+       up to 1.38 ns (address) and 1.20 ns (data).
+     - Figures corrected, about two delay cells a pin expected.
+     - Hold at the fast and slow corners in sign-off
+     - planned
+   * - R2-1
+     - High
+     - Modules idle at the start of a run, all sending at once. The first
+       single merged passed the root before the other modules' idle flags had
+       cleared, and their older singles were dropped as late.
+     - The undelayed write pointer ends the idle state at once, and the read
+       scheduler sees each pointer only after a 16-cycle delay line.
+     - Phase cases against the model, ``late_singles`` at 0
+     - planned
+   * - R2-2
+     - Medium
+     - ``presetn`` alone reset the registers but left the core on the
+       programmed values, so readback and behaviour disagreed.
+     - The synchronized ``presetn`` also sets the reload flag, and the window
+       input holds until the reload has arrived.
+     - APB run with ``presetn`` alone, records and readback on reset values
+     - planned
+   * - R2-3
+     - Medium
+     - The prompt window held for a full prompt-copy FIFO, so a stall of the
+       delayed window stopped the prompt stream as well.
+     - The prompt window never waits. A copy that finds the FIFO full is left
+       out and counted (``copy_drops``).
+     - Prompt-copy FIFO overflow case, prompt records as the model
+     - planned
+   * - R2-4
+     - High
+     - A core reset alone between two beats cleared the beat count while the
+       sender went on, misframing every later single. ``mod_ready`` could also
+       fall within a link cycle.
+     - The core reset leaves the beat count and held single alone and reaches
+       ``mod_ready`` through a ``link_clk`` synchronizer.
+     - Core reset in each cycle of a single's two beats
+     - planned
+   * - R2-5
+     - High
+     - A link reset alone left singles in the heads and merge nodes and the old
+       reference at the root, so the restarted modules' singles were dropped
+       as late.
+     - The synchronized link reset clears the read side, heads and merge nodes
+       of both levels and the reference, and the first single after it is a
+       counted restart.
+     - Link reset alone in mid-traffic, senders restarting at time 0
+     - planned
+   * - R2-6
+     - High
+     - The delayed window paired both orders, which covered twice the time
+       range of the prompt window and doubled the randoms.
+     - Pairs count only with the delayed copy first. Grouping from delayed
+       copies before and prompt singles after is not done, so the delayed
+       window's group sizes do not follow the prompt window's statistics.
+     - Directed case with both orders in one delayed group
+     - planned (pairs), open (grouping)
+
+The review found no fault at the wrap of the FIFO pointers, in the port
+budgets once the edge registers are placed, in the partition's area at 52%, or
+in the even split of the IR-drop limit. Switching from scan shift to
+functional operation is safe when a reset follows, as the Normanton-CSU
+interface specification states (section 8).

@@ -1,0 +1,715 @@
+==============================
+Normanton-CSU specification
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Normanton-CSU is the coincidence sorter of a whole-body PET acquisition ASIC.
+It takes the singles of 32 detector modules, sorts them into one time-ordered
+stream, finds prompt coincidences in a sliding window and randoms in a delayed
+window, and sends each pair as a 128-bit record. It is built on IHP SG13G2 and
+closes at 135 MHz (7.41 ns) at the slow corner (1.08 V, 125 C, 5% OCV).
+
+Two levels are hardened. The partition ``csu_part`` serves eight modules and is
+placed four times (``u_part0`` to ``u_part3``, all in R0, module order west to
+east). The top ``csu_top`` holds the four partitions, the 4:1 merge, both
+windows, the delay buffer, the record output and the APB registers. What is
+seen at the ports and registers is specified in the Normanton-CSU interface
+specification.
+
+The main figures are listed below. Sizes are planned and will be replaced by
+measured ones after the first synthesis and layout.
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+Detector modules                      32, in four partitions of eight
+Sustained throughput                  1 single per core cycle (135 M singles/s)
+Core clock                            135 MHz (7.41 ns)
+Link clock                            125 MHz (8.0 ns), asynchronous
+APB clock                             40 MHz (25.0 ns), asynchronous
+Cells (planned)                       17,000 per partition, 15,000 top, 83,000 in all
+SRAM macros                           18 (16 in the partitions, 2 at the top)
+Outline (planned)                     3,460 x 1,730 um
+====================================  ==========================================
+
+Data flow
+=========
+
+Partition
+---------
+
+A module sends each 64-bit single in two beats on its own 32-bit link. The
+partition assembles the single, writes it into a FIFO on the link clock, reads
+it on the core clock into a head queue, and merges its eight head queues into
+one time-ordered stream (``str_*``) towards the top. The partition writes the
+local module number into the single's flags on capture, so that every later
+stage carries exactly 64 bits.
+
+The partition units are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``csu_link_rx`` (x8)
+     - link
+     - Two-beat capture, one assembled single held until it is written
+   * - ``csu_fifo_write`` (x2)
+     - link
+     - Round-robin write of one single a cycle into its macro pair, write
+       pointers of 7 bits a module in Gray code
+   * - ``csu_sram_2p`` (x4)
+     - both
+     - Two-port 256x32 macro, port A written on ``link_clk``, port B read on
+       ``core_clk``, address {module[1:0], pointer[5:0]}
+   * - ``csu_fifo_read`` (x2)
+     - core
+     - Write-pointer synchronizers and a 16-cycle delay line, read scheduler,
+       read-data register at the macro pins
+   * - ``csu_head`` (x8)
+     - core
+     - Head queue of four singles and the idle timer
+   * - ``csu_merge_node`` (x7)
+     - core
+     - 2:1 time-ordered merge, three levels, registered output with a
+       two-entry skid
+
+Each pair of macros holds 64 singles for each of its four modules, the low
+word in one macro and the high word in the other. The write side serves one
+single a link cycle for each pair, so a partition can take 250 M singles/s,
+more than the core's 135 M singles/s for all 32 modules.
+
+The read scheduler serves one read a cycle for each pair, to the head whose
+queue (occupancy plus reads in flight) is least among the modules with a
+visible entry and room. Four head entries cover the four-cycle refill loop
+(pop, scheduler, macro, read register), so one backlogged module can be popped
+every cycle.
+
+A write pointer reaches the read scheduler only after its synchronizer and a
+delay line of 16 core cycles, while the undelayed pointer ends the module's
+idle state at once. Modules that leave the idle state together, as at the
+start of a run, thus clear their idle flags through every merge level before
+any of their singles is merged, and none of them is dropped as late.
+
+Top
+---
+
+The top merges the four partition streams in two levels of 2:1 nodes. The
+root node keeps the last emitted timestamp and drops late singles. After an
+energy gate each single enters the prompt window and is copied to the delay
+buffer and to the prompt-copy FIFO. The delayed window takes the time-ordered
+merge of released delayed copies and prompt copies. Both windows hand their
+groups to a resolver, and one record output serves both.
+
+The top units are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Unit
+     - Function
+   * - ``csu_merge_node`` (x3)
+     - 4:1 merge of the partition streams, the root with the reference
+       timestamp, late-single drop and time-base restart
+   * - ``csu_window`` (prompt)
+     - Energy gate, sliding window of ``WINDOW_DEPTH`` entries, pair-valid
+       matrix
+   * - ``csu_delay_buffer``
+     - 256-entry FIFO over two macros on ``core_clk``, prefetched head queue,
+       16-entry prompt-copy FIFO
+   * - ``csu_window`` (delayed)
+     - Same window, two singles a cycle, delayed-first pairs only
+   * - ``csu_resolve`` (x2)
+     - Multiples policy, running best pair, one multiple buffer, record forming
+   * - ``csu_record_out``
+     - Record queue for both windows, output register and skid at the east edge
+   * - ``csu_apb_regs``, ``csu_cfg_sync``, ``csu_counters``
+     - APB slave, configuration transfer to the core domain, counters with
+       snapshot
+
+The partition number is written into flags[7:6] of each single at the input of
+the first top merge level (``u_partN`` feeds input N of that level).
+
+Record pipeline
+---------------
+
+A window compares each new single with every entry in the cycle it enters the
+stage, and the close needs only the compare against the newest member. The
+record pipeline has five stages, so the first record of a group leaves within
+five cycles of the single that closes the group entering the stage.
+
+The stages are listed by cycle.
+
+=====  ===============================================================
+Cycle  Work
+=====  ===============================================================
+0      Compare with every entry, close, pair-valid matrix registered
+1      Running best pair updated (policy 2)
+2      Resolve and form the record
+3      Record queue
+4      Output register
+=====  ===============================================================
+
+A search over all pairs at close does not fit one cycle (66 energy sums for 12
+entries), so policy 2 keeps a running best pair that is updated in the cycle
+after each member joins. Later records of a multiple wait in the one multiple
+buffer of ``csu_resolve``, and first records go ahead of them.
+
+Record-limited rate
+-------------------
+
+Under policy 1 a group of n members whose pairs are all valid gives
+n(n-1)/2 records, that is (n-1)/2 records a single, and the output sends one
+record a cycle. The window holds its input while a multiple would close with
+the multiple buffer occupied, so the sustained singles rate r (singles a core
+cycle) is bounded by
+
+   r x (R_prompt + R_delayed) <= 1
+
+where R_prompt and R_delayed are the mean records a single of the two windows.
+The bound is given below for a stream made only of groups of n members, every
+pair valid, and the prompt window alone.
+
+====  ========  ==================  =================  ================
+n     Records   Records a single    Singles a cycle    M singles/s
+====  ========  ==================  =================  ================
+2     1         0.5                 1 (not limiting)   135
+3     3         1.0                 1                  135
+4     6         1.5                 0.67               90.0
+5     10        2.0                 0.50               67.5
+6     15        2.5                 0.40               54.0
+8     28        3.5                 0.29               38.6
+12    66        5.5                 0.18               24.5
+16    120       7.5                 0.13               18.0
+====  ========  ==================  =================  ================
+
+A burst of full 12-member multiples therefore admits one multiple every 66
+cycles. Under policies 0 and 2 a group gives at most one record, and the rate
+is not record-limited.
+
+Delay offset bound
+------------------
+
+A copy stays in the delay buffer for ``delay_offset`` ticks of prompt time, so
+its mean occupancy is the accepted singles rate times ``delay_offset`` times
+the tick period t_tick. The offset is chosen so that the mean occupancy at the
+full singles rate stays at 192 entries, three quarters of the 256:
+
+   delay_offset x t_tick <= 192 x 7.41 ns = 1.42 us
+
+With a Poisson count of mean 192 the remaining 64 entries are 4.6 standard
+deviations, so within the rule a copy is skipped (``delay_drops``) only in a
+rare burst. Beyond it the buffer fills and copies are skipped, but traffic
+goes on. The offset must also
+exceed ``window_width``, so that the time differences of the delayed window's
+pairs (``delay_offset`` to ``delay_offset + window_width``) never overlap those of
+the prompt window (0 to ``window_width``).
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` is a localparam in ``rtl/csu_pkg.sv``. Its starting value is
+12, and the accepted range is 8 to 16. It is set once after the first
+synthesis to the value that comes nearest the planned size, and throughput
+does not depend on it.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Their limits are listed below
+(setup uncertainty 3% of the period, hold uncertainty 50 ps).
+
+===============  ==========  ===========  ==========  ========================
+Clock            Period      Setup unc.   Hold unc.   Port
+===============  ==========  ===========  ==========  ========================
+``core_clk``     7.41 ns     0.222 ns     0.05 ns     South edge
+``link_clk``     8.0 ns      0.24 ns      0.05 ns     North edge, middle channel
+``pclk``         25.0 ns     0.75 ns      0.05 ns     West edge
+shift, every     40.0 ns     1.2 ns       0.05 ns     Same ports
+===============  ==========  ===========  ==========  ========================
+
+The crossings are the FIFO pointers in Gray code (link to core and back), the
+configuration transfer and the counter snapshot (request and acknowledge
+toggles with the data held stable), and the resets. Each crossing has a
+``set_max_delay -ignore_clock_latency`` of the smaller period of its two clocks
+and ``set_false_path -hold``. No clock groups or blanket false paths are used.
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``link_rst_n``,
+``presetn``), asserted asynchronously and released through a two-flop reset
+synchronizer in each level. A reset that must clear logic of another domain
+reaches it through a synchronizer of that domain. What each reset clears, its
+minimum length and the behaviour of the ports are specified in the interface
+specification (section 7).
+
+Modes
+-----
+
+Two modes are timed. ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift``
+has both at 1 and every clock at 40 ns (25 MHz). In ``test_mode`` the reset
+synchronizers pass the port reset straight through. Clock gates are
+``sg13g2_slgcp_1`` behind ``csu_clock_gate``, with ``scan_en`` on the test
+enable, and they gate wide banks with a common load enable (core configuration
+copy, counter snapshots).
+
+Scan
+----
+
+Scan is full, with one clock domain a chain, so no lockup latches are needed.
+The scan ports stand in the RTL with their outputs tied low, and the chains
+are inserted after synthesis. The planned chains are listed below.
+
+==============  ======================================  ==================================
+Level           Ports                                   Chains
+==============  ======================================  ==================================
+``csu_part``    ``scan_in[3:0]``, ``scan_out[3:0]``     0 to 2 ``core_clk``, 3 ``link_clk``
+``csu_top``     ``scan_in[19:0]``, ``scan_out[19:0]``   4p to 4p+3 from partition p,
+                                                        16 to 18 ``core_clk``, 19 ``pclk``
+==============  ======================================  ==================================
+
+Memories
+========
+
+Every memory is ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um),
+behind the wrapper ``csu_sram_2p``. Its 372 signal pins lie on one long edge on
+Metal2, its supply pins run upright on Metal4, and it blocks Metal1 to Metal4.
+Port A only writes and port B only reads. The BIST inputs are held inactive and
+A_DLY and B_DLY are tied to 1.
+
+The memories are listed by level.
+
+============  ==================================================  ==========
+Level         Use                                                 Macros
+============  ==================================================  ==========
+``csu_part``  FIFO pair 0 (modules 0 to 3) and pair 1 (4 to 7),   4 each,
+              low and high word                                   16 in all
+``csu_top``   Delay buffer, low and high word, both ports core    2
+============  ==================================================  ==========
+
+The read path from the macro to its capture register is the tightest in the
+core. Clock to data out is 5.32 ns at the slow corner (5.25 ns to 5.57 ns over
+the Liberty table's slew and load), and with 5% OCV on it the margin is
+
+   7.41 - 0.222 - 1.05 x 5.32 = 1.60 ns
+
+for the wire and the setup of the read register. Read data is therefore
+registered next to the pins, with no logic in between. Hold at the slow corner
+is up to 1.38 ns on the address pins and 1.20 ns on the data pins, so about
+two delay cells a pin are expected from hold repair. The write port has ample
+setup (0.85 ns on the address pins against 8.0 ns on ``link_clk``).
+
+Floorplan
+=========
+
+Outline and partitions
+----------------------
+
+The outline is a 2:1 rectangle of 3,460 x 1,730 um (planned, fixed at RTL
+freeze). Its width is set by the four partitions in a row along the north edge
+(4 x 840 um), three 20 um channels between them and 20 um at each end, and the
+height follows from the 2:1 ratio. Data enters from the north, falls through
+each partition, turns east along the top strip at the south and leaves at the
+east edge.
+
+Partition origins lie on a 15.12 um grid in y, the least common multiple of
+the 3.78 um row height and the 1.68 um pitch of the reserved Metal5 tracks, so
+that rows and reserved tracks of both levels line up. In x they lie on the
+0.48 um site grid. The planned origins are listed below.
+
+===========  ============  ============  ====================================
+Instance     x (um)        y (um)        Note
+===========  ============  ============  ====================================
+``u_part0``  20.16         347.76        y = 23 x 15.12
+``u_part1``  880.32        347.76        channel 20.16 um (42 tracks)
+``u_part2``  1,740.48      347.76        ``link_clk`` enters north of this gap
+``u_part3``  2,600.64      347.76        19.36 um to the east edge
+===========  ============  ============  ====================================
+
+The partition is 840.00 x 1,360.80 um (planned), that is 1,750 sites by 360
+rows. It leaves 21.44 um at the north edge for the link wires and the link
+clock trunk, and 347.76 um at the south for the top strip and the 20 um channel
+under the partitions.
+
+The channels between partitions carry no signal routes, because every
+partition pin is on its north or south edge. They hold top-level power straps
+only, and 20.16 um keeps them within the 30 um limit.
+
+Partition bands
+---------------
+
+From north to south the partition holds four bands and two macro pairs. The
+pins of each macro face the band of its pair, and the pin-less edges of 0H and
+1L face each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Band
+     - Content
+   * - North band
+     - Link capture for all eight modules, write arbiters
+   * - Macro 0L
+     - R0, pins south
+   * - Pair 0 band
+     - Write data, read registers, heads 0 to 3, first and second merge levels
+   * - Macro 0H
+     - MX, pins north
+   * - Macro 1L
+     - R0, pins south
+   * - Pair 1 band
+     - Same content for modules 4 to 7
+   * - Macro 1H
+     - MX, pins north
+   * - South band
+     - Merge root, output skid, south pins
+
+The macros stand 4 x 136.97 = 547.88 um tall, and their halos take 40 um in y
+(north of 0L and 1L, south of 0H and 1H), so 772.92 um remain for the four
+bands. Each band between two macros holds its pair's first two merge levels,
+so only one stream a pair crosses a macro row.
+
+Macros, halos and columns
+-------------------------
+
+Each macro keeps a 10 um halo on its three pin-less edges and none on its pin
+edge. The macros are centred in x, which leaves (840 - 702.83 - 20) / 2 =
+58.6 um of column on each side beyond the halo. Because the macros block
+Metal1 to Metal4 and Metal5 runs east-west, no north-south wire crosses a
+macro. Pair 1's write port and pointers and the one merged stream of each pair
+run in these columns, which are kept at low cell density.
+
+A column with its halo gives 68.6 um of routing, that is 142 tracks on each of
+the vertical layers Metal2 and Metal4 (284 in all, less the power ladders and
+two clock trunks). The busiest column segment carries about 220 nets (planned),
+77% of those tracks, which is the tightest routing margin of the partition.
+
+Top strip
+---------
+
+The strip holds the top's own logic from west to east: the APB block at the
+west edge, the first 4:1 node under ``u_part0`` and ``u_part1``, the second under
+``u_part2`` and ``u_part3``, the root, both windows and ``csu_resolve`` towards
+the east end, and ``csu_record_out`` at the east edge. The two delay-buffer
+macros stand side by side in the strip's south half, in MX with pins north,
+with the same 10 um halos. Long strip wires get a register stage with
+registered ready.
+
+Pins
+----
+
+Pins are placed by interface and in module order. The top pins are listed by
+edge.
+
+=======  =====  ================================================================
+Edge     Pins   Content and layer
+=======  =====  ================================================================
+North    1,090  ``mod_*`` of each module together above its partition, modules
+                0 to 31 west to east, Metal4 at 2.88 um, with ``link_clk`` and
+                ``link_rst_n`` in the channel between ``u_part1`` and ``u_part2``
+East     130    ``coinc_*`` within the strip, Metal3 at 1.68 um (218 um)
+West     83     ``apb_*``, ``pclk``, ``presetn`` within the strip, Metal3 at
+                1.68 um (139 um)
+South    44     ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+                ``scan_in``, ``scan_out``, Metal4 at 2.88 um
+=======  =====  ================================================================
+
+No pin is placed on Metal5, to keep clear of the reserved tracks. The
+partition pins are on the north edge (``mod_*``, ``link_clk``, ``link_rst_n``,
+274 pins) and in the middle of the south edge (the other 95 pins, 274 um at
+2.88 um). Each top ``mod_*`` pin stands straight above its partition pin, so
+every link wire is a 21 um Metal4 stub.
+
+The north edge is the densest. Each module has 34 pins (32 data, valid,
+ready), so a partition carries 8 x 34 = 272 module pins and the top 32 x 34 =
+1,088. A partition is 840 / 0.48 = 1,750 tracks wide on each vertical layer.
+One pin every sixth track (2.88 um) takes 274 x 2.88 = 789.12 um, which fits
+with 50.9 um to spare, while every seventh track (3.36 um) would take
+920.64 um and does not fit. The module pins therefore lie at 2.88 um on
+Metal4, 97.92 um a module, with the partition's ``link_clk`` and
+``link_rst_n`` between modules 3 and 4. The horizontal layers (Metal3 at
+0.42 um) serve the east and west edges.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area over the core area less the macros and
+their halos. The partition's starting utilization of 52% gives the cell area
+below (planned figures, the core taken as the partition outline).
+
+==========================================  =============================
+Quantity                                    Value
+==========================================  =============================
+Core, 840.00 x 1,360.80 um                  1,143,072 um2
+Macro, 702.83 x 136.97 um                   96,267 um2
+Macro with halo, 722.83 x 146.97 um         106,234 um2
+Four macros with halos                      424,937 um2
+Core less macros and halos                  718,135 um2
+Cell area at 52%                            373,430 um2
+Mean area a cell (17,000 cells)             22.0 um2, about 12 sites
+==========================================  =============================
+
+The mean of 12 sites a cell agrees with a mix in which about a quarter of the
+cells are scan flip-flops (35 sites for ``sg13g2_sdfrbpq_1``). The padding of
+one site on each side of flip-flops and of cells with five or more signal pins
+is not counted in the cell area, so the placed density is reported beside the
+utilization. With the same mean cell the top's own 15,000 cells fill about 33%
+of the strip less its two macros and halos (990,781 um2).
+
+Reserved tracks and power grid
+------------------------------
+
+One Metal5 track in four is reserved across the whole outline, partitions
+included, for chip-level routes. Metal5 runs east-west at a 0.42 um pitch, so
+the reserved tracks repeat every 1.68 um in y and take 810 of the partition's
+3,240 Metal5 tracks. They are made as routing blockages on every fourth track.
+Tracks are made from the kit's technology LEF pitches (0.48 um in x for
+Metal2 and Metal4, 0.42 um in y for Metal1, Metal3 and Metal5), because the
+stock platform's track script uses other pitches on which the reservation
+would not land.
+
+The power layers are listed by level.
+
+============  =========================  ==============  ======================
+Level         Straps                     Supply pins     Joined to the level up
+============  =========================  ==============  ======================
+``csu_part``  Metal5 and TopMetal1       TopMetal1       TopMetal2 of the top
+``csu_top``   TopMetal1 and TopMetal2    TopMetal2       Chip grid
+============  =========================  ==============  ======================
+
+Metal5 straps lie between reserved tracks. A strap there can be at most
+1.68 - 0.20 - 2 x 0.24 = 1.00 um wide (the reservation pitch less one
+minimum-width reserved wire and two wide-metal spacings), and it must be
+centred between two reserved tracks. The Metal5 straps cross the macros' Metal4 supply
+pins.
+
+The Metal1 rails repeat every 3.78 um, which is 0.42 um modulo the 1.68 um
+reservation pitch, so most rails cannot rise straight to Metal5 without a via
+landing on a reserved track. At both levels the rails therefore join a narrow
+Metal4 ladder under each TopMetal1 strap, and the ladder rises through Metal5
+to TopMetal1 only between reserved tracks.
+
+The static IR-drop limit of 3% a rail is shared 1.5% to the partition and 1.5%
+to the top, because their drops add (16.2 mV a rail and level at 1.08 V).
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the south edge and rises through the strip to the
+partitions' south pins. ``link_clk`` enters at the north edge in the middle
+channel and runs east and west in the north margin to the partitions' north
+pins. ``pclk`` enters at the west edge and serves the APB block only.
+
+Clock nets from the root down to the last level above the leaf buffers route
+on Metal4 and Metal5 at double spacing, and the leaf nets are free. Each
+partition's tree is built first, and its insertion delay is balanced by the
+top's tree so that the core-domain skew stays within 0.6 ns across both
+levels, measured flat. The top's ``link_clk`` tree is balanced so that the mean
+clock arrival at each partition's link registers stays within 0.24 ns of the
+top's mean.
+
+Manufacturability rules
+-----------------------
+
+The kit's rules are tightened by script, and a project script reports every
+breach from each routed database. The rules are listed with their
+implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Implementation
+   * - Clock trunks on Metal4 and Metal5 at double spacing
+     - Non-default rule on the trunk nets
+   * - One site of padding on each side of flip-flops and cells with five or
+       more signal pins
+     - Placement padding on the masters found from the Liberty
+   * - One Metal5 track in four reserved
+     - Routing blockages on every fourth track, partition origins on the
+       15.12 um grid, a reserved-track view handed over
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+The top port budgets follow from the port delays outside the block. Each
+figure is the period less the outside delay less the setup uncertainty. As
+sign-off measures them, budgets count from the mean clock arrival at the
+registers, so the clock insertion delay is not part of them, but every port
+register must be clocked close to that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 10 26
+
+   * - Port
+     - Clock
+     - Period (ns)
+     - Delay (ns)
+     - Unc. (ns)
+     - Left inside
+   * - ``mod_data``, ``mod_valid`` (in)
+     - link
+     - 8.0
+     - 3.6
+     - 0.24
+     - 4.16 ns to the register
+   * - ``mod_ready`` (out)
+     - link
+     - 8.0
+     - 3.6
+     - 0.24
+     - 4.16 ns clock to pin
+   * - ``coinc_data``, ``coinc_valid`` (out)
+     - core
+     - 7.41
+     - 4.8
+     - 0.222
+     - 2.39 ns clock to pin
+   * - ``coinc_ready`` (in)
+     - core
+     - 7.41
+     - 4.8
+     - 0.222
+     - 2.39 ns to the register
+   * - ``apb_*`` (in)
+     - pclk
+     - 25.0
+     - 12.5
+     - 0.75
+     - 11.75 ns to the register
+   * - ``apb_*`` (out)
+     - pclk
+     - 25.0
+     - 12.5
+     - 0.75
+     - 11.75 ns clock to pin
+
+The output budget of 7.41 - 4.8 - 0.222 = 2.39 ns leaves room only for a
+register, its clock's offset from the mean and the pin wire, so ``coinc_data``
+and ``coinc_valid`` come straight from registers at the east edge. ``coinc_ready`` drives the load enable
+of the output register and the skid select directly, through about three
+buffer levels (about 1.7 ns of its 2.39 ns), and a registered copy serves only
+the upstream side. APB read data and ``apb_pslverr`` are registered in the
+setup phase, so no APB path runs from an input to an output in one cycle.
+
+The resets are asynchronous inputs. They reach only reset synchronizers and
+are timed as crossings (one period of the clock they reach). ``test_mode`` and
+``scan_en`` are constant in each mode.
+
+Partition ports
+---------------
+
+The partition's port budgets are derived from the top's. On the link ports the
+top keeps 0.40 ns for itself, 0.16 ns for the 21 um Metal4 stub from the die
+pin to the partition pin with the driver's transition, and 0.24 ns for the
+offset between the partition's mean link clock arrival and the top's. The
+derived values, counted from the partition's own mean clock arrival as its
+constraints state them, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Port
+     - Dir.
+     - Delay outside
+     - Left inside the partition
+   * - ``mod_data``, ``mod_valid``
+     - in
+     - 3.6 + 0.40 = 4.00 ns
+     - 8.0 - 4.00 - 0.24 = 3.76 ns to the first register
+   * - ``mod_ready``
+     - out
+     - 3.6 + 0.40 = 4.00 ns
+     - 8.0 - 4.00 - 0.24 = 3.76 ns clock to pin
+   * - ``str_data``, ``str_valid``, ``str_idle``
+     - out
+     - 4.79 ns
+     - 2.40 ns clock to pin
+   * - ``str_ready``, ``cfg_idle_cycles``
+     - in
+     - 3.90 ns
+     - 3.29 ns to the register
+
+Partition to top
+----------------
+
+The ``str_*`` signals are registered on both sides (register outputs of the
+partition's root node, and ``str_ready`` a register output of the top's first
+merge node), so each path is one cycle of 7.41 ns from a register in one level
+to a register in the other. Each level's share counts from its own mean clock
+arrival. The core clock is balanced across the levels, and the offset between
+the two means (within the 0.6 ns skew limit) is taken from the receiving
+side's share. The cycle is split as follows.
+
+=====================================================  =========  ===========
+Share                                                  ``str_*``  ``str_ready``
+=====================================================  =========  ===========
+Sending level, clock to its output pin                 2.40 ns    2.40 ns
+Channel wire with repeaters, partition to first node   1.50 ns    1.50 ns
+Receiving level, pin to register with setup and skew   3.29 ns    3.29 ns
+Setup uncertainty                                      0.22 ns    0.22 ns
+Sum                                                    7.41 ns    7.41 ns
+=====================================================  =========  ===========
+
+The partition's output delay on ``str_*`` is therefore 7.41 - 0.222 - 2.40 =
+4.79 ns, and its input delay on ``str_ready`` is 2.40 + 1.50 = 3.90 ns. The
+wire share covers about 0.5 mm from the middle of a partition's south edge to
+the node under its boundary with the neighbour. ``cfg_idle_cycles`` comes from
+the top's configuration copy at the west end and takes the ``str_ready``
+budget, with a register stage in the strip in front of the farther partitions.
+
+Sizes
+=====
+
+The sizes are planned and will be replaced by the figures of the first
+synthesis and layout.
+
+============  ===========  ======  ==========================
+Level         Cells        Macros  Area
+============  ===========  ======  ==========================
+``csu_part``  17,000       4       1.14 mm2 (840 x 1,360.80 um)
+``csu_top``   15,000 own   2       strip 1.20 mm2
+Whole         83,000       18      5.99 mm2 (3,460 x 1,730 um)
+============  ===========  ======  ==========================
+
+Verification
+============
+
+A Python reference model (``model/csu_model.py``) is written from this
+specification and the interface specification, and ``model/gen_cases.py``
+writes each directed or random case into ``tests/cases/``. The self-checking
+testbench (``tb/csu_tb.sv``) reads a case, drives the module links and APB,
+and compares the prompt and delayed record streams and the counters with the
+model's. Its workload run keeps every module backlogged, measures the singles
+taken by the prompt window per 1,000 core cycles (at least 1,000 required) and
+gives the activity for power.
+
+``make signoff`` rebuilds every level from a clean checkout and runs the
+sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.
+The project's own scripts cover the rest: a scan shift simulation through
+every chain, a short four-state simulation in which no control output is
+unknown after reset, flat timing and core-clock skew across the hierarchy, a
+check of the placed design against the floorplan and scan targets, and the
+manufacturability rules report with the reserved-track view. CI runs the
+design and bench checks, the flow through global placement of the partition
+with an equivalence check, and the early sign-off of each level.
