@@ -1,0 +1,183 @@
+// ----------------------------------------------------------------------------
+// csu_cfg_sync.sv : configuration transfer from APB to core
+// ----------------------------------------------------------------------------
+
+module csu_cfg_sync (
+  input  logic              pclk,
+  input  logic              presetn,
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+  input  logic              test_mode,
+  input  logic              scan_en,
+
+  input  csu_pkg::csu_cfg_t cfg_apb,
+  input  logic              cfg_write,
+  output logic              cfg_busy,
+  output logic              cfg_reloading,
+
+  output csu_pkg::csu_cfg_t cfg,
+  output logic              cfg_reload_pending
+);
+
+  localparam csu_pkg::csu_cfg_t CFG_RESET = '{
+    window_width  : 15'd8,
+    delay_offset  : 16'h0100,
+    energy_low    : 12'h000,
+    energy_high   : 12'hFFF,
+    ring_min      : 5'd0,
+    policy        : 2'd0,
+    idle_cycles   : 16'h0400,
+    restart_ticks : 32'h0100_0000
+  };
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic any_rst_n;
+  logic apb_end_rst_n;
+  logic core_end_rst_n;
+  logic core_rst_core_n;
+
+  // Either reset clears both ends of the handshake
+  assign any_rst_n = presetn && core_rst_n;
+
+  csu_reset_sync u_apb_end_rst_sync (
+    .clk        (pclk),
+    .rst_n      (any_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (apb_end_rst_n)
+  );
+
+  csu_reset_sync u_core_end_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (any_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_end_rst_n)
+  );
+
+  csu_reset_sync u_core_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_core_n)
+  );
+
+  // ==========================================================================
+  // APB end
+  // ==========================================================================
+
+  logic load_request;
+  logic load_ack;
+  logic load_ack_apb;
+  logic reload_request;
+  logic reload_request_apb;
+  logic reload_seen;
+  logic reload_open;
+  logic apb_ready;
+  logic transfer_pending;
+  logic reload_due;
+
+  csu_sync u_reload_request_sync (
+    .clk   (pclk),
+    .rst_n (apb_end_rst_n),
+    .d     (reload_request),
+    .q     (reload_request_apb)
+  );
+
+  csu_sync u_load_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_end_rst_n),
+    .d     (load_ack),
+    .q     (load_ack_apb)
+  );
+
+  assign transfer_pending = load_request != load_ack_apb;
+  assign reload_due       = (reload_request_apb != reload_seen) && !transfer_pending;
+
+  // Every reset of this end also resets the core end, so a reload is
+  // expected from here on and config writes stay blocked until it is done.
+  always_ff @(posedge pclk or negedge apb_end_rst_n) begin
+    if (!apb_end_rst_n) begin
+      apb_ready    <= 1'b0;
+      reload_open  <= 1'b1;
+      reload_seen  <= 1'b0;
+      load_request <= 1'b0;
+    end else begin
+      apb_ready <= 1'b1;
+      if (cfg_write || reload_due) begin
+        load_request <= !load_request;
+      end
+      if (reload_due) begin
+        reload_seen <= reload_request_apb;
+      end
+      if (reload_seen && !transfer_pending) begin
+        reload_open <= 1'b0;
+      end
+    end
+  end
+
+  assign cfg_busy      = reload_open || transfer_pending;
+  assign cfg_reloading = reload_open;
+
+  // ==========================================================================
+  // Core end
+  // ==========================================================================
+
+  logic load_request_core;
+  logic apb_ready_core;
+  logic load_arrived;
+  logic cfg_clk;
+
+  csu_sync u_load_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_end_rst_n),
+    .d     (load_request),
+    .q     (load_request_core)
+  );
+
+  csu_sync u_apb_ready_sync (
+    .clk   (core_clk),
+    .rst_n (core_end_rst_n),
+    .d     (apb_ready),
+    .q     (apb_ready_core)
+  );
+
+  assign load_arrived = load_request_core != load_ack;
+
+  // The reload request rises once per reset, and only when the APB end is
+  // also out of reset. Any load carries every field, so it ends the reload.
+  always_ff @(posedge core_clk or negedge core_end_rst_n) begin
+    if (!core_end_rst_n) begin
+      cfg_reload_pending <= 1'b1;
+      reload_request     <= 1'b0;
+      load_ack           <= 1'b0;
+    end else begin
+      if (cfg_reload_pending && apb_ready_core) begin
+        reload_request <= 1'b1;
+      end
+      if (load_arrived) begin
+        cfg_reload_pending <= 1'b0;
+        load_ack           <= load_request_core;
+      end
+    end
+  end
+
+  // Core copy. Only the core reset clears it, and presetn reaches it through
+  // the reload, so the partitions keep a steady idle setting meanwhile.
+  csu_clock_gate u_cfg_gate (
+    .clk       (core_clk),
+    .enable    (load_arrived),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
+      cfg <= CFG_RESET;
+    end else begin
+      cfg <= cfg_apb;
+    end
+  end
+
+endmodule

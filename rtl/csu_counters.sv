@@ -1,0 +1,167 @@
+// ----------------------------------------------------------------------------
+// csu_counters.sv : event counters with snapshot read
+// ----------------------------------------------------------------------------
+
+module csu_counters (
+  input  logic                                pclk,
+  input  logic                                presetn,
+  input  logic                                core_clk,
+  input  logic                                core_rst_n,
+  input  logic                                test_mode,
+  input  logic                                scan_en,
+
+  input  logic [csu_pkg::NUM_COUNTERS-1:0]    counter_inc,
+
+  input  logic                                snapshot_write,
+  output logic                                snapshot_busy,
+  output logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_data
+);
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic any_rst_n;
+  logic apb_end_rst_n;
+  logic core_end_rst_n;
+  logic core_rst_core_n;
+
+  // Either reset clears both ends of the handshake
+  assign any_rst_n = presetn && core_rst_n;
+
+  csu_reset_sync u_apb_end_rst_sync (
+    .clk        (pclk),
+    .rst_n      (any_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (apb_end_rst_n)
+  );
+
+  csu_reset_sync u_core_end_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (any_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_end_rst_n)
+  );
+
+  csu_reset_sync u_core_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_core_n)
+  );
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [csu_pkg::NUM_COUNTERS-1:0][31:0] count;
+
+  always_ff @(posedge core_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
+      count <= '0;
+    end else begin
+      for (int i = 0; i < csu_pkg::NUM_COUNTERS; i++) begin
+        if (counter_inc[i]) begin
+          count[i] <= count[i] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot, core end
+  // ==========================================================================
+
+  logic                                snapshot_request;
+  logic                                snapshot_request_core;
+  logic                                snapshot_ack;
+  logic                                snapshot_due;
+  logic                                snapshot_core_clk;
+  logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_core;
+
+  csu_sync u_snapshot_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_end_rst_n),
+    .d     (snapshot_request),
+    .q     (snapshot_request_core)
+  );
+
+  assign snapshot_due = snapshot_request_core != snapshot_ack;
+
+  always_ff @(posedge core_clk or negedge core_end_rst_n) begin
+    if (!core_end_rst_n) begin
+      snapshot_ack <= 1'b0;
+    end else begin
+      snapshot_ack <= snapshot_request_core;
+    end
+  end
+
+  // Every counter in the same cycle
+  csu_clock_gate u_snapshot_core_gate (
+    .clk       (core_clk),
+    .enable    (snapshot_due),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_core_clk)
+  );
+
+  always_ff @(posedge snapshot_core_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
+      snapshot_core <= '0;
+    end else begin
+      snapshot_core <= count;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot, APB end
+  // ==========================================================================
+
+  logic snapshot_ack_apb;
+  logic snapshot_taken;
+  logic snapshot_ready;
+  logic copy_due;
+  logic snapshot_apb_clk;
+
+  csu_sync u_snapshot_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_end_rst_n),
+    .d     (snapshot_ack),
+    .q     (snapshot_ack_apb)
+  );
+
+  assign copy_due      = snapshot_ack_apb != snapshot_taken;
+  assign snapshot_busy = !snapshot_ready || (snapshot_request != snapshot_taken);
+
+  always_ff @(posedge pclk or negedge apb_end_rst_n) begin
+    if (!apb_end_rst_n) begin
+      snapshot_ready   <= 1'b0;
+      snapshot_request <= 1'b0;
+      snapshot_taken   <= 1'b0;
+    end else begin
+      snapshot_ready <= 1'b1;
+      if (snapshot_write && !snapshot_busy) begin
+        snapshot_request <= !snapshot_request;
+      end
+      snapshot_taken <= snapshot_ack_apb;
+    end
+  end
+
+  // Read copy, held between snapshots. A second bank in pclk lets the read
+  // multiplexer select among pclk registers only, so no logic lies between
+  // the core flops and their capture in the APB domain.
+  csu_clock_gate u_snapshot_apb_gate (
+    .clk       (pclk),
+    .enable    (copy_due),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_apb_clk)
+  );
+
+  always_ff @(posedge snapshot_apb_clk or negedge apb_end_rst_n) begin
+    if (!apb_end_rst_n) begin
+      snapshot_data <= '0;
+    end else begin
+      snapshot_data <= snapshot_core;
+    end
+  end
+
+endmodule
