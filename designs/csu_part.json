@@ -1,0 +1,87 @@
+{
+  "top": "csu_part",
+  "files": [
+    "rtl/csu_pkg.sv",
+    "rtl/csu_sync.sv",
+    "rtl/csu_reset_sync.sv",
+    "rtl/csu_clock_gate.sv",
+    "rtl/csu_sram_2p.sv",
+    "rtl/csu_link_rx.sv",
+    "rtl/csu_fifo_write.sv",
+    "rtl/csu_fifo_read.sv",
+    "rtl/csu_head.sv",
+    "rtl/csu_merge_node.sv",
+    "rtl/csu_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.41,
+      "target_ns": 7.41
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csu_tb",
+    "files": [
+      "rtl/csu_stream_stage.sv",
+      "rtl/csu_window.sv",
+      "rtl/csu_resolve.sv",
+      "rtl/csu_copy_fifo.sv",
+      "rtl/csu_delay_merge.sv",
+      "rtl/csu_delay_buffer.sv",
+      "rtl/csu_record_out.sv",
+      "rtl/csu_apb_regs.sv",
+      "rtl/csu_cfg_sync.sv",
+      "rtl/csu_counters.sv",
+      "rtl/csu_top.sv",
+      "tb/csu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csu_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/csu_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_singles_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

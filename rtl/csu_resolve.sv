@@ -1,0 +1,420 @@
+// ----------------------------------------------------------------------------
+// csu_resolve.sv : multiples policy, best pair and record forming
+// ----------------------------------------------------------------------------
+
+module csu_resolve
+  import csu_pkg::*;
+#(
+  parameter bit DELAYED = 1'b0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  input  logic [1:0]                           policy,
+
+  input  logic                                 snap_close,
+  input  logic [4:0]                           snap_count,
+  input  logic [WINDOW_DEPTH*64-1:0]           snap_data,
+  input  logic [WINDOW_DEPTH*WINDOW_DEPTH-1:0] snap_pairs,
+
+  input  logic [1:0]                           s1_member,
+  input  logic [1:0]                           s1_opened,
+  input  logic [127:0]                         s1_data,
+  input  logic [7:0]                           s1_slot,
+  input  logic [2*WINDOW_DEPTH-1:0]            s1_row,
+  input  logic [1:0]                           s1_partner,
+  input  logic [7:0]                           s1_partner_slot,
+  input  logic [127:0]                         s1_partner_data,
+  input  logic                                 s1_close,
+  input  logic [1:0]                           s1_close_pos,
+  input  logic [4:0]                           s1_close_count,
+
+  output logic                                 rec_valid,
+  output logic [127:0]                         rec_data,
+  output logic                                 rec_first,
+  input  logic                                 rec_ready,
+
+  output logic [1:0]                           pending,
+  output logic                                 busy
+);
+
+  localparam int DEPTH = WINDOW_DEPTH;
+
+  localparam logic [1:0] SRC_NONE    = 2'd0;
+  localparam logic [1:0] SRC_TRACKER = 2'd1;
+  localparam logic [1:0] SRC_BUFFER  = 2'd2;
+
+  function automatic logic [127:0] make_record(
+    input logic [63:0] first,
+    input logic [47:0] second,
+    input logic [4:0]  members
+  );
+    logic [15:0] kind;
+    logic [15:0] dt;
+    kind                              = '0;
+    kind[TYPE_DELAYED]                = DELAYED;
+    kind[TYPE_MULTIPLE]               = members > 5'd2;
+    kind[TYPE_SIZE_MSB:TYPE_SIZE_LSB] = members;
+    dt                                = second[47:32] - first[47:32];
+    return {first, kind, dt, second[31:0]};
+  endfunction
+
+  // ==========================================================================
+  // Source of the closing group's records
+  // ==========================================================================
+
+  logic [1:0] source;
+  logic       buffer_load;
+  logic [1:0] s1_source;
+
+  always_comb begin
+    source = SRC_NONE;
+    if (snap_count == 5'd2) begin
+      source = SRC_TRACKER;
+    end else if (policy == 2'd1) begin
+      source = SRC_BUFFER;
+    end else if (policy == 2'd2) begin
+      source = SRC_TRACKER;
+    end
+  end
+
+  assign buffer_load = snap_close && (source == SRC_BUFFER);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_source <= SRC_NONE;
+    end else begin
+      s1_source <= snap_close ? source : SRC_NONE;
+    end
+  end
+
+  // ==========================================================================
+  // Running best pair (cycle 1)
+  // ==========================================================================
+
+  logic        track_valid;
+  logic [12:0] track_sum;
+  logic [3:0]  track_i;
+  logic [63:0] track_first;
+  logic [47:0] track_second;
+
+  logic [1:0]  cand_valid;
+  logic [12:0] cand_sum    [2];
+  logic [3:0]  cand_i      [2];
+  logic [63:0] cand_first  [2];
+  logic [63:0] cand_second [2];
+
+  logic [1:0]  group_0;
+  logic [1:0]  group_1;
+  logic [1:0]  group_last;
+  logic [1:0]  group_close;
+  logic        last_closed;
+  logic        track_over_0;
+  logic        track_over_1;
+  logic        cand_0_over_1;
+
+  logic        close_track;
+  logic [1:0]  close_cand;
+  logic        keep_track;
+  logic [1:0]  keep_cand;
+
+  logic        pick_close_track;
+  logic [1:0]  pick_close_cand;
+  logic        pick_keep_track;
+  logic [1:0]  pick_keep_cand;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      cand_valid[l]  = s1_member[l] && s1_partner[l];
+      cand_first[l]  = s1_partner_data[l*64 +: 64];
+      cand_second[l] = s1_data[l*64 +: 64];
+      cand_i[l]      = s1_partner_slot[l*4 +: 4];
+      cand_sum[l]    = {1'b0, cand_first[l][19:8]} + {1'b0, cand_second[l][19:8]};
+    end
+
+    // Groups in this cycle: 0 is the open one, each opening lane starts the next
+    group_0     = s1_opened[0] ? 2'd1 : 2'd0;
+    group_1     = group_0 + (s1_opened[1] ? 2'd1 : 2'd0);
+    group_last  = s1_member[1] ? group_1 : (s1_member[0] ? group_0 : 2'd0);
+    group_close = (s1_close_pos == 2'd0) ? 2'd0 : ((s1_close_pos == 2'd1) ? group_0 : group_1);
+    last_closed = s1_close && (group_close == group_last);
+
+    // Larger sum wins, ties to the lower (i, j)
+    track_over_0  = (track_sum > cand_sum[0]) || ((track_sum == cand_sum[0]) && (track_i <= cand_i[0]));
+    track_over_1  = (track_sum > cand_sum[1]) || ((track_sum == cand_sum[1]) && (track_i <= cand_i[1]));
+    cand_0_over_1 = (cand_sum[0] > cand_sum[1]) || ((cand_sum[0] == cand_sum[1]) && (cand_i[0] <= cand_i[1]));
+
+    close_track   = s1_close && track_valid && (group_close == 2'd0);
+    close_cand[0] = s1_close && cand_valid[0] && (group_0 == group_close);
+    close_cand[1] = s1_close && cand_valid[1] && (group_1 == group_close);
+    keep_track    = !last_closed && track_valid && (group_last == 2'd0);
+    keep_cand[0]  = !last_closed && cand_valid[0] && (group_0 == group_last);
+    keep_cand[1]  = !last_closed && cand_valid[1] && (group_1 == group_last);
+
+    pick_close_track   = close_track && (!close_cand[0] || track_over_0) && (!close_cand[1] || track_over_1);
+    pick_close_cand[0] = close_cand[0] && (!close_track || !track_over_0) && (!close_cand[1] || cand_0_over_1);
+    pick_close_cand[1] = close_cand[1] && (!close_track || !track_over_1) && (!close_cand[0] || !cand_0_over_1);
+    pick_keep_track    = keep_track && (!keep_cand[0] || track_over_0) && (!keep_cand[1] || track_over_1);
+    pick_keep_cand[0]  = keep_cand[0] && (!keep_track || !track_over_0) && (!keep_cand[1] || cand_0_over_1);
+    pick_keep_cand[1]  = keep_cand[1] && (!keep_track || !track_over_1) && (!keep_cand[0] || !cand_0_over_1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_valid <= 1'b0;
+      track_sum   <= '0;
+      track_i     <= '0;
+    end else begin
+      track_valid <= pick_keep_track || (|pick_keep_cand);
+      if (pick_keep_cand[0]) begin
+        track_sum <= cand_sum[0];
+        track_i   <= cand_i[0];
+      end else if (pick_keep_cand[1]) begin
+        track_sum <= cand_sum[1];
+        track_i   <= cand_i[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_keep_cand[0]) begin
+      track_first  <= cand_first[0];
+      track_second <= cand_second[0][47:0];
+    end else if (pick_keep_cand[1]) begin
+      track_first  <= cand_first[1];
+      track_second <= cand_second[1][47:0];
+    end
+  end
+
+  // ==========================================================================
+  // Closed group (cycle 2)
+  // ==========================================================================
+
+  logic        s2_close;
+  logic        s2_record;
+  logic [4:0]  s2_count;
+  logic [63:0] s2_first;
+  logic [47:0] s2_second;
+  logic        tracker_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_close  <= 1'b0;
+      s2_record <= 1'b0;
+      s2_count  <= '0;
+    end else begin
+      s2_close  <= s1_close;
+      s2_record <= s1_close && (s1_source == SRC_TRACKER)
+                   && (pick_close_track || (|pick_close_cand));
+      s2_count  <= s1_close_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_close_cand[0]) begin
+      s2_first  <= cand_first[0];
+      s2_second <= cand_second[0][47:0];
+    end else if (pick_close_cand[1]) begin
+      s2_first  <= cand_first[1];
+      s2_second <= cand_second[1][47:0];
+    end else begin
+      s2_first  <= track_first;
+      s2_second <= track_second;
+    end
+  end
+
+  assign tracker_record = s2_record;
+  assign pending        = {1'b0, s1_close} + {1'b0, s2_close};
+
+  // ==========================================================================
+  // Multiple buffer
+  // ==========================================================================
+
+  logic [63:0]      buffer_data  [DEPTH];
+  logic [DEPTH-1:0] buffer_pairs [DEPTH];
+  logic [4:0]       buffer_count;
+  logic             buffer_fresh;
+  logic             buffer_active;
+  logic [DEPTH-1:0] patch_slot;
+  logic [63:0]      patch_data   [DEPTH];
+
+  logic [DEPTH-1:0] pairs_now    [DEPTH];
+  logic [DEPTH-1:0] column       [DEPTH];
+  logic [DEPTH-1:0] column_any;
+  logic [DEPTH-1:0] first_i;
+  logic [DEPTH-1:0] column_sel;
+  logic [DEPTH-1:0] first_j;
+  logic             found;
+  logic             pair_valid;
+  logic             pair_first;
+  logic [DEPTH-1:0] pair_i;
+  logic [DEPTH-1:0] pair_j;
+  logic             pair_taken;
+  logic             pair_load;
+
+  // Members that joined in the closing cycle come from stage 1
+  logic patch_0;
+  logic patch_1;
+
+  assign patch_0 = (s1_source == SRC_BUFFER) && (s1_close_pos != 2'd0) && s1_member[0];
+  assign patch_1 = (s1_source == SRC_BUFFER) && (s1_close_pos == 2'd2) && s1_member[1];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      patch_slot[k] = (patch_0 && (s1_slot[3:0] == 4'(k))) || (patch_1 && (s1_slot[7:4] == 4'(k)));
+      patch_data[k] = (patch_1 && (s1_slot[7:4] == 4'(k))) ? s1_data[127:64] : s1_data[63:0];
+      pairs_now[k]  = buffer_pairs[k];
+      if (patch_1 && (s1_slot[7:4] == 4'(k))) begin
+        pairs_now[k] = s1_row[2*DEPTH-1:DEPTH];
+      end else if (patch_0 && (s1_slot[3:0] == 4'(k))) begin
+        pairs_now[k] = s1_row[DEPTH-1:0];
+      end
+    end
+  end
+
+  // Bank load through one clock gate a slot
+  for (genvar k = 0; k < DEPTH; k++) begin : g_bank
+    logic bank_clk;
+
+    csu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_load || patch_slot[k]),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    logic [63:0] data_q;
+
+    // A patch always follows its own load by one cycle, so the select can
+    // come from a register instead of the late close decision
+    always_ff @(posedge bank_clk) begin
+      data_q <= patch_slot[k] ? patch_data[k] : snap_data[k*64 +: 64];
+    end
+
+    assign buffer_data[k] = data_q;
+  end
+
+  // Next pair in (i, j) order: lowest i first, then lowest j
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        column[i][j] = (j > i) && pairs_now[j][i];
+      end
+      column_any[i] = |column[i];
+    end
+
+    first_i = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first_i[i] = column_any[i];
+      for (int k = 0; k < i; k++) begin
+        if (column_any[k]) first_i[i] = 1'b0;
+      end
+    end
+
+    column_sel = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      column_sel = column_sel | (column[i] & {DEPTH{first_i[i]}});
+    end
+
+    first_j = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      first_j[j] = column_sel[j];
+      for (int k = 0; k < j; k++) begin
+        if (column_sel[k]) first_j[j] = 1'b0;
+      end
+    end
+
+    found = (|column_any) && (buffer_fresh || buffer_active);
+  end
+
+  assign pair_taken = pair_valid && rec_ready && !tracker_record;
+  assign pair_load  = found && (!pair_valid || pair_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_fresh  <= 1'b0;
+      buffer_active <= 1'b0;
+      buffer_count  <= '0;
+      pair_valid    <= 1'b0;
+      pair_first    <= 1'b0;
+      pair_i        <= '0;
+      pair_j        <= '0;
+      for (int j = 0; j < DEPTH; j++) begin
+        buffer_pairs[j] <= '0;
+      end
+    end else begin
+      buffer_fresh <= buffer_load;
+      if (buffer_load) begin
+        buffer_count <= snap_count;
+        for (int j = 0; j < DEPTH; j++) begin
+          buffer_pairs[j] <= snap_pairs[j*DEPTH +: DEPTH];
+        end
+      end else if (buffer_fresh || buffer_active) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          buffer_pairs[j] <= pairs_now[j] & ~(pair_load ? first_i & {DEPTH{first_j[j]}} : '0);
+        end
+      end
+
+      if (buffer_fresh) begin
+        buffer_active <= 1'b1;
+      end else if (buffer_active && !found) begin
+        buffer_active <= 1'b0;
+      end
+
+      if (pair_load) begin
+        pair_valid <= 1'b1;
+        pair_first <= buffer_fresh;
+        pair_i     <= first_i;
+        pair_j     <= first_j;
+      end else if (pair_taken) begin
+        pair_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = buffer_fresh || buffer_active || pair_valid;
+
+  // ==========================================================================
+  // Record out
+  // ==========================================================================
+
+  logic [63:0] pair_first_data;
+  logic [63:0] pair_second_data;
+
+  always_comb begin
+    pair_first_data  = '0;
+    pair_second_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      pair_first_data  = pair_first_data  | (buffer_data[k] & {64{pair_i[k]}});
+      pair_second_data = pair_second_data | (buffer_data[k] & {64{pair_j[k]}});
+    end
+  end
+
+  always_comb begin
+    if (tracker_record) begin
+      rec_valid = 1'b1;
+      rec_first = 1'b1;
+      rec_data  = make_record(s2_first, s2_second, s2_count);
+    end else begin
+      rec_valid = pair_valid;
+      rec_first = pair_first;
+      rec_data  = make_record(pair_first_data, pair_second_data[47:0], buffer_count);
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The window closes a group only with room for its first record
+  first_room: assert property (@(posedge clk) disable iff (!rst_n)
+    rec_valid && rec_first |-> rec_ready);
+
+  buffer_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_load |-> !busy);
+
+  record_collision: assert property (@(posedge clk) disable iff (!rst_n)
+    tracker_record |-> !pair_valid);
+
+endmodule

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# csu_part.toml : sign-off configuration of the partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/csu_part.limits.toml"
+design  = "designs/csu_part.json"
+
+[files]
+synth = "build/csu_part/synth/csu_part.v"
+def   = "build/csu_part/final/csu_part.def"
+gds   = "build/csu_part/final/csu_part.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_part.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_part.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+
+# module links: the top's 3.6 ns plus 0.4 ns for its stub and clock offset
+[[timing.port]]
+name      = ["mod_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# stream to the top's first merge level, registered on both sides
+[[timing.port]]
+name      = ["str_data*", "str_valid", "str_idle"]
+modes     = ["func"]
+output_ns = [0.0, 4.79]
+
+[[timing.port]]
+name      = ["str_ready", "cfg_idle_cycles*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.90]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
