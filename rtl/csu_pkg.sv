@@ -5,7 +5,7 @@
 package csu_pkg;
 
   // Sizing
-  localparam int WINDOW_DEPTH    = 12;
+  localparam int WINDOW_DEPTH    = 8;
   localparam int HEAD_DEPTH      = 4;
   localparam int FIFO_DEPTH      = 64;
   localparam int PTR_DELAY       = 16;

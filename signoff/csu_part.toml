@@ -13,12 +13,10 @@ gds   = "build/csu_part/final/csu_part.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/csu_part.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/csu_part.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -44,6 +42,12 @@ output_ns = [0.0, 4.79]
 name      = ["str_ready", "cfg_idle_cycles*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.90]
+
+[[timing.port]]
+name      = ["mod_*", "str_*", "cfg_*", "scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name    = "*"

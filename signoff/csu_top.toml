@@ -13,12 +13,37 @@ gds   = "build/csu_top/final/csu_top.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/csu_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/csu_top.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan shift port budgets (the specification gives func budgets only)
+# ----------------------------------------------------------------------------
+
+# shift keeps the func delays, which are small against the 40 ns period
+[[timing.port]]
+name      = ["mod_*", "scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["apb_*", "coinc_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "csu_part"
+lef  = "build/csu_part/views/csu_part.lef"
+gds  = "build/csu_part/final/csu_part.gds"
+lib  = { slow = "build/csu_part/views/csu_part_slow.lib" }

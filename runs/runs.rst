@@ -1,0 +1,19 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+Each row is one run that decided something, with its record. Timing is at
+the slow corner (1.08 V, 125 C) with 5% derates and the limits' uncertainty.
+Before the clock tree, clocks are ideal and hold is not yet repaired.
+
+======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
+Run     Level      Stage       Commit      WNS ns    TNS ns    Hold ns    Overflow  DRC          Area
+======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
+R01     both       synthesis   26f6d7f     +0.01     0.00      n/a        n/a       n/a          cells: part 19,713, top 43,704
+R02     csu_part   placement   26f6d7f     -1.02     -3.79     -0.24      n/a       n/a          840 x 1,693 um
+R02     csu_part   placement   26f6d7f     +0.61     0.00      -0.32      n/a       n/a          975 x 1,452 um
+R03     csu_top    placement   26f6d7f     +0.27     0.00      -0.65      n/a       n/a          4,002 x 2,011 um
+======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
