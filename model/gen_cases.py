@@ -398,9 +398,9 @@ def workload():
     # each prompt single releases one copy and the delayed window runs at its
     # two a cycle without a backlog of prompt copies.
     positions = sorted(rng.sample(range(period), 104))
+    # Every energy lies inside the gate, so the prompt window's intake is
+    # the whole merged stream and measures the sustained rate
     energies = [rng.randint(50, 3900) for _ in positions]
-    for index in rng.sample(range(len(positions)), 5):
-        energies[index] = rng.choice((rng.randint(0, 49), rng.randint(3901, 4095)))
 
     start = rng.randrange(1 << 32)
     phase = []
