@@ -126,7 +126,9 @@ module csu_head (
       idle_count <= 16'd0;
       out_idle   <= 1'b0;
     end else begin
-      if (idle_count < idle_cycles) begin
+      // Count on past the setting, so that a larger idle_cycles written
+      // later still sees how long the module has been empty
+      if (idle_count != 16'hFFFF) begin
         idle_count <= idle_count + 16'd1;
       end
       out_idle <= idle_count >= idle_cycles;
