@@ -553,7 +553,15 @@ The error responses are listed below. An access that ends with
      - The core is in reset, the reload after a reset is pending, or a
        snapshot is pending
    * - Read of ``ID``, ``WINDOW`` to ``RESTART``, ``STATUS``
-     - Never. Configuration reads return the APB copy at all times
+     - Only while the APB logic is in reset (section 8.3). Configuration reads
+       return the APB copy at all other times
+
+The APB logic leaves reset on the second rising edge of ``pclk`` after
+``presetn`` rises, because the release passes a two-flop synchronizer. An
+access whose setup cycle comes before that edge ends with ``apb_pslverr``. The
+read data and error response are registered in the setup cycle, since the
+12.5 ns input and output budgets leave no time for a path from the APB inputs
+to its outputs, so the logic cannot answer before its own release.
 
 Register map
 ------------
@@ -750,8 +758,9 @@ handshakes and marks a reload as pending. The counters keep counting.
 After the release the core reloads the reset values, with the window input
 held until they arrive, so that the behaviour matches what the registers read
 back. ``STATUS`` bit 1 is set until the reload is complete, and configuration
-writes and counter accesses end with ``apb_pslverr`` during that time. An access
-in the first cycle after the release is judged by these rules.
+writes and counter accesses end with ``apb_pslverr`` during that time. The
+release takes effect on the second ``pclk`` edge after ``presetn`` rises, and
+an access whose setup cycle follows that edge is judged by these rules.
 
 All resets together
 -------------------
