@@ -12,10 +12,12 @@ module csu_copy_fifo
 
   input  logic         in_valid,
   input  logic [63:0]  in_data,
+  input  logic [8:0]   in_tag,
   output logic         drop,
 
   output logic [1:0]   head_count,
   output logic [127:0] head_data,
+  output logic [17:0]  head_tag,
   input  logic [1:0]   pop_count,
   output logic         empty
 );
@@ -24,6 +26,7 @@ module csu_copy_fifo
   localparam int ADDR_W = $clog2(DEPTH);
 
   logic [63:0]     entry_data [DEPTH];
+  logic [8:0]      entry_tag  [DEPTH];
   logic [ADDR_W:0] write_ptr;
   logic [ADDR_W:0] read_ptr;
   logic [ADDR_W:0] count;
@@ -48,12 +51,15 @@ module csu_copy_fifo
     );
 
     logic [63:0] data_q;
+    logic [8:0]  tag_q;
 
     always_ff @(posedge entry_clk) begin
       data_q <= in_data;
+      tag_q  <= in_tag;
     end
 
     assign entry_data[k] = data_q;
+    assign entry_tag[k]  = tag_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,6 +81,7 @@ module csu_copy_fifo
   assign next_ptr   = read_ptr[ADDR_W-1:0] + 1'b1;
   assign head_count = (count > (ADDR_W+1)'(1)) ? 2'd2 : count[1:0];
   assign head_data  = {entry_data[next_ptr], entry_data[read_ptr[ADDR_W-1:0]]};
+  assign head_tag   = {entry_tag[next_ptr], entry_tag[read_ptr[ADDR_W-1:0]]};
   assign empty      = count == '0;
 
 endmodule

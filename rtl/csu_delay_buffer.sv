@@ -16,11 +16,13 @@ module csu_delay_buffer
   input  logic         in_valid,
   input  logic [63:0]  in_data,
   output logic         drop,
+  output logic [8:0]   write_index,
 
   output logic [1:0]   head_count,
   output logic [127:0] head_data,
   output logic [1:0]   head_released,
   output logic         more,
+  output logic [8:0]   fill_index,
   input  logic [1:0]   pop_count
 );
 
@@ -44,6 +46,9 @@ module csu_delay_buffer
   // buffer holds 256 copies in all.
   assign accept = in_valid && (flush || ((write_ptr - release_ptr) != 9'd256));
   assign drop   = in_valid && !accept;
+
+  // Index that a copy written in this cycle takes, also when it is dropped
+  assign write_index = flush ? 9'd0 : write_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,6 +116,7 @@ module csu_delay_buffer
   logic [3:0]        queue_count;
   logic [3:0]        in_flight;
   logic [2:0]        queue_tail;
+  logic [8:0]        fill_ptr;
 
   assign in_flight  = {3'd0, issued} + {3'd0, pin_valid};
   assign read_issue = !flush && (written_ptr != read_ptr)
@@ -125,6 +131,7 @@ module csu_delay_buffer
       pin_valid   <= 1'b0;
       queue_head  <= '0;
       queue_count <= '0;
+      fill_ptr    <= '0;
     end else if (flush) begin
       read_ptr    <= '0;
       release_ptr <= '0;
@@ -132,6 +139,7 @@ module csu_delay_buffer
       pin_valid   <= 1'b0;
       queue_head  <= '0;
       queue_count <= '0;
+      fill_ptr    <= '0;
     end else begin
       read_ptr    <= read_ptr + {8'd0, read_issue};
       release_ptr <= release_ptr + {7'd0, pop_count};
@@ -139,6 +147,7 @@ module csu_delay_buffer
       pin_valid   <= issued;
       queue_head  <= queue_head + {1'b0, pop_count};
       queue_count <= queue_count - {2'd0, pop_count} + {3'd0, pin_valid};
+      fill_ptr    <= fill_ptr + {8'd0, pin_valid};
     end
   end
 
@@ -169,5 +178,11 @@ module csu_delay_buffer
   assign head_count = (queue_count > 4'd1) ? 2'd2 : queue_count[1:0];
   assign head_data  = {head[1], head[0]};
   assign more       = (write_ptr != read_ptr) || issued || pin_valid;
+
+  // Oldest copy not yet in the head queue
+  assign fill_index = fill_ptr;
+
+  fill_count: assert property (@(posedge clk) disable iff (!rst_n)
+    fill_ptr == release_ptr + 9'(queue_count));
 
 endmodule

@@ -11,10 +11,12 @@ module csu_delay_merge (
   input  logic [127:0] delayed_data,
   input  logic [1:0]   delayed_released,
   input  logic         delayed_more,
+  input  logic [8:0]   delayed_fill,
   output logic [1:0]   delayed_pop,
 
   input  logic [1:0]   prompt_count,
   input  logic [127:0] prompt_data,
+  input  logic [17:0]  prompt_tag,
   output logic [1:0]   prompt_pop,
 
   output logic [1:0]   lane_valid,
@@ -40,16 +42,29 @@ module csu_delay_merge (
     return diff[31] || (diff == '0);
   endfunction
 
+  // Tags lie between 8 behind and 256 ahead of the fill index, so the 9-bit
+  // tag - index - 1 is below 256 exactly when the copy at index was written
+  // before the tagged prompt copy
+  function automatic logic written_before(input logic [8:0] index, input logic [8:0] tag);
+    logic [8:0] diff;
+    diff = tag + ~index;
+    return diff < 9'd256;
+  endfunction
+
   // ==========================================================================
   // Picks
   // ==========================================================================
 
-  // A delayed copy that is not yet visible could be older than any prompt
-  // copy, so prompt copies wait while one is in flight from the macros.
+  // A delayed copy that is not yet in the head queue could be older than a
+  // prompt copy only if it was written before that prompt copy entered, so
+  // a prompt copy waits only for copies older than its tag.
   logic        d0_ready;
   logic        d1_ready;
+  logic        d0_unseen;
+  logic        d1_unseen;
   logic        d0_blocked;
   logic        d1_blocked;
+  logic        p1_blocked;
   logic        d0_first_p0;
   logic        d1_first_p0;
   logic        d0_first_p1;
@@ -66,8 +81,11 @@ module csu_delay_merge (
   always_comb begin
     d0_ready    = (delayed_count != 2'd0) && delayed_released[0];
     d1_ready    = (delayed_count == 2'd2) && delayed_released[1];
-    d0_blocked  = (delayed_count == 2'd0) && delayed_more;
-    d1_blocked  = (delayed_count == 2'd1) && delayed_more;
+    d0_unseen   = (delayed_count == 2'd0) && delayed_more;
+    d1_unseen   = (delayed_count == 2'd1) && delayed_more;
+    d0_blocked  = d0_unseen && written_before(delayed_fill, prompt_tag[8:0]);
+    d1_blocked  = d1_unseen && written_before(delayed_fill, prompt_tag[8:0]);
+    p1_blocked  = d0_unseen && written_before(delayed_fill, prompt_tag[17:9]);
     p0_ready    = prompt_count != 2'd0;
     p1_ready    = prompt_count == 2'd2;
     d0_first_p0 = not_later(delayed_head[0][63:32], prompt_head[0][63:32]);
@@ -100,7 +118,7 @@ module csu_delay_merge (
         pick_b_valid   = 1'b1;
         pick_b_delayed = 1'b1;
         pick_b_data    = delayed_head[0];
-      end else if (p1_ready) begin
+      end else if (p1_ready && !p1_blocked) begin
         pick_b_valid = 1'b1;
         pick_b_data  = prompt_head[1];
       end
@@ -162,6 +180,20 @@ module csu_delay_merge (
     end
   end
 
-  assign quiet = (lane_valid == 2'b00) && (prompt_count == 2'd0) && !d0_ready && !d0_blocked;
+  assign quiet = (lane_valid == 2'b00) && (prompt_count == 2'd0) && !d0_ready && !d0_unseen;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // No prompt copy passes an unseen delayed copy written before it
+  prompt_after_unseen: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    d0_unseen && (prompt_pop != 2'd0)
+    |-> !written_before(delayed_fill, prompt_tag[8:0])
+        && ((prompt_pop == 2'd1) || !written_before(delayed_fill, prompt_tag[17:9])));
+
+  prompt_after_head: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    d1_unseen && (delayed_pop == 2'd1) && (prompt_pop == 2'd1) && pick_a_delayed
+    |-> !written_before(delayed_fill, prompt_tag[8:0]));
 
 endmodule

@@ -451,14 +451,18 @@ module csu_top
   logic [127:0] delay_data;
   logic [1:0]   delay_released;
   logic         delay_more;
+  logic [8:0]   delay_write_index;
+  logic [8:0]   delay_fill_index;
   logic [1:0]   delay_pop;
   logic         copy_drop;
   logic [1:0]   copy_count;
   logic [127:0] copy_data;
+  logic [17:0]  copy_tag;
   logic [1:0]   copy_pop;
   logic         copy_empty;
 
-  // A restart empties both, and its own single is the first new copy
+  // A restart empties both, and its own single is the first new copy. Each
+  // prompt copy is tagged with the index its delayed copy takes.
   csu_delay_buffer u_delay_buffer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
@@ -469,10 +473,12 @@ module csu_top
     .in_valid      (prompt_entered),
     .in_data       (stream_data[63:0]),
     .drop          (delay_drop),
+    .write_index   (delay_write_index),
     .head_count    (delay_count),
     .head_data     (delay_data),
     .head_released (delay_released),
     .more          (delay_more),
+    .fill_index    (delay_fill_index),
     .pop_count     (delay_pop)
   );
 
@@ -483,9 +489,11 @@ module csu_top
     .flush      (restart),
     .in_valid   (prompt_entered),
     .in_data    (stream_data[63:0]),
+    .in_tag     (delay_write_index),
     .drop       (copy_drop),
     .head_count (copy_count),
     .head_data  (copy_data),
+    .head_tag   (copy_tag),
     .pop_count  (copy_pop),
     .empty      (copy_empty)
   );
@@ -504,9 +512,11 @@ module csu_top
     .delayed_data     (delay_data),
     .delayed_released (delay_released),
     .delayed_more     (delay_more),
+    .delayed_fill     (delay_fill_index),
     .delayed_pop      (delay_pop),
     .prompt_count     (copy_count),
     .prompt_data      (copy_data),
+    .prompt_tag       (copy_tag),
     .prompt_pop       (copy_pop),
     .lane_valid       (lane_valid),
     .lane_data        (lane_data),
