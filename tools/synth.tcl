@@ -45,7 +45,8 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# Inner stages beside the netlist guide eqcheck and leave the netlist as is
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage
 report_checks -path_count 5

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# equiv.mk : eqcheck of both levels' netlists against the RTL
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE  := eqcheck
+EQUIV_WALL_S ?= 120
+EQUIV_LIBS   := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+
+PART_EQUIV  := $(PART)/equiv
+TOP_EQUIV   := $(TOP)/equiv
+PART_CLOCKS := core_clk link_clk
+TOP_CLOCKS  := core_clk link_clk pclk
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+# ----------------------------------------------------------------------------
+# Job steps
+# ----------------------------------------------------------------------------
+
+# equiv_setup FOLDER TOP SOURCES REF_OPTIONS CLOCKS STAGES NETLIST_VARIABLES
+# eqcheck refuses any path through a symbolic link and inputs in its own
+# folder, so each job runs in a real folder with its inputs in in/.
+define equiv_setup
+	@if [ "$$(realpath -m $(1))" != "$$(realpath -ms $(1))" ]; then \
+	  echo "$(1) lies behind a symbolic link: set BUILD to a real folder"; exit 1; fi
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTHESIS) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(4) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	cp -r $(6) $(1)/in/stages
+	$(7) OUT_NETLIST=$(1)/in/net.v $(call layout,tools/equiv_netlist.tcl,$(1)/netlist.log)
+	sed -e 's|@TOP@|$(2)|' -e 's|@LIBERTY@|$(call yaml_list,$(EQUIV_LIBS))|' \
+	  -e 's|@CLOCKS@|$(call yaml_list,$(5))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv_job.yaml > $(1)/job.yaml
+endef
+
+# equiv_run FOLDER [EXIT]
+# The job passes on the exit given, 0 by default. Exit 2 (no answer, also
+# when the budget runs out) fails like a difference, as a real fault can end so.
+define equiv_run
+	@(cd $(1) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); status=$$?; \
+	  sed -n 's/.*Verdict: /$(subst /,\/,$(1)): /p' $(1)/run.log; \
+	  if [ $$status -ne $(or $(2),0) ]; then \
+	    echo "$(1): exit $$status where $(or $(2),0) was due, see $(1)/run.log"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv equiv-part-synth equiv-part equiv-bad equiv-top-synth equiv-top
+equiv: equiv-part-synth equiv-part equiv-bad equiv-top-synth equiv-top
+
+# Each job takes every thread it is given, so they run one at a time
+.NOTPARALLEL: equiv
+
+equiv-part-synth: $(PART)/synth/csu_part.v
+	$(call equiv_setup,$(PART_EQUIV)/synth,csu_part,$(PART_RTL),,$(PART_CLOCKS),$(PART)/synth/stages,DESIGN=csu_part NETLIST=$<)
+	$(call equiv_run,$(PART_EQUIV)/synth)
+
+# The placed database is the last netlist of the partition flow
+equiv-part: $(PART)/place/csu_part.odb
+	$(call equiv_setup,$(PART_EQUIV)/place,csu_part,$(PART_RTL),,$(PART_CLOCKS),$(PART)/synth/stages,IN_DB=$<)
+	$(call equiv_run,$(PART_EQUIV)/place)
+
+# The placed netlist with its first NAND2 turned into a NOR2 must fail
+equiv-bad: $(PART)/place/csu_part.odb
+	$(call equiv_setup,$(PART_EQUIV)/bad,csu_part,$(PART_RTL),,$(PART_CLOCKS),$(PART)/synth/stages,IN_DB=$<)
+	mv $(PART_EQUIV)/bad/in/net.v $(PART_EQUIV)/bad/placed.v
+	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(PART_EQUIV)/bad/placed.v > $(PART_EQUIV)/bad/in/net.v
+	@if cmp -s $(PART_EQUIV)/bad/placed.v $(PART_EQUIV)/bad/in/net.v; then \
+	  echo "no gate was changed"; exit 1; fi
+	@diff $(PART_EQUIV)/bad/placed.v $(PART_EQUIV)/bad/in/net.v || true
+	$(call equiv_run,$(PART_EQUIV)/bad,1)
+	@echo "equivalence check caught the changed gate"
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The partition stays a box, which the top netlist holds once the
+# partition views exist, so these come first.
+equiv-top-synth: $(PART)/views/csu_part.lef $(TOP)/synth/csu_top.v
+	$(call equiv_setup,$(TOP_EQUIV)/synth,csu_top,$(TOP_RTL),--blackbox csu_part,$(TOP_CLOCKS),$(TOP)/synth/stages,$(PART_VIEWS) DESIGN=csu_top NETLIST=$(TOP)/synth/csu_top.v)
+	$(call equiv_run,$(TOP_EQUIV)/synth)
+
+equiv-top: $(PART)/views/csu_part.lef $(TOP)/place/csu_top.odb
+	$(call equiv_setup,$(TOP_EQUIV)/place,csu_top,$(TOP_RTL),--blackbox csu_part,$(TOP_CLOCKS),$(TOP)/synth/stages,IN_DB=$(TOP)/place/csu_top.odb)
+	$(call equiv_run,$(TOP_EQUIV)/place)
