@@ -18,6 +18,9 @@ source $::env(RC_TCL)
 
 global_placement -timing_driven -density 0.60
 
+# Chains follow the placed flops, and repair below buffers them
+source $flow_dir/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
@@ -49,8 +52,61 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/setup_end.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $stage_dir/setup_worst.rpt
 
+write_verilog $stage_dir/${design}.v
+
 set ::check_cell_placement 1
 source $flow_dir/stage_checks.tcl
 
 write_db  $stage_dir/${design}.odb
 write_def $stage_dir/${design}.def
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters from the port to the scan flops and clock gates.
+# This runs last because it lifts the case analysis on scan_en, whose nets
+# carry no slew while they are held constant.
+set scan_nets  [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set scan_sinks {}
+set scan_buffers 0
+set scan_depth 0
+set scan_fanout 0
+while {[llength $scan_nets]} {
+  set next {}
+  foreach net $scan_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set scan_fanout [expr {max($scan_fanout, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        incr scan_buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        lappend scan_sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set scan_nets $next
+  if {[llength $next]} {
+    incr scan_depth
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set scan_slew 0.0
+foreach sink $scan_sinks {
+  set scan_slew [expr {max($scan_slew, [get_property [get_pins $sink] slew_max])}]
+}
+set report [open $stage_dir/scan_enable.rpt w]
+puts $report [format "scan_en_sinks    %d\nscan_en_buffers  %d\nscan_en_levels   %d\nscan_en_fanout   %d\nscan_en_slew_ns  %.3f" \
+  [llength $scan_sinks] $scan_buffers $scan_depth $scan_fanout $scan_slew]
+close $report
