@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : synthesis and layout of both levels
 # ----------------------------------------------------------------------------
 
 BUILD   ?= build
@@ -21,6 +21,7 @@ TOP_RTL  := rtl/csu_pkg.sv $(filter-out rtl/csu_pkg.sv,$(sort $(wildcard rtl/*.s
 LIBRARY_TCL := flow/libraries.tcl
 KIT_FILES   := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(SRAM_LEF) $(SRAM_SLOW_LIB) \
                $(RC_TCL) tools/tools.mk
+CORNER_KIT  := $(KIT_FILES) $(STDCELL_TYP_LIB) $(STDCELL_FAST_LIB) $(SRAM_TYP_LIB) $(SRAM_FAST_LIB) $(RCX_RULES)
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -48,7 +49,7 @@ PART_FLOOR_INPUTS := $(PART)/synth/csu_part.v constraints/csu_part.sdc $(LIBRARY
                      flow/settings_part.tcl flow/floorplan_procs.tcl flow/floorplan_part.tcl flow/scan_swap.tcl \
                      flow/pdn_part.tcl flow/stage_checks.tcl
 PART_PLACE_INPUTS := $(PART)/floorplan/csu_part.odb constraints/csu_part.sdc $(LIBRARY_TCL) $(KIT_FILES) \
-                     flow/place.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl
+                     flow/place.tcl flow/scan_stitch.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl
 
 $(PART)/synth/inputs.sha: FORCE
 	$(call inputs_hash,$(PART_SYNTH_INPUTS))
@@ -74,22 +75,10 @@ $(PART)/place/csu_part.odb: $(PART)/place/inputs.sha
 	  STAGE_DIR=$(PART)/place $(call layout,flow/place.tcl,$(PART)/place/place.log)
 	python3 scripts/check_stage.py --settings flow/settings_part.tcl --placed $(PART)/place
 
-# Views from the placed partition, until routed ones replace them
-PART_VIEW_INPUTS := $(PART)/place/csu_part.odb constraints/csu_part.sdc $(LIBRARY_TCL) $(KIT_FILES) \
-                    flow/views_part.tcl
-
-$(PART)/views/inputs.sha: $(PART)/place/csu_part.odb FORCE
-	$(call inputs_hash,$(PART_VIEW_INPUTS))
-
-$(PART)/views/csu_part.lef: $(PART)/views/inputs.sha
-	DESIGN=csu_part IN_DB=$(PART)/place/csu_part.odb SDC_FILE=constraints/csu_part.sdc \
-	  STAGE_DIR=$(PART)/views $(call layout,flow/views_part.tcl,$(PART)/views/views.log)
-
-.PHONY: synth-part floorplan-part place-part views-part check-part
+.PHONY: synth-part floorplan-part place-part check-part
 synth-part: $(PART)/synth/csu_part.v
 floorplan-part: $(PART)/floorplan/csu_part.odb
 place-part: $(PART)/place/csu_part.odb
-views-part: $(PART)/views/csu_part.lef
 
 check-part: place-part
 	python3 scripts/check_floorplan.py --settings flow/settings_part.tcl --padding $(PART)/place/padding.rpt \
@@ -102,14 +91,16 @@ check-part: place-part
 # The top takes the partition as a black box once views-part has written
 # its views, and else synthesizes it from the RTL; its floorplan needs them.
 TOP := $(BUILD)/csu_top
-PART_VIEWS := PART_SLOW_LIB=$(PART)/views/csu_part_slow.lib PART_LEF=$(PART)/views/csu_part.lef
+PART_VIEWS := PART_SLOW_LIB=$(PART)/views/csu_part_slow.lib PART_TYP_LIB=$(PART)/views/csu_part_typ.lib \
+              PART_FAST_LIB=$(PART)/views/csu_part_fast.lib PART_LEF=$(PART)/views/csu_part.lef
 
 TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(wildcard $(PART)/views/csu_part_slow.lib)
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
                     flow/pdn_top.tcl flow/stage_checks.tcl $(wildcard $(PART)/views/csu_part.lef)
 TOP_PLACE_INPUTS := $(TOP)/floorplan/csu_top.odb constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
-                    flow/place.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl $(wildcard $(PART)/views/csu_part.*)
+                    flow/place.tcl flow/scan_stitch.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl \
+                    $(wildcard $(PART)/views/csu_part.*) $(wildcard $(PART)/place/scan_chains.rpt)
 
 $(TOP)/synth/inputs.sha: FORCE
 	$(call inputs_hash,$(TOP_SYNTH_INPUTS))
@@ -131,7 +122,8 @@ $(TOP)/floorplan/csu_top.odb: $(TOP)/floorplan/inputs.sha
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl $(TOP)/floorplan
 
 $(TOP)/place/csu_top.odb: $(TOP)/place/inputs.sha
-	$(PART_VIEWS) DESIGN=csu_top IN_DB=$(TOP)/floorplan/csu_top.odb SDC_FILE=constraints/csu_top.sdc \
+	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt \
+	  DESIGN=csu_top IN_DB=$(TOP)/floorplan/csu_top.odb SDC_FILE=constraints/csu_top.sdc \
 	  STAGE_DIR=$(TOP)/place $(call layout,flow/place.tcl,$(TOP)/place/place.log)
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl --placed $(TOP)/place
 
@@ -143,6 +135,126 @@ place-top: $(TOP)/place/csu_top.odb
 check-top: place-top
 	$(PART_VIEWS) python3 scripts/check_floorplan.py --settings flow/settings_top.tcl --padding $(TOP)/place/padding.rpt \
 	  $(TOP)/place/csu_top.def
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset runs
+# ----------------------------------------------------------------------------
+
+SIM := $(BUILD)/sim
+
+.PHONY: scan-sim-part scan-sim-top scan-sim-bad xcheck xcheck-bad
+
+# A random pattern through every chain of the placed netlists
+scan-sim-part: place-part
+	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/place/csu_part.v \
+	  --chains $(PART)/place/scan_chains.rpt --out $(SIM)/scan_part --simulate '$(simulate_gate)'
+
+scan-sim-top: place-top
+	python3 scripts/scan_shift_sim.py --module csu_top --netlist $(TOP)/place/csu_top.v \
+	  --part-netlist $(PART)/place/csu_part.v --chains $(TOP)/place/scan_chains.rpt \
+	  --out $(SIM)/scan_top --simulate '$(simulate_gate)'
+
+# Partition chain 1 with one link cut must fail, and no other chain
+scan-sim-bad: place-part
+	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/place/csu_part.v \
+	  --chains $(PART)/place/scan_chains.rpt --out $(SIM)/scan_bad --cut 1 --simulate '$(simulate_gate)'
+
+# Control outputs known after reset, and caught without one reset
+xcheck:
+	python3 scripts/reset_xcheck.py --out $(SIM)/xcheck --simulate '$(simulate_rtl)'
+
+xcheck-bad:
+	python3 scripts/reset_xcheck.py --bad --out $(SIM)/xcheck_bad --simulate '$(simulate_rtl)'
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout of a level
+# ----------------------------------------------------------------------------
+
+# Repair runs at the slow and the fast corner together. Final timing and
+# the partition's views load one corner a session.
+REPAIR_CORNERS := slow fast
+TIMING_CORNERS := slow fast
+PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PICTURES       := $(BUILD)/pictures
+
+BACKEND_TCL := $(LIBRARY_TCL) flow/floorplan_procs.tcl flow/layout_procs.tcl flow/stage_checks.tcl
+
+# backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA
+define backend
+$(2)/cts/inputs.sha: $(2)/place/$(1).odb FORCE
+	$$(call inputs_hash,$(2)/place/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/cts.tcl $(5))
+
+$(2)/cts/$(1).odb: $(2)/cts/inputs.sha
+	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/place/$(1).odb SDC_FILE=constraints/$(1).sdc \
+	  STAGE_DIR=$(2)/cts $$(call layout,flow/cts.tcl,$(2)/cts/cts.log)
+	$(PYTHON) scripts/check_stage.py --settings $(3) --placed $(2)/cts
+
+$(2)/route/inputs.sha: $(2)/cts/$(1).odb FORCE
+	$$(call inputs_hash,$(2)/cts/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/route.tcl $(5))
+
+$(2)/route/$(1).odb: $(2)/route/inputs.sha
+	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/cts/$(1).odb SDC_FILE=constraints/$(1).sdc \
+	  STAGE_DIR=$(2)/route $$(call layout,flow/route.tcl,$(2)/route/route.log)
+	$(PYTHON) scripts/check_stage.py --settings $(3) --placed $(2)/route
+
+$(2)/final/inputs.sha: $(2)/route/$(1).odb FORCE
+	$$(call inputs_hash,$(2)/route/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) \
+	  flow/finish.tcl flow/final_timing.tcl scripts/stream_gds.py $(STDCELL_GDS) $(SRAM_GDS) $(6) $(5))
+
+$(2)/final/$(1).odb: $(2)/final/inputs.sha
+	$(4) CORNER=slow DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
+	  STAGE_DIR=$(2)/final $$(call layout,flow/finish.tcl,$(2)/final/finish.log)
+	$$(foreach corner,$(TIMING_CORNERS),$(4) CORNER=$$(corner) DESIGN=$(1) IN_DB=$(2)/final/$(1).odb \
+	  SDC_FILE=constraints/$(1).sdc STAGE_DIR=$(2)/final \
+	  $$(call layout,flow/final_timing.tcl,$(2)/final/timing_$$(corner).log) &&) true
+
+$(2)/final/$(1).gds: $(2)/final/$(1).odb
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(2)/final/$(1).def --top $(1) \
+	  --tech $(LAYOUT_TECH) --map $(LAYOUT_MAP) \
+	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) $(addprefix --lef ,$(filter %.lef,$(6))) \
+	  --gds $(STDCELL_GDS) --gds $(SRAM_GDS) $(addprefix --gds ,$(filter %.gds,$(6))) \
+	  $$@.partial > $(2)/final/stream.log 2>&1
+	mv $$@.partial $$@
+
+$(PICTURES)/$(1).png: $(2)/final/$(1).gds
+	@mkdir -p $(PICTURES)
+	$(4) QT_QPA_PLATFORM=offscreen DEF_FILE=$(2)/final/$(1).def IMAGE_FILE=$$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(2)/final/picture.log 2>&1
+endef
+
+$(eval $(call backend,csu_part,$(PART),flow/settings_part.tcl,,,))
+PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu_part_typ.lib csu_part_fast.lib)
+
+$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(PART_VIEWS),$(PART_VIEW_FILES),$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
+$(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
+$(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# One session a corner: with several loaded, every view would take the
+# slow corner's clock-to-output
+$(PART)/views/inputs.sha: $(PART)/final/csu_part.odb FORCE
+	$(call inputs_hash,$(PART)/final/csu_part.odb constraints/csu_part.sdc $(LIBRARY_TCL) $(CORNER_KIT) flow/views_part.tcl)
+
+$(PART)/views/csu_part.lef: $(PART)/views/inputs.sha
+	$(foreach corner,slow typ fast,CORNER=$(corner) DESIGN=csu_part IN_DB=$(PART)/final/csu_part.odb \
+	  SDC_FILE=constraints/csu_part.sdc STAGE_DIR=$(PART)/views \
+	  $(if $(filter slow,$(corner)),ABSTRACT_FILE=$@.partial) \
+	  $(call layout,flow/views_part.tcl,$(PART)/views/views_$(corner).log) &&) true
+	mv $@.partial $@
+
+.PHONY: cts-part route-part final-part views-part cts-top route-top final-top layout
+cts-part:   $(PART)/cts/csu_part.odb
+route-part: $(PART)/route/csu_part.odb
+final-part: $(PART)/final/csu_part.gds $(PICTURES)/csu_part.png
+views-part: $(PART)/views/csu_part.lef
+cts-top:    $(TOP)/cts/csu_top.odb
+route-top:  $(TOP)/route/csu_top.odb
+final-top:  $(TOP)/final/csu_top.gds $(PICTURES)/csu_top.png
+layout: final-part views-part final-top
 
 # ----------------------------------------------------------------------------
 # Layout checks on known bad cases
@@ -159,3 +271,38 @@ check-bad-cases:
 	@if python3 scripts/check_stage.py --placed tests/cases/bad_stage; then \
 	  echo "stage check passed bad reports"; exit 1; \
 	else echo "stage check caught the bad reports"; fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff run
+CI      := $(BUILD)/ci
+
+.PHONY: check check-function check-layout check-early
+check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad
+
+# Sources, testbench and its runs
+check-function:
+	$(SIGNOFF) signoff/csu_part.toml --only lock,design --out $(CI)/function_part -j $(THREADS)
+	$(SIGNOFF) signoff/csu_top.toml --only lock,design,bench --out $(CI)/function_top -j $(THREADS)
+
+# Partition through placement, held to its floorplan
+check-layout: check-part equiv-part
+
+# Constraints of both levels on their placed layouts
+check-early: place-part views-part place-top
+	$(SIGNOFF) signoff/csu_part.toml --early $(PART)/place/csu_part.def --out $(CI)/early_part -j $(THREADS)
+	$(SIGNOFF) signoff/csu_top.toml --early $(TOP)/place/csu_top.def --out $(CI)/early_top -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Own layout checks
+# ----------------------------------------------------------------------------
+
+include scripts/layout_checks.mk

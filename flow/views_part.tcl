@@ -1,15 +1,30 @@
 # ----------------------------------------------------------------------------
-# views_part.tcl : abstract and slow timing view of the partition
+# views_part.tcl : abstract and timing view of the routed partition
 # ----------------------------------------------------------------------------
 
-set flow_dir [file dirname [info script]]
-source $flow_dir/libraries.tcl
+set stage_dir $::env(STAGE_DIR)
+set design    $::env(DESIGN)
+set corner    $::env(CORNER)
+
+source [file dirname [info script]]/libraries.tcl
 read_db $::env(IN_DB)
 
-# Timing from placement estimates, until the routed partition replaces them
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-estimate_parasitics -placement
+# The model counts the driving cell of the clock port into every arc, so
+# the constraints are read without the set_driving_cell lines
+set file [open $::env(SDC_FILE)]
+set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*set_driving_cell\M}]
+close $file
+set file [open $stage_dir/${design}_${corner}.sdc w]
+puts $file [join $lines "\n"]
+close $file
 
-write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$::env(DESIGN).lef
-write_timing_model -library_name $::env(DESIGN)_slow $::env(STAGE_DIR)/$::env(DESIGN)_slow.lib
+set ::clock_tree_built 1
+read_sdc $stage_dir/${design}_${corner}.sdc
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/${design}_${corner}.spef
+read_spef $stage_dir/${design}_${corner}.spef
+
+write_timing_model -library_name ${design}_${corner} $stage_dir/${design}_${corner}.lib
+if {[info exists ::env(ABSTRACT_FILE)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_FILE)
+}

@@ -53,3 +53,14 @@ output_ns = [0.0, 3.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches four chains by location after global placement, while the RTL ties scan_out low"

@@ -46,4 +46,15 @@ output_ns = [0.0, 4.8]
 name = "csu_part"
 lef  = "build/csu_part/views/csu_part.lef"
 gds  = "build/csu_part/final/csu_part.gds"
-lib  = { slow = "build/csu_part/views/csu_part_slow.lib" }
+lib  = { slow = "build/csu_part/views/csu_part_slow.lib", typical = "build/csu_part/views/csu_part_typ.lib", fast = "build/csu_part/views/csu_part_fast.lib" }
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches twenty chains by location after global placement, sixteen of them through the partitions, while the RTL ties scan_out low"

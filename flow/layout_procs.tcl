@@ -1,0 +1,364 @@
+# ----------------------------------------------------------------------------
+# layout_procs.tcl : clock trees, slack summary and track checks
+# ----------------------------------------------------------------------------
+
+# Ports that the constraints define clocks on
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+# Masters that pass the clock on: buffers, inverters and clock gates
+proc clock_cell_masters {} {
+  set masters {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+        || [string match sg13g2_slgcp* [get_name $cell]]} {
+      lappend masters [get_name $cell]
+    }
+  }
+  return [lsort -unique $masters]
+}
+
+# Signal loads of a net, as instance terminals
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Output net of the instance behind a load, or NULL
+proc output_net {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return [$other getNet]
+    }
+  }
+  return NULL
+}
+
+# The builder leaves a clock of ten sinks or fewer as one net from the
+# port. One buffer then stands for its tree, as sign-off asks for one.
+proc mend_small_tree {port buffer} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set masters [clock_cell_masters]
+  foreach iterm [net_loads $net] {
+    if {[[[$iterm getInst] getMaster] getName] in $masters} {
+      return
+    }
+  }
+  puts "Clock tree: $port drives [llength [net_loads $net]] sinks directly, buffer added"
+  insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name ${port}_root -net_name ${port}_root
+}
+
+# Clock nets whose loads are all clock cells, from each clock port down to
+# the nets that drive the leaf buffers. A net with any register or macro
+# load is a leaf net.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set masters [clock_cell_masters]
+  set trunk {}
+  foreach port [clock_ports] {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      set next {}
+      set leaf 0
+      foreach iterm [net_loads $net] {
+        if {[[[$iterm getInst] getMaster] getName] in $masters} {
+          set out [output_net $iterm]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        } else {
+          set leaf 1
+        }
+      }
+      if {!$leaf && [llength $next]} {
+        lappend trunk $net
+        lappend frontier {*}$next
+      }
+    }
+  }
+  return [lsort -unique $trunk]
+}
+
+proc write_trunk_report {nets file_name} {
+  set report [open $file_name w]
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    puts $report [format "%-40s %4d loads  %s" [$net getName] [llength [net_loads $net]] \
+      [expr {$rule eq "NULL" ? "default" : [$rule getName]}]]
+  }
+  puts $report "trunk_nets [llength $nets]"
+  close $report
+}
+
+# One line of setup and hold slack a corner, for the run record
+proc slack_summary {file_name} {
+  set report [open $file_name w]
+  foreach corner $::flow_corners {
+    # A session of one corner has no corner names
+    set scene [expr {[llength $::flow_corners] > 1 ? [list -corner $corner] : {}}]
+    set line [format "corner %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" $corner \
+      [worst_slack -max {*}$scene] [total_negative_slack -max {*}$scene] \
+      [worst_slack -min {*}$scene] [total_negative_slack -min {*}$scene]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
+# Instances of hardened blocks, SRAMs aside
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_diode {master net x y} {
+  set block [ord::get_db_block]
+  set name "block_diode_[incr ::block_diode_count]"
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+# The abstract of a hardened block has no antenna values, so its wires can
+# break the rule unseen. A diode goes beside each input pin of the block and
+# beside each gate that the block drives.
+proc protect_block_pins {diode_name} {
+  set master [[ord::get_db] findMaster $diode_name]
+  set ::block_diode_count 0
+  foreach inst [block_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          place_diode $master $net $x $y
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [net_loads $net] {
+          set gate [$load getInst]
+          if {![[$gate getMaster] isBlock]} {
+            set box [$gate getBBox]
+            place_diode $master $net [$box xMin] [$box yMin]
+          }
+        }
+      }
+    }
+  }
+  puts "Antenna: $::block_diode_count diodes at hardened block pins"
+}
+
+# Signal wires on the reserved layer that touch its blockages
+proc reserved_track_breaches {layer_name file_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set rows {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set starts [lmap row $rows {lindex $row 0}]
+
+  set report [open $file_name w]
+  set breaches 0
+  set shapes 0
+  set shapes_on [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes_on begin $wire
+    while {[$shapes_on next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $layer ni [list [$via getBottomLayer] [$via getTopLayer]]} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      incr shapes
+      set y1 [$shape yMin]
+      set y2 [$shape yMax]
+      # Strips are sorted by their lower edge; the one just below the
+      # shape's top edge and its neighbour are the only candidates
+      set at [lsearch -integer -sorted -bisect $starts $y2]
+      foreach index [list [expr {$at - 1}] $at] {
+        if {$index < 0 || $index >= [llength $rows]} {
+          continue
+        }
+        lassign [lindex $rows $index] r1 r2 x1 x2
+        if {$r1 < $y2 && $y1 < $r2 && $x1 < [$shape xMax] && [$shape xMin] < $x2} {
+          puts $report "breach [$net getName] [$shape xMin] $y1 [$shape xMax] $y2"
+          incr breaches
+        }
+      }
+    }
+  }
+  puts $report "reserved_strips [llength $rows]"
+  puts $report "signal_shapes_on_$layer_name $shapes"
+  puts $report "reserved_track_breaches $breaches"
+  close $report
+  if {![llength $rows]} {
+    error "no $layer_name blockages found: the reserved tracks are missing"
+  }
+  return $breaches
+}
+
+# The router lists every overflowing gcell edge in its congestion report,
+# and writes none for a route without overflow, so the old report goes
+# first. Detailed routing starts only from a route without overflow.
+proc clear_congestion_report {file_name} {
+  file delete -force $file_name
+}
+
+proc congestion_check {file_name} {
+  set overflows 0
+  if {[file exists $file_name]} {
+    set file [open $file_name]
+    set overflows [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  puts "Global route: $overflows overflowing gcell edges"
+  if {$overflows} {
+    error "global route overflows on $overflows gcell edges, see $file_name"
+  }
+}
+
+# Markers in a report of the router's checker; one that can't be read
+# counts as a fault
+proc router_markers {file_name} {
+  if {![file exists $file_name]} {
+    error "no router report $file_name"
+  }
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {!$markers && [string trim $text] ne ""} {
+    error "unreadable router report $file_name"
+  }
+  return $markers
+}
+
+# Clock ports whose net reaches hardened blocks alone
+proc block_clock_ports {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [clock_ports] {
+    set loads [net_loads [[$block findBTerm $port] getNet]]
+    set blocks 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr blocks
+      }
+    }
+    if {[llength $loads] && $blocks == [llength $loads]} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# A clock that only hardened blocks take gets a buffer beside each block
+# pin and repeaters on the long wires from the port. The tree builder put
+# one leaf buffer on all four partitions, with a slew of several ns.
+proc block_clock_tree {port buffer} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set index 0
+  foreach iterm [net_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${port}_block_$index -net_name ${port}_block_$index
+    incr index
+  }
+  puts "Clock tree: $port reaches $index hardened blocks, one buffer each"
+}
+
+# Names of the nets that carry the clock trunk rule
+proc trunk_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Hard blockages at the ends of each SRAM's pin edge. The pin escapes and
+# the routes into the side columns meet there, and the rows beside the
+# corners overflowed on global routes at every reserve tried.
+proc clear_macro_corners {size} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {[$inst getOrient] eq "R0"} {
+      set edge [list [expr {$y1 - $size}] $y1]
+    } else {
+      set edge [list $y2 [expr {$y2 + $size}]]
+    }
+    foreach x [list $x1 $x2] {
+      placement_blockage [expr {$x - $size}] [lindex $edge 0] [expr {$x + $size}] [lindex $edge 1]
+      incr count
+    }
+  }
+  puts "Placement: $count corner blockages of $size um at SRAM pin edges"
+}
+
+# Extra hold uncertainty at the SRAM clock pins, for repair sessions only.
+# Global routes read the SRAM address paths up to 0.2 ns better for hold
+# than extraction did, so repair pads these inputs beyond the common margin.
+proc sram_hold_margin {uncertainty} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      foreach pin {A_CLK B_CLK} {
+        lappend pins [get_pins "[$inst getName]/$pin"]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+}
