@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# layout_checks.mk : rules report, reserved view, floorplan and flat timing
+# ----------------------------------------------------------------------------
+
+# The checks read the final layouts. LAYOUT_STAGE=place runs them on the
+# placed layouts, with placement estimates for the parasitics.
+LAYOUT_STAGE ?= final
+PLACED_ONLY  := $(if $(filter place,$(LAYOUT_STAGE)),--placed)
+RULES        := $(BUILD)/rules
+FLAT         := $(BUILD)/flat
+RULE_CASES   := tests/cases/rules_routed
+
+# ----------------------------------------------------------------------------
+# Manufacturability rules
+# ----------------------------------------------------------------------------
+
+.PHONY: rules-part rules-top rules-bad
+rules-part: $(PART)/$(LAYOUT_STAGE)/csu_part.def
+	@mkdir -p $(RULES)
+	python3 scripts/rules_report.py --settings flow/settings_part.tcl --clock core_clk --clock link_clk \
+	  $(PLACED_ONLY) $< > $(RULES)/csu_part.rpt; status=$$?; tail -4 $(RULES)/csu_part.rpt; exit $$status
+
+rules-top: $(TOP)/$(LAYOUT_STAGE)/csu_top.def
+	@mkdir -p $(RULES)
+	$(PART_VIEWS) python3 scripts/rules_report.py --settings flow/settings_top.tcl \
+	  --clock core_clk --clock link_clk --clock pclk \
+	  $(PLACED_ONLY) $< > $(RULES)/csu_top.rpt; status=$$?; tail -4 $(RULES)/csu_top.rpt; exit $$status
+
+# The clean case must pass, the bad case and a damaged copy must fail
+rules-bad:
+	@mkdir -p $(RULES)
+	python3 scripts/rules_report.py --settings flow/settings_part.tcl --clock core_clk $(RULE_CASES)/good.def
+	@if python3 scripts/rules_report.py --settings flow/settings_part.tcl --clock core_clk \
+	    $(RULE_CASES)/bad.def; then echo "rules report passed a bad layout"; exit 1; \
+	else echo "rules report caught the bad layout"; fi
+	@sed 's/Via2_XY$$/Via2_QQ/' $(RULE_CASES)/good.def > $(RULES)/unparsed.def
+	@if python3 scripts/rules_report.py --settings flow/settings_part.tcl --clock core_clk \
+	    $(RULES)/unparsed.def; then echo "rules report passed a DEF it cannot read"; exit 1; \
+	else echo "rules report failed on a DEF it cannot read"; fi
+
+# ----------------------------------------------------------------------------
+# Reserved-track views
+# ----------------------------------------------------------------------------
+
+RESERVED := $(BUILD)/handoff/lef
+
+.PHONY: reserved-views reserved-view-bad
+reserved-views: $(PART)/$(LAYOUT_STAGE)/csu_part.def $(TOP)/$(LAYOUT_STAGE)/csu_top.def
+	python3 scripts/reserved_view.py --settings flow/settings_part.tcl \
+	  --output $(RESERVED)/csu_part_reserved.lef $(PART)/$(LAYOUT_STAGE)/csu_part.def
+	python3 scripts/reserved_view.py --settings flow/settings_top.tcl \
+	  --output $(RESERVED)/csu_top_reserved.lef $(TOP)/$(LAYOUT_STAGE)/csu_top.def
+
+reserved-view-bad:
+	@if python3 scripts/reserved_view.py --settings flow/settings_part.tcl \
+	    --output $(RULES)/bad_reserved.lef $(RULE_CASES)/bad.def; then \
+	  echo "reserved view accepted a track off the grid"; exit 1; \
+	else echo "reserved view caught the track off the grid"; fi
+
+# ----------------------------------------------------------------------------
+# Floorplan against the plan
+# ----------------------------------------------------------------------------
+
+.PHONY: measure-floorplan measure-floorplan-bad
+measure-floorplan: $(PART)/floorplan/csu_part.def $(PART)/$(LAYOUT_STAGE)/csu_part.def $(TOP)/$(LAYOUT_STAGE)/csu_top.def
+	python3 scripts/measure_floorplan.py --settings flow/settings_part.tcl \
+	  --start $(PART)/floorplan/csu_part.def $(PART)/$(LAYOUT_STAGE)/csu_part.def
+	$(PART_VIEWS) python3 scripts/measure_floorplan.py --settings flow/settings_top.tcl \
+	  $(TOP)/$(LAYOUT_STAGE)/csu_top.def
+
+measure-floorplan-bad:
+	@if python3 scripts/measure_floorplan.py --settings flow/settings_top.tcl \
+	    --lef tests/cases/bad_measure/part.lef tests/cases/bad_measure/top.def; then \
+	  echo "floorplan measure passed a bad floorplan"; exit 1; \
+	else echo "floorplan measure caught the bad floorplan"; fi
+
+# ----------------------------------------------------------------------------
+# Flat timing across the levels
+# ----------------------------------------------------------------------------
+
+FLAT_RUNS      := func_slow func_fast shift_slow shift_fast
+flat_libs_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+flat_libs_fast := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)
+
+# flat_netlist LEVEL and flat_spef LEVEL CORNER
+ifeq ($(LAYOUT_STAGE),place)
+flat_netlist = $(FLAT)/estimates/$(1).v
+flat_spef    = $(FLAT)/estimates/$(1).spef
+else
+flat_netlist = $(BUILD)/$(1)/final/$(1).v
+flat_spef    = $(BUILD)/$(1)/final/$(1)_$(2).spef
+endif
+
+# Netlists and placement estimates of the placed levels
+$(FLAT)/estimates/csu_part.v: $(PART)/place/csu_part.odb scripts/flat_estimates.tcl
+	@mkdir -p $(dir $@)
+	DESIGN=csu_part IN_DB=$< SDC_FILE=constraints/csu_part.sdc OUT_DIR=$(dir $@) \
+	  $(call layout,scripts/flat_estimates.tcl,$(FLAT)/estimates/csu_part.log)
+
+$(FLAT)/estimates/csu_top.v: $(TOP)/place/csu_top.odb scripts/flat_estimates.tcl
+	@mkdir -p $(dir $@)
+	$(PART_VIEWS) DESIGN=csu_top IN_DB=$< SDC_FILE=constraints/csu_top.sdc OUT_DIR=$(dir $@) \
+	  $(call layout,scripts/flat_estimates.tcl,$(FLAT)/estimates/csu_top.log)
+
+# flat_run NAME MODE CORNER PART_SPEF
+flat_run = rm -f $(FLAT)/$(1).txt; \
+  SIGNOFF_MODE=$(2) CORNER=$(3) SKEW_LIMIT=0.6 LIBERTY_FILES="$(flat_libs_$(3))" \
+  PART_NETLIST=$(call flat_netlist,csu_part) TOP_NETLIST=$(call flat_netlist,csu_top) \
+  PART_SPEF=$(4) TOP_SPEF=$(call flat_spef,csu_top,$(3)) \
+  SDC_FILE=constraints/csu_top.sdc SUMMARY=$(FLAT)/$(1).txt \
+  $(call layout,scripts/flat_timing.tcl,$(FLAT)/$(1).log) || status=1; \
+  cat $(FLAT)/$(1).txt 2>/dev/null || echo "flat $(1): no result, see $(FLAT)/$(1).log";
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(call flat_netlist,csu_part) $(call flat_netlist,csu_top)
+	@status=0; $(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(call flat_spef,csu_part,$(word 2,$(subst _, ,$(run)))))) exit $$status
+
+# The top's parasitics read in place of the partition's must fail
+flat-timing-bad: $(call flat_netlist,csu_part) $(call flat_netlist,csu_top)
+	@status=0; $(call flat_run,bad,func,slow,$(call flat_spef,csu_top,slow)) \
+	if [ $$status = 0 ]; then echo "flat timing passed with the wrong parasitics"; exit 1; \
+	else echo "flat timing caught the wrong parasitics"; fi
