@@ -334,7 +334,10 @@ def copy_fifo_overflow():
 
     # 200 copies wait, then one prompt single releases them all
     backlog = [Single(k % 32, 20 * k, energy=1000) for k in range(200)]
-    burst = [Single((5 * k) % 32, 12000 + 20 * k, energy=1000) for k in range(28)]
+    # Four modules share the burst, so none runs empty before the others and
+    # the merge can pass one single a cycle. With one single a module, every
+    # module that has sent blocks the merge until its idle time is over.
+    burst = [Single(8 * (k % 4), 12000 + 20 * k, energy=1000) for k in range(28)]
 
     # The dropped prompt copies still have their delayed copies
     followers = [Single((5 * k + 16) % 32, 20000 + 20 * k + 3, energy=1000) for k in range(28)]
