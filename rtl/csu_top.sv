@@ -140,27 +140,84 @@ module csu_top
   logic [63:0] part_tagged [4];
   logic [15:0] part_scan_out;
 
-  for (genvar p = 0; p < 4; p++) begin : g_part
-    csu_part u_part (
-      .link_clk        (link_clk),
-      .link_rst_n      (link_rst_n),
-      .mod_data        (mod_data[p*256 +: 256]),
-      .mod_valid       (mod_valid[p*8 +: 8]),
-      .mod_ready       (mod_ready[p*8 +: 8]),
-      .core_clk        (core_clk),
-      .core_rst_n      (core_rst_n),
-      .str_data        (part_data[p]),
-      .str_valid       (part_valid[p]),
-      .str_idle        (part_idle[p]),
-      .str_ready       (part_ready[p]),
-      .cfg_idle_cycles (cfg.idle_cycles),
-      .scan_en         (scan_en),
-      .test_mode       (test_mode),
-      .scan_in         (scan_in[p*4 +: 4]),
-      .scan_out        (part_scan_out[p*4 +: 4])
-    );
+  csu_part u_part0 (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .mod_data        (mod_data[255:0]),
+    .mod_valid       (mod_valid[7:0]),
+    .mod_ready       (mod_ready[7:0]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .str_data        (part_data[0]),
+    .str_valid       (part_valid[0]),
+    .str_idle        (part_idle[0]),
+    .str_ready       (part_ready[0]),
+    .cfg_idle_cycles (cfg.idle_cycles),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[3:0]),
+    .scan_out        (part_scan_out[3:0])
+  );
 
-    // Partition number into the module field
+  csu_part u_part1 (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .mod_data        (mod_data[511:256]),
+    .mod_valid       (mod_valid[15:8]),
+    .mod_ready       (mod_ready[15:8]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .str_data        (part_data[1]),
+    .str_valid       (part_valid[1]),
+    .str_idle        (part_idle[1]),
+    .str_ready       (part_ready[1]),
+    .cfg_idle_cycles (cfg.idle_cycles),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[7:4]),
+    .scan_out        (part_scan_out[7:4])
+  );
+
+  csu_part u_part2 (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .mod_data        (mod_data[767:512]),
+    .mod_valid       (mod_valid[23:16]),
+    .mod_ready       (mod_ready[23:16]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .str_data        (part_data[2]),
+    .str_valid       (part_valid[2]),
+    .str_idle        (part_idle[2]),
+    .str_ready       (part_ready[2]),
+    .cfg_idle_cycles (cfg.idle_cycles),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[11:8]),
+    .scan_out        (part_scan_out[11:8])
+  );
+
+  csu_part u_part3 (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .mod_data        (mod_data[1023:768]),
+    .mod_valid       (mod_valid[31:24]),
+    .mod_ready       (mod_ready[31:24]),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .str_data        (part_data[3]),
+    .str_valid       (part_valid[3]),
+    .str_idle        (part_idle[3]),
+    .str_ready       (part_ready[3]),
+    .cfg_idle_cycles (cfg.idle_cycles),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[15:12]),
+    .scan_out        (part_scan_out[15:12])
+  );
+
+  // Partition number into the module field
+  for (genvar p = 0; p < 4; p++) begin : g_tag
     assign part_tagged[p] = {part_data[p][63:8], 2'(p), part_data[p][5:0]};
   end
 
@@ -297,39 +354,27 @@ module csu_top
   // Record path admission
   // ==========================================================================
 
-  // A first record closed in cycle c loads into the output register at edge
-  // c+3 or c+4, oldest first. Each close books one of the two, so the delayed
-  // window closes beside the prompt window only when c+3 is still free.
+  // A window closes a group only when its record queue has room for the
+  // records of every close still in the pipeline and one more. The prompt
+  // queue holds two, so each prompt first record leaves in time. The delayed
+  // queue holds four, so its first records may wait behind earlier ones, which
+  // lets the delayed window take two singles a cycle under load.
   logic [1:0] prompt_pending;
   logic [1:0] delayed_pending;
   logic [1:0] prompt_queued;
-  logic [1:0] delayed_queued;
+  logic [2:0] delayed_queued;
   logic       prompt_later;
   logic       delayed_later;
   logic       prompt_busy;
   logic       delayed_busy;
-  logic       prompt_may_close;
-  logic       output_stalled;
-  logic       prompt_closing;
-  logic       delayed_closing;
-  logic       late_slot_booked;
+  logic       prompt_stalled;
   logic       prompt_close_allowed;
   logic       delayed_close_allowed;
 
-  assign prompt_close_allowed  = !prompt_busy && !prompt_later && !output_stalled
+  assign prompt_close_allowed  = !prompt_busy && !prompt_later && !prompt_stalled
                                && ((3'(prompt_queued) + 3'(prompt_pending)) <= 3'd1);
-  assign delayed_close_allowed = !delayed_busy && !delayed_later && !output_stalled
-                               && ((3'(delayed_queued) + 3'(delayed_pending)) <= 3'd1)
-                               && (!late_slot_booked || !prompt_may_close);
-
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      late_slot_booked <= 1'b0;
-    end else begin
-      late_slot_booked <= (prompt_closing || delayed_closing)
-                          && (late_slot_booked || (prompt_closing && delayed_closing));
-    end
-  end
+  assign delayed_close_allowed = !delayed_busy && !delayed_later
+                               && ((delayed_queued + 3'(delayed_pending)) <= 3'd3);
 
   // ==========================================================================
   // Prompt window
@@ -379,7 +424,7 @@ module csu_top
     .in_delayed      (2'b00),
     .in_restart      (stream_data[64]),
     .in_take         (prompt_take),
-    .may_close       (prompt_may_close),
+    .may_close       (),
     .group_open      (),
     .newest_ts       (prompt_newest_ts),
     .newest_valid    (prompt_newest_valid),
@@ -404,8 +449,6 @@ module csu_top
     .s1_close_pos    (p_close_pos),
     .s1_close_count  (p_close_count)
   );
-
-  assign prompt_closing = p_snap_close;
 
   logic         prompt_rec_valid;
   logic [127:0] prompt_rec_data;
@@ -604,8 +647,6 @@ module csu_top
     .s1_close_count  (d_close_count)
   );
 
-  assign delayed_closing = d_snap_close;
-
   logic         delayed_rec_valid;
   logic [127:0] delayed_rec_data;
   logic         delayed_rec_first;
@@ -648,19 +689,20 @@ module csu_top
   csu_record_out u_record_out (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .prompt_valid   (prompt_rec_valid),
     .prompt_data    (prompt_rec_data),
     .prompt_first   (prompt_rec_first),
     .prompt_ready   (prompt_rec_ready),
     .prompt_count   (prompt_queued),
     .prompt_later   (prompt_later),
+    .prompt_stalled (prompt_stalled),
     .delayed_valid  (delayed_rec_valid),
     .delayed_data   (delayed_rec_data),
     .delayed_first  (delayed_rec_first),
     .delayed_ready  (delayed_rec_ready),
     .delayed_count  (delayed_queued),
     .delayed_later  (delayed_later),
-    .stalled        (output_stalled),
     .coinc_data     (coinc_data),
     .coinc_valid    (coinc_valid),
     .coinc_ready    (coinc_ready)
@@ -687,12 +729,5 @@ module csu_top
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  slot_booking: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
-    !(prompt_closing && delayed_closing && late_slot_booked));
 
 endmodule
