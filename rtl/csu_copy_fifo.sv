@@ -19,7 +19,8 @@ module csu_copy_fifo
   output logic [127:0] head_data,
   output logic [17:0]  head_tag,
   input  logic [1:0]   pop_count,
-  output logic         empty
+  output logic         empty,
+  output logic [$clog2(COPY_FIFO_DEPTH):0] level
 );
 
   localparam int DEPTH  = COPY_FIFO_DEPTH;
@@ -83,5 +84,6 @@ module csu_copy_fifo
   assign head_data  = {entry_data[next_ptr], entry_data[read_ptr[ADDR_W-1:0]]};
   assign head_tag   = {entry_tag[next_ptr], entry_tag[read_ptr[ADDR_W-1:0]]};
   assign empty      = count == '0;
+  assign level      = count;
 
 endmodule

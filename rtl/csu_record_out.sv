@@ -21,6 +21,7 @@ module csu_record_out (
   output logic         delayed_ready,
   output logic [2:0]   delayed_count,
   output logic         delayed_later,
+  input  logic         delayed_priority,
 
   output logic [127:0] coinc_data,
   output logic         coinc_valid,
@@ -181,6 +182,10 @@ module csu_record_out (
   // record before the younger, and later records take turns. A delayed first
   // record that is already past its bound gives way to a prompt first record
   // that can still meet it, so the delayed backlog never delays the prompt.
+  // With delayed_priority the delayed head goes before every prompt record
+  // except a first record that no earlier record has held, which still has
+  // to meet its bound. The prompt window then holds on its late first records
+  // while the delayed window drains.
   logic         pick_prompt;
   logic         up_ready;
   logic         send;
@@ -194,6 +199,8 @@ module csu_record_out (
     if (!head_valid[1]) begin
       pick_prompt = 1'b1;
     end else if (!head_valid[0]) begin
+      pick_prompt = 1'b0;
+    end else if (delayed_priority && (!head_first[0] || head_blocked[0])) begin
       pick_prompt = 1'b0;
     end else if (head_first[0] != head_first[1]) begin
       pick_prompt = head_first[0];
@@ -220,6 +227,9 @@ module csu_record_out (
       turn_delayed <= pick_prompt;
     end
   end
+
+  delayed_priority_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    delayed_priority && head_valid[1] && pop[0] |-> head_first[0] && !head_blocked[0]);
 
   // ==========================================================================
   // Output register and skid

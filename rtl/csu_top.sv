@@ -503,6 +503,7 @@ module csu_top
   logic [17:0]  copy_tag;
   logic [1:0]   copy_pop;
   logic         copy_empty;
+  logic [4:0]   copy_level;
 
   // A restart empties both, and its own single is the first new copy. Each
   // prompt copy is tagged with the index its delayed copy takes.
@@ -538,8 +539,24 @@ module csu_top
     .head_data  (copy_data),
     .head_tag   (copy_tag),
     .pop_count  (copy_pop),
-    .empty      (copy_empty)
+    .empty      (copy_empty),
+    .level      (copy_level)
   );
+
+  // Delayed records take the output while the prompt-copy FIFO is half full.
+  // A copy is written in the cycle its single is taken, and the prompt window
+  // stops closing about six cycles after this flag rises (one for the flag,
+  // three from a close to its queue, two until a first record is late), so
+  // the free half covers the singles it takes meanwhile.
+  logic copy_filling;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      copy_filling <= 1'b0;
+    end else begin
+      copy_filling <= copy_level >= 5'(COPY_FIFO_DEPTH / 2);
+    end
+  end
 
   logic [1:0]   lane_valid;
   logic [127:0] lane_data;
@@ -687,25 +704,26 @@ module csu_top
   // ==========================================================================
 
   csu_record_out u_record_out (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .scan_en        (scan_en),
-    .prompt_valid   (prompt_rec_valid),
-    .prompt_data    (prompt_rec_data),
-    .prompt_first   (prompt_rec_first),
-    .prompt_ready   (prompt_rec_ready),
-    .prompt_count   (prompt_queued),
-    .prompt_later   (prompt_later),
-    .prompt_stalled (prompt_stalled),
-    .delayed_valid  (delayed_rec_valid),
-    .delayed_data   (delayed_rec_data),
-    .delayed_first  (delayed_rec_first),
-    .delayed_ready  (delayed_rec_ready),
-    .delayed_count  (delayed_queued),
-    .delayed_later  (delayed_later),
-    .coinc_data     (coinc_data),
-    .coinc_valid    (coinc_valid),
-    .coinc_ready    (coinc_ready)
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .prompt_valid     (prompt_rec_valid),
+    .prompt_data      (prompt_rec_data),
+    .prompt_first     (prompt_rec_first),
+    .prompt_ready     (prompt_rec_ready),
+    .prompt_count     (prompt_queued),
+    .prompt_later     (prompt_later),
+    .prompt_stalled   (prompt_stalled),
+    .delayed_valid    (delayed_rec_valid),
+    .delayed_data     (delayed_rec_data),
+    .delayed_first    (delayed_rec_first),
+    .delayed_ready    (delayed_rec_ready),
+    .delayed_count    (delayed_queued),
+    .delayed_later    (delayed_later),
+    .delayed_priority (copy_filling),
+    .coinc_data       (coinc_data),
+    .coinc_valid      (coinc_valid),
+    .coinc_ready      (coinc_ready)
   );
 
   // ==========================================================================
