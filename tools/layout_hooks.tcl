@@ -9,3 +9,17 @@ proc hook_trunk_layers {nets} {
     set_net_routing -layers Metal4-Metal5 $nets
   }
 }
+
+# With timing weights the detailed router picks the layers of first nets by
+# slack, and a trunk net took a Metal3 jog beside a reserved Metal5 track.
+# Without them it keeps them to their guides' layers.
+proc hook_detail_options {} {
+  return {-no_timing}
+}
+
+# The partition's abstract merges grown shapes and closes its inside, but
+# keeps 2 um at the edge in detail, so that the pins stay open. With
+# -bloat_occupied_layers the edge detail is ignored.
+proc hook_abstract_options {} {
+  return {-bloat_factor 10 -edge_detail 2}
+}
