@@ -178,7 +178,7 @@ PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 PICTURES       := $(BUILD)/pictures
 
-BACKEND_TCL := $(LIBRARY_TCL) flow/floorplan_procs.tcl flow/layout_procs.tcl flow/stage_checks.tcl
+BACKEND_TCL := $(LIBRARY_TCL) flow/floorplan_procs.tcl flow/layout_procs.tcl flow/stage_checks.tcl $(LAYOUT_HOOKS)
 
 # backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA
 define backend
@@ -209,6 +209,9 @@ $(2)/final/$(1).odb: $(2)/final/inputs.sha
 	  SDC_FILE=constraints/$(1).sdc STAGE_DIR=$(2)/final \
 	  $$(call layout,flow/final_timing.tcl,$(2)/final/timing_$$(corner).log) &&) true
 
+$(2)/final/$(1).def $(2)/final/$(1).v: $(2)/final/$(1).odb
+	@test -f $$@
+
 $(2)/final/$(1).gds: $(2)/final/$(1).odb
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(2)/final/$(1).def --top $(1) \
 	  --tech $(LAYOUT_TECH) --map $(LAYOUT_MAP) \
@@ -236,11 +239,17 @@ $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
 
 # One session a corner: with several loaded, every view would take the
 # slow corner's clock-to-output
-$(PART)/views/inputs.sha: $(PART)/final/csu_part.odb FORCE
-	$(call inputs_hash,$(PART)/final/csu_part.odb constraints/csu_part.sdc $(LIBRARY_TCL) $(CORNER_KIT) flow/views_part.tcl)
+# Continuous integration stops at placement, so there the views come from
+# the placed partition (PART_VIEW_STAGE=place).
+PART_VIEW_STAGE ?= final
+PART_VIEW_DB    := $(PART)/$(PART_VIEW_STAGE)/csu_part.odb
+
+$(PART)/views/inputs.sha: $(PART_VIEW_DB) FORCE
+	$(call inputs_hash,$(PART_VIEW_DB) constraints/csu_part.sdc $(LIBRARY_TCL) $(CORNER_KIT) flow/views_part.tcl $(LAYOUT_HOOKS))
 
 $(PART)/views/csu_part.lef: $(PART)/views/inputs.sha
-	$(foreach corner,slow typ fast,CORNER=$(corner) DESIGN=csu_part IN_DB=$(PART)/final/csu_part.odb \
+	$(foreach corner,slow typ fast,CORNER=$(corner) DESIGN=csu_part IN_DB=$(PART_VIEW_DB) \
+	  $(if $(filter place,$(PART_VIEW_STAGE)),VIEW_ESTIMATES=1) \
 	  SDC_FILE=constraints/csu_part.sdc STAGE_DIR=$(PART)/views \
 	  $(if $(filter slow,$(corner)),ABSTRACT_FILE=$@.partial) \
 	  $(call layout,flow/views_part.tcl,$(PART)/views/views_$(corner).log) &&) true
@@ -291,9 +300,10 @@ check-function:
 check-layout: check-part equiv-part
 
 # Constraints of both levels on their placed layouts
-check-early: place-part views-part place-top
-	$(SIGNOFF) signoff/csu_part.toml --early $(PART)/place/csu_part.def --out $(CI)/early_part -j $(THREADS)
-	$(SIGNOFF) signoff/csu_top.toml --early $(TOP)/place/csu_top.def --out $(CI)/early_top -j $(THREADS)
+check-early:
+	$(MAKE) PART_VIEW_STAGE=place place-part views-part place-top
+	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) --early $(PART)/place/csu_part.def --out $(CI)/early_part -j $(THREADS)
+	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) --early $(TOP)/place/csu_top.def --out $(CI)/early_top -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -306,3 +316,28 @@ include tools/equiv.mk
 # ----------------------------------------------------------------------------
 
 include scripts/layout_checks.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views and whole sign-off
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff signoff
+handoff: layout
+	$(MAKE) reserved-views
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
+	cp $(PART)/final/csu_part.gds $(TOP)/final/csu_top.gds $(HANDOFF)/gds/
+	cp $(PART)/views/csu_part.lef $(HANDOFF)/lef/
+	cp $(PART)/views/csu_part_slow.lib $(PART)/views/csu_part_typ.lib $(PART)/views/csu_part_fast.lib $(HANDOFF)/lib/
+	cp $(PART)/final/csu_part.v $(TOP)/final/csu_top.v $(HANDOFF)/netlist/
+	cp $(PART)/final/csu_part_slow.spef $(PART)/final/csu_part_fast.spef \
+	   $(TOP)/final/csu_top_slow.spef $(TOP)/final/csu_top_fast.spef $(HANDOFF)/spef/
+	cp constraints/csu_part.sdc constraints/csu_top.sdc $(HANDOFF)/sdc/
+
+# Every level from a clean build to GDS, then the whole sign-off of each
+# level, one at a time, and the project's own scripts
+signoff: handoff
+	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) -j $(THREADS)
+	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) -j $(THREADS)
+	$(MAKE) scan-sim-part scan-sim-top xcheck rules-part rules-top measure-floorplan flat-timing

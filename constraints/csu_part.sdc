@@ -66,12 +66,14 @@ source /opt/signoff/sdc.tcl
 set link_edge [at_mean_arrival link_clk]
 set core_edge [at_mean_arrival core_clk]
 
-# Module links (link_clk): the top's 3.6 ns plus 0.4 ns for its pin stub
-# and the offset between the two levels' mean clock arrivals
-set_input_delay  {*}$link_edge -max 4.0 [get_ports {mod_data[*] mod_valid[*]}]
-set_input_delay  {*}$link_edge -min 0.0 [get_ports {mod_data[*] mod_valid[*]}]
-set_output_delay {*}$link_edge -max 4.0 [get_ports {mod_ready[*]}]
-set_output_delay {*}$link_edge -min 0.0 [get_ports {mod_ready[*]}]
+# Module links (link_clk): the top's 3.6 ns plus 0.4 ns for its pin stub.
+# They count from the link_clk pin, not the mean register arrival, so that
+# hold repair pads the partition's own clock latency inside the partition.
+# The top has no link_clk register to stand against that latency.
+set_input_delay  -clock link_clk -max 4.0 [get_ports {mod_data[*] mod_valid[*]}]
+set_input_delay  -clock link_clk -min 0.0 [get_ports {mod_data[*] mod_valid[*]}]
+set_output_delay -clock link_clk -max 4.0 [get_ports {mod_ready[*]}]
+set_output_delay -clock link_clk -min 0.0 [get_ports {mod_ready[*]}]
 
 # Stream ports: 2.40 ns of the cycle for the partition's own output
 # register, the rest for the channel wire and the top's first merge level

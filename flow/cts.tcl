@@ -61,16 +61,20 @@ report_clock_skew > $stage_dir/clock_skew.rpt
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design
+# Sign-off reads the slow corner with 12 % more RC than these estimates,
+# so capacitance and slew keep 15 % in hand and setup 0.2 ns
+repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.2
 
 # Delay cells are kept for hold repair alone. Every end keeps 0.1 ns of
-# hold slack in hand, and the SRAM inputs 0.1 ns more (sram_hold_margin).
+# hold slack in hand, the SRAM inputs 0.1 ns more (sram_hold_margin) and
+# the hardened blocks' inputs 0.1 ns more (block_hold_margin).
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 sram_hold_margin 0.15
+block_hold_margin 0.15
 repair_timing -hold -hold_margin 0.1
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

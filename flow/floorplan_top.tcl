@@ -36,18 +36,24 @@ set master [[ord::get_db] findMaster $macro_master]
 set macro_width  [expr {[$master getWidth]  / $dbu}]
 set macro_height [expr {[$master getHeight] / $dbu}]
 
-# The strip holds the top's own cells at the planned utilization beside its
-# two macros and their halos, and is at least about 300 um tall.
-set width      [snap [expr {4 * $part_width + 3 * $channel_width + 2 * $edge_margin}] 0.48]
-set cell_area  [cell_area]
-set halo_area  [expr {($macro_width + 2 * $macro_halo) * ($macro_height + $macro_halo) - $macro_width * $macro_height}]
-set macro_room [expr {[llength $macros] * ($macro_width * $macro_height + $halo_area)}]
-set strip      [expr {max($strip_min_height, ($cell_area / $target_utilization + $macro_room) / $width)}]
-set height     [snap [expr {max($width / $aspect_ratio, $part_height + $channel_width + $strip)}] $y_grid]
-set strip      [expr {$height - $part_height - $channel_width}]
+# The row of partitions sets the width and the 2:1 outline the height. The
+# band north of the partitions holds the link ports' buffers and hold
+# cells, and the strip takes the rest, at least about 300 um.
+set width  [snap [expr {4 * $part_width + 3 * $channel_width + 2 * $edge_margin}] 0.48]
+set height [snap [expr {$width / $aspect_ratio}] $y_grid]
+set strip  [expr {$height - $north_band - $part_height - $channel_width}]
+if {$strip < $strip_min_height} {
+  error [format "strip of %.1f um is below %.1f um" $strip $strip_min_height]
+}
 
-puts [format "Floorplan: cell area %.0f um2, outline %.2f x %.2f um (aspect %.2f), strip %.1f um" \
-  $cell_area $width $height [expr {$width / $height}] $strip]
+# Utilization of the strip beside its two macros and their halos
+set cell_area   [cell_area]
+set halo_area   [expr {($macro_width + 2 * $macro_halo) * ($macro_height + $macro_halo) - $macro_width * $macro_height}]
+set macro_room  [expr {[llength $macros] * ($macro_width * $macro_height + $halo_area)}]
+set utilization [expr {$cell_area / ($width * $strip - $macro_room)}]
+
+puts [format "Floorplan: cell area %.0f um2, outline %.2f x %.2f um (aspect %.2f), north band %.2f um, strip %.1f um at %.0f %%" \
+  $cell_area $width $height [expr {$width / $height}] $north_band $strip [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
 make_layout_tracks
@@ -57,10 +63,10 @@ set_routing_layers -signal [join $signal_layers -]
 # Partitions
 # ----------------------------------------------------------------------------
 
-# All in R0 flush with the north edge, under their modules' pins, with their
+# All in R0 below the north band, under their modules' pins, with their
 # origins on the 15.12 um grid so that their reserved tracks and rows line up
-# with the top's. Rows left north of them would need straps of their own.
-set part_y [snap_down [expr {$height - $part_height}] $y_grid]
+# with the top's. The partitions' north pins are reached from the band.
+set part_y [snap_down [expr {$height - $north_band - $part_height}] $y_grid]
 set part_x {}
 foreach inst $parts {
   set x [snap [expr {$edge_margin + [partition_index $inst] * ($part_width + $channel_width)}] 0.48]
@@ -68,6 +74,20 @@ foreach inst $parts {
   $inst setPlacementStatus FIRM
   lappend part_x $x
 }
+
+# The band north of the partitions, the channels between them and the
+# margins beside them are kept for the link ports' buffers and hold cells.
+# Soft blockages keep the strip's logic out of them in global placement,
+# while legalization may still put cells there. Strip logic that had
+# spread into the margins overflowed the 20 um columns on global routes.
+set part_top [expr {$part_y + $part_height}]
+[placement_blockage 0 $part_top $width $height] setSoft
+set gap_x 0
+foreach x $part_x {
+  [placement_blockage $gap_x $part_y $x $part_top] setSoft
+  set gap_x [expr {$x + $part_width}]
+}
+[placement_blockage $gap_x $part_y $width $part_top] setSoft
 
 # ----------------------------------------------------------------------------
 # Delay-buffer macros
@@ -83,6 +103,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   sram_halo $inst $macro_halo
   set x [snap [expr {$x + $macro_width + $macro_gap}] 0.48]
 }
+
+# No cells below the macros or in the gap between them. Their wires had
+# to turn round the macros' corners by the south edge and overflowed there.
+lassign [box_of [lindex $macros 0]] x1 y1 x2 y2
+foreach inst $macros {
+  lassign [box_of $inst] mx1 my1 mx2 my2
+  set x1 [expr {min($x1, $mx1)}]
+  set x2 [expr {max($x2, $mx2)}]
+}
+placement_blockage [expr {$x1 - $macro_halo}] 0 [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -120,10 +150,52 @@ pin_row $south $start $pin_pitch south $pin_layer_vertical
 pad_masters
 
 # ----------------------------------------------------------------------------
-# Scan flops, power grid, reserved tracks
+# Scan flops and record output
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scan_swap.tcl
+
+# The output register drives coinc_data straight to the east pins, whose
+# budget leaves room for no long wire, and coinc_ready loads it and the
+# skid directly. A region keeps these registers at the east edge: without
+# it the placer drew them 2 mm to the west, towards their sources.
+set block  [ord::get_db_block]
+set region [odb::dbRegion_create $block record_out]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [microns [expr {$width - $edge_margin - $record_room}]] [microns $edge_margin] \
+  [microns [expr {$width - $edge_margin}]] [microns [expr {$part_y - $channel_width}]]
+set group [odb::dbGroup_create $region record_out]
+set record_registers [concat \
+  [get_fanin -to [get_ports {coinc_data[*] coinc_valid}] -flat -startpoints_only -only_cells] \
+  [get_fanout -from [get_ports coinc_ready] -flat -endpoints_only -only_cells]]
+foreach cell [lsort -unique [lmap cell $record_registers {get_full_name $cell}]] {
+  $group addInst [$block findInst $cell]
+}
+puts "Floorplan: [llength [$group getInsts]] record output registers in the east region"
+
+# The delay buffer registers the read data at the macro pins, since the
+# macros' clock-to-out takes 5.3 ns of the cycle. A region along each
+# macro's pin edge keeps those registers there: placed freely, one landed
+# 500 um away and missed setup by 0.23 ns.
+set read_band 40.0
+foreach inst $macros {
+  lassign [box_of $inst] x1 y1 x2 y2
+  set name   [$inst getName]
+  set region [odb::dbRegion_create $block ${name}_read]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [microns $x1] [microns $y2] [microns $x2] [microns [expr {$y2 + $read_band}]]
+  set group [odb::dbGroup_create $region ${name}_read]
+  set read_registers [get_fanout -from [get_pins $name/B_DOUT*] -flat -endpoints_only -only_cells]
+  foreach cell [lsort -unique [lmap cell $read_registers {get_full_name $cell}]] {
+    $group addInst [$block findInst $cell]
+  }
+  puts "Floorplan: [llength [$group getInsts]] read registers along the pins of $name"
+}
+
+# ----------------------------------------------------------------------------
+# Power grid, reserved tracks
+# ----------------------------------------------------------------------------
+
 source $flow_dir/pdn_top.tcl
 keep_supply_pins [lindex $supply_layers end]
 reserve_tracks $reserved_layer $reserved_pitch $reserved_width

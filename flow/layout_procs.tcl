@@ -61,33 +61,54 @@ proc mend_small_tree {port buffer} {
   insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name ${port}_root -net_name ${port}_root
 }
 
-# Clock nets whose loads are all clock cells, from each clock port down to
-# the nets that drive the leaf buffers. A net with any register or macro
-# load is a leaf net.
+# Clock nets from each clock port down to the nets that drive the leaf
+# buffers, traced as the rules report does. Buffers and inverters pass the
+# clock on. A clock gate ends its input net as a leaf and starts a new
+# branch. A hardened block's clock pin is no leaf, because the trunk goes
+# on inside the block, so a net that drives only block pins is trunk.
+# Any other load (register, macro) makes the net a leaf net.
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
-  set masters [clock_cell_masters]
+  set repeaters {}
+  set gates {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend repeaters [get_name $cell]
+    } elseif {[string match sg13g2_slgcp* [get_name $cell]]} {
+      lappend gates [get_name $cell]
+    }
+  }
+  set blocks [lmap inst [block_instances] {[$inst getMaster] getName}]
   set trunk {}
+  set seen [dict create]
   foreach port [clock_ports] {
     set frontier [list [[$block findBTerm $port] getNet]]
     while {[llength $frontier]} {
       set net [lindex $frontier 0]
       set frontier [lrange $frontier 1 end]
-      set next {}
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set sinks 0
       set leaf 0
       foreach iterm [net_loads $net] {
-        if {[[[$iterm getInst] getMaster] getName] in $masters} {
-          set out [output_net $iterm]
-          if {$out ne "NULL"} {
-            lappend next $out
-          }
-        } else {
-          set leaf 1
+        incr sinks
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] in $blocks} {
+          continue
+        }
+        if {[$master getName] in $repeaters} {
+          lappend frontier [output_net $iterm]
+          continue
+        }
+        set leaf 1
+        if {[$master getName] in $gates && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend frontier [output_net $iterm]
         }
       }
-      if {!$leaf && [llength $next]} {
+      if {!$leaf && $sinks} {
         lappend trunk $net
-        lappend frontier {*}$next
       }
     }
   }
@@ -292,23 +313,52 @@ proc block_clock_ports {} {
   return $found
 }
 
-# A clock that only hardened blocks take gets a buffer beside each block
-# pin and repeaters on the long wires from the port. The tree builder put
-# one leaf buffer on all four partitions, with a slew of several ns.
+# A clock that only hardened blocks take is built by hand as a balanced
+# binary tree in the band north of the blocks. A buffer stands above each
+# block pin, and each buffer of a level halfway between the two that it
+# drives, so that every pin sees the same wire. The tree builder had put
+# all four partitions on one leaf buffer, with a slew of several ns.
 proc block_clock_tree {port buffer} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
-  set index 0
-  foreach iterm [net_loads $net] {
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set sinks {}
+  foreach iterm [net_loads [[$block findBTerm $port] getNet]] {
     lassign [$iterm getAvgXY] found x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${port}_block_$index -net_name ${port}_block_$index
-    incr index
+    lappend sinks [list [expr {$x / $dbu}] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  puts "Clock tree: $port reaches $index hardened blocks, one buffer each"
+  set blocks_top 0
+  foreach inst [block_instances] {
+    set blocks_top [expr {max($blocks_top, [lindex [box_of $inst] 3])}]
+  }
+  set y [expr {($blocks_top + [[$block getDieArea] yMax] / $dbu) / 2}]
+  set ::clock_branch_count 0
+  clock_branch $port $buffer [lsort -real -index 0 $sinks] $y
+  puts "Clock tree: $port reaches [llength $sinks] hardened blocks through $::clock_branch_count buffers"
+}
+
+# Buffer for sinks sorted by x, fed from the buffers of both halves
+proc clock_branch {port buffer sinks y} {
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] x pins
+  } else {
+    set half [expr {[llength $sinks] / 2}]
+    lassign [clock_branch $port $buffer [lrange $sinks 0 [expr {$half - 1}]] $y] west_x west_pin
+    lassign [clock_branch $port $buffer [lrange $sinks $half end] $y] east_x east_pin
+    set x [expr {($west_x + $east_x) / 2}]
+    set pins [list $west_pin $east_pin]
+  }
+  set name ${port}_tree_[incr ::clock_branch_count]
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+
+  # The new buffer drives the loads' net, under a name that may have gained a number
+  set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  if {[get_property $inst ref_name] ne $buffer} {
+    error "clock branch $name: [get_full_name $driver] drives [lindex $pins 0], not the new buffer"
+  }
+  return [list $x [get_full_name $inst]/A]
 }
 
 # Names of the nets that carry the clock trunk rule
@@ -355,6 +405,95 @@ proc sram_hold_margin {uncertainty} {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       foreach pin {A_CLK B_CLK} {
         lappend pins [get_pins "[$inst getName]/$pin"]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+}
+
+# Shapes of trunk nets below the given layer, farther than margin microns
+# from the net's own pins, as a dict of net name and boxes in DBU
+proc trunk_low_shapes {names layer_name margin} {
+  set block [ord::get_db_block]
+  set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+  set reach [microns $margin]
+  set shapes_on [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set found [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set pins [lmap term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    $shapes_on begin $wire
+    while {[$shapes_on next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set low [expr {$via ne "NULL" && [[$via getBottomLayer] getRoutingLevel] < $level}]
+      } else {
+        set low [expr {[[$shape getTechLayer] getRoutingLevel] < $level}]
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$low && ![boxes_near $box $pins $reach]} {
+        dict lappend found $name $box
+      }
+    }
+  }
+  return $found
+}
+
+proc boxes_near {box boxes reach} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 + $reach && $x2 > $ox1 - $reach && $y1 < $oy2 + $reach && $y2 > $oy1 - $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets among names with a shape within margin microns of one of the boxes
+proc nets_near {names boxes margin} {
+  set block [ord::get_db_block]
+  set reach [microns $margin]
+  set shapes_on [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set found {}
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes_on begin $wire
+    while {[$shapes_on next $shape]} {
+      if {[boxes_near [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $boxes $reach]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Extra hold uncertainty at the clock pins of hardened blocks, for repair
+# sessions only. A partition's scan input kept 0.1 ns of hold on global
+# routes and missed by 0.013 ns at the fast corner once extracted, and by
+# 0.002 ns in sign-off with 0.05 ns more in hand.
+proc block_hold_margin {uncertainty} {
+  set pins {}
+  foreach inst [block_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
   }

@@ -34,9 +34,11 @@ if {[llength [block_instances]]} {
 # comes from the hooks, where they are set.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set trunk [trunk_net_names]
+set detail_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
   hook_trunk_layers $trunk
+  set detail_options [hook_detail_options]
 }
 
 # The platform's own reserve of 0.05 above Metal2, which keeps a third of
@@ -66,12 +68,16 @@ write_guides $stage_dir/${design}_global.guide
 # ----------------------------------------------------------------------------
 
 # The routes are made again in full afterwards: an incremental update kept
-# the overflow that repair buffers brought to the macro corners
+# the overflow that repair buffers brought to the macro corners. Margins as
+# after the tree, setup more, and load and slew again after setup repair,
+# whose rebuffering left a load 1 % over its limit in sign-off.
 pad_masters
-repair_design
-repair_timing -setup -setup_margin 0.05
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin 0.3
+repair_design -cap_margin 15 -slew_margin 15
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 sram_hold_margin 0.15
+block_hold_margin 0.15
 repair_timing -hold -hold_margin 0.1
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 detailed_placement
@@ -93,12 +99,31 @@ if {$antenna_global > 0} {
 # ----------------------------------------------------------------------------
 
 # Trunk nets go first and keep to the layers of their guides
-detailed_route -first_nets $trunk -output_drc $stage_dir/drc_route.rpt -verbose 1
+detailed_route -first_nets $trunk {*}$detail_options -output_drc $stage_dir/drc_route.rpt -verbose 1
+
+# Where trunk wires crowd a pin, a trunk net can still reach it on a lower
+# layer from afar. Such a net and the trunk nets beside it are routed
+# again, ahead of all others, from a wider neighbourhood each round.
+foreach reach {3.0 6.0 10.0} {
+  set low_trunk [trunk_low_shapes $trunk Metal4 3.0]
+  if {![dict size $low_trunk]} {
+    break
+  }
+  set boxes [concat {*}[dict values $low_trunk]]
+  set again [lsort -unique [concat [dict keys $low_trunk] [nets_near $trunk $boxes $reach]]]
+  puts "Route: [dict size $low_trunk] trunk nets below Metal4, [llength $again] routed again: $again"
+  foreach name $again {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  detailed_route -first_nets $again {*}$detail_options -output_drc $stage_dir/drc_trunk.rpt -verbose 1
+}
+set low_trunk [trunk_low_shapes $trunk Metal4 3.0]
+puts "Route: [dict size $low_trunk] trunk nets below Metal4 away from their pins"
 
 set antenna_routed [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 if {$antenna_routed > 0} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -first_nets $trunk -output_drc $stage_dir/drc_antenna.rpt -verbose 1
+  detailed_route -first_nets $trunk {*}$detail_options -output_drc $stage_dir/drc_antenna.rpt -verbose 1
   set antenna_routed [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 }
 puts "Antenna: $antenna_global on global routes, $antenna_routed after detailed routing"

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Outline
-set target_utilization 0.52
 set utilization_window {0.30 0.62}
 set aspect_ratio       2.0
 set edge_margin        20.16
 set channel_width      20.16
+set north_band         60.48
 set strip_min_height   302.4
 set y_grid             15.12
 

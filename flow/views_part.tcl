@@ -20,11 +20,25 @@ close $file
 
 set ::clock_tree_built 1
 read_sdc $stage_dir/${design}_${corner}.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/${design}_${corner}.spef
-read_spef $stage_dir/${design}_${corner}.spef
+# A placed partition has no wires yet, so its views take placement estimates
+if {[info exists ::env(VIEW_ESTIMATES)]} {
+  source $::env(RC_TCL)
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stage_dir/${design}_${corner}.spef
+  read_spef $stage_dir/${design}_${corner}.spef
+}
 
 write_timing_model -library_name ${design}_${corner} $stage_dir/${design}_${corner}.lib
+# Obstructions that cover the whole outline also cover the pins, and the
+# top's router found no way into any of them. The router's own abstract
+# keeps the edge in detail; OpenROAD merges grown shapes instead.
 if {[info exists ::env(ABSTRACT_FILE)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_FILE)
+  set abstract_options {-bloat_factor 10}
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+    set abstract_options [hook_abstract_options]
+  }
+  write_abstract_lef {*}$abstract_options $::env(ABSTRACT_FILE)
 }

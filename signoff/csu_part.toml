@@ -5,10 +5,13 @@
 include = "signoff/csu_part.limits.toml"
 design  = "designs/csu_part.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/csu_part/synth/csu_part.v"
-def   = "build/csu_part/final/csu_part.def"
-gds   = "build/csu_part/final/csu_part.gds"
+synth = "$build/csu_part/synth/csu_part.v"
+def   = "$build/csu_part/final/csu_part.def"
+gds   = "$build/csu_part/final/csu_part.gds"
 
 [[mode]]
 name = "func"
@@ -25,12 +28,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Port budgets, derived from the top's in the specification
 # ----------------------------------------------------------------------------
 
-# module links: the top's 3.6 ns plus 0.4 ns for its stub and clock offset
+# module links: the top's 3.6 ns plus 0.4 ns for its stub, from the clock
+# pin, since the top has no link_clk register to balance against
 [[timing.port]]
 name      = ["mod_*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+against   = "pin"
 
 # stream to the top's first merge level, registered on both sides
 [[timing.port]]
@@ -44,7 +49,14 @@ modes     = ["func"]
 input_ns  = [0.0, 3.90]
 
 [[timing.port]]
-name      = ["mod_*", "str_*", "cfg_*", "scan_*"]
+name      = ["mod_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+against   = "pin"
+
+[[timing.port]]
+name      = ["str_*", "cfg_*", "scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
@@ -64,3 +76,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches four chains by location after global placement, while the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Scan ports in func mode
+# ----------------------------------------------------------------------------
+
+# scan_en is 0 in func, so these ports reach only the scan inputs of the
+# first flops and the scan outputs; they keep the shift budgets
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
