@@ -88,21 +88,20 @@ check-part: place-part
 # Top
 # ----------------------------------------------------------------------------
 
-# The top takes the partition as a black box once views-part has written
-# its views, and else synthesizes it from the RTL; its floorplan needs them.
+# The top takes the partition as a black box by its views
 TOP := $(BUILD)/csu_top
 PART_VIEWS := PART_SLOW_LIB=$(PART)/views/csu_part_slow.lib PART_TYP_LIB=$(PART)/views/csu_part_typ.lib \
               PART_FAST_LIB=$(PART)/views/csu_part_fast.lib PART_LEF=$(PART)/views/csu_part.lef
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(wildcard $(PART)/views/csu_part_slow.lib)
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(PART)/views/csu_part_slow.lib
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
-                    flow/pdn_top.tcl flow/stage_checks.tcl $(wildcard $(PART)/views/csu_part.lef)
+                    flow/pdn_top.tcl flow/stage_checks.tcl $(PART)/views/csu_part.lef
 TOP_PLACE_INPUTS := $(TOP)/floorplan/csu_top.odb constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/place.tcl flow/scan_stitch.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl \
-                    $(wildcard $(PART)/views/csu_part.*) $(wildcard $(PART)/place/scan_chains.rpt)
+                    $(PART)/views/csu_part.lef $(PART)/views/csu_part_slow.lib $(PART)/place/scan_chains.rpt
 
-$(TOP)/synth/inputs.sha: FORCE
+$(TOP)/synth/inputs.sha: $(PART)/views/csu_part.lef FORCE
 	$(call inputs_hash,$(TOP_SYNTH_INPUTS))
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/csu_top.v FORCE

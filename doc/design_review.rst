@@ -34,7 +34,7 @@ R2-1 to R2-6 from the second.
        it full is left out and counted (``delay_drops``). The offset bound has
        a margin.
      - Bench case with the buffer driven full at the largest offset
-     - planned
+     - Met. Case delay_overflow gives the model's 144 drops (bench run 3)
    * - DR-02
      - High
      - One delayed copy a cycle. Copies 100 and 107 both fell due on prompt
@@ -44,7 +44,8 @@ R2-1 to R2-6 from the second.
        of the buffer's prefetched head queue and the prompt-copy FIFO.
      - Bench case with two copies due on one prompt single, workload randoms
        against the model
-     - planned
+     - Met. Case two_copies_due (bench run 2) and the workload's delayed
+       records match the model
    * - DR-03
      - Medium
      - Groups were anchored on their opener. Singles at 0, 4 and 6 (modules 0,
@@ -53,7 +54,7 @@ R2-1 to R2-6 from the second.
      - Sliding group rule. Each new single is compared with every entry, and
        a single beyond the newest member closes the group.
      - Case a_b_c under policies 0, 1 and 2
-     - planned
+     - Met. Cases a_b_c_policy0 to 2 (bench run 2)
    * - DR-04
      - Medium
      - Three head entries gave three pops in four cycles, so a backlogged
@@ -61,7 +62,8 @@ R2-1 to R2-6 from the second.
      - Four head entries a module.
      - Bench run with one module older than all others, one pop a cycle
        measured
-     - planned
+     - Met. Case one_module_older and the drain-rate check of bench run flow,
+       about one single a cycle
    * - DR-05
      - Medium
      - Two full singles filled all 128 record bits and left no room for the
@@ -69,7 +71,7 @@ R2-1 to R2-6 from the second.
      - The second timestamp is a 16-bit signed difference, ``window_width``
        stays below 2^15, and 16 bits hold the type.
      - Record layout, every field decoded by the bench
-     - planned
+     - Met. Every record field is decoded in every bench run
    * - DR-06
      - High
      - The root's reference had no valid bit. After a core reset alone, or a
@@ -79,7 +81,8 @@ R2-1 to R2-6 from the second.
        restart and on root idle.
      - Core reset with module time far ahead, time-base jump, long silence,
        timestamp wrap
-     - planned
+     - Met for late_restart and the reset runs. Case ts_wrap matches on prompt
+       records; its delayed records are open under R2-3
    * - DR-07
      - High
      - A one-domain reset broke the FIFOs. Link reset with pointers 40 and 37
@@ -90,7 +93,7 @@ R2-1 to R2-6 from the second.
        the links, minimum lengths stated.
      - Reset runs alone and together at minimum length, from a random state,
        in each cycle of a crossing, with an access right after each
-     - planned
+     - Met. Bench runs resets (seeds 1 and 2) and sweep_link
    * - DR-08
      - Medium
      - The configuration handshake was reset from one side. A core reset left
@@ -98,7 +101,7 @@ R2-1 to R2-6 from the second.
      - Both ends reset by either reset, reload after core reset with the
        window input held, ``apb_pslverr`` meanwhile.
      - APB run with core reset alone and ``presetn`` alone mid-transfer
-     - planned
+     - Met. Bench runs resets and sweep_config
    * - DR-09
      - Medium
      - A 12-member multiple under policy 1 gives 66 records, and a later group
@@ -106,7 +109,8 @@ R2-1 to R2-6 from the second.
      - One multiple buffer. The window holds when a multiple would close
        while it is occupied. Record-limited rate stated.
      - Bursts of full-depth multiples under policy 1, every pair once
-     - planned
+     - Met. Case full_depth_policy1 (bench run 2); the first-record and
+       multiple-buffer assertions hold in every run
    * - DR-10
      - High
      - Policy 2 searched 66 energy sums at close, about 13 ns against 6.8 ns
@@ -114,7 +118,8 @@ R2-1 to R2-6 from the second.
      - Running best pair, updated the cycle after each join. Resolve in cycle
        2, output register in cycle 4.
      - Placed timing of ``csu_resolve``, five-cycle bound checked by the bench
-     - planned
+     - Five-cycle assertion holds in every run. Top sign-off setup is open on
+       the delayed merge path (record R05)
    * - DR-11
      - High
      - Metal1 rails every 3.78 um fall 0.42 um off the 1.68 um reservation
@@ -123,14 +128,15 @@ R2-1 to R2-6 from the second.
      - Metal4 ladders under the TopMetal1 straps, rising only between
        reserved tracks.
      - Grid check in sign-off, rules report clean at both levels
-     - planned
+     - Partition grid check passes and both rules reports show no reserved-
+       track breach (R04, R05). Top grid check: see R05
    * - DR-12
      - High
      - ``coinc_ready`` fed only a register, so a record taken at edge k was
        presented again and taken twice.
      - ``coinc_ready`` drives the output load enable and skid select directly.
      - Bench with ``coinc_ready`` toggled at random, port timing in sign-off
-     - planned
+     - Met. Bench run with coinc_ready random every cycle; port timing: see R05
    * - DR-13
      - Medium
      - The columns beside the macros carried about 290 nets against about 300
@@ -138,67 +144,77 @@ R2-1 to R2-6 from the second.
      - First two merge levels in each pair band, one stream a pair crosses
        (about 220 nets). Halos counted out of the utilization.
      - Global-route congestion of the partition, no overflow in the columns
-     - planned
+     - Met. Partition global route without overflow after the corner blockages
+       (R04)
    * - DR-14
      - Low
      - The hold into the macros was taken as 1.03 ns, while the Liberty gives
        up to 1.38 ns (address) and 1.20 ns (data).
      - Figures corrected, about two delay cells a pin expected.
      - Hold at the fast and slow corners in sign-off
-     - planned
+     - Partition hold +0.076 ns at every corner in sign-off (R04); top: see R05
    * - R2-1
      - High
-     - Modules idle at the start of a run, all sending at once. The first
-       single merged passed the root before the other modules' idle flags had
-       cleared, and their older singles were dropped as late.
+     - At low rates every other merge input was idle, so the newer single of a
+       true pair (module 0, timestamp 1001) passed the root at once and
+       set the reference. The older single (module 16, timestamp 1000),
+       visible one cycle later, was dropped as late.
      - The undelayed write pointer ends the idle state at once, and the read
        scheduler sees each pointer only after a 16-cycle delay line.
      - Phase cases against the model, ``late_singles`` at 0
-     - planned
+     - Met. Bench run flow, older partner on module 16 arriving after module 0
    * - R2-2
      - Medium
-     - ``presetn`` alone reset the registers but left the core on the
-       programmed values, so readback and behaviour disagreed.
+     - ``presetn`` during the reload after a core reset cleared the request.
+       Nothing repeated it, so the window input stayed held and core-
+       register accesses ended in ``apb_pslverr`` until the next core reset.
+       ``presetn`` alone left the core on the old settings.
      - The synchronized ``presetn`` also sets the reload flag, and the window
        input holds until the reload has arrived.
      - APB run with ``presetn`` alone, records and readback on reset values
-     - planned
+     - Met. Bench run sweep_config, presetn over every cycle of the reload
    * - R2-3
      - Medium
-     - The prompt window held for a full prompt-copy FIFO, so a stall of the
-       delayed window stopped the prompt stream as well.
+     - With 200 copies falling due over 20 prompt singles, the one-copy-a-cycle
+       read port held the delayed window back, the 16-entry prompt-copy
+       FIFO filled, and the prompt window stalled at about 36 singles in
+       200 cycles.
      - The prompt window never waits. A copy that finds the FIFO full is left
        out and counted (``copy_drops``).
      - Prompt-copy FIFO overflow case, prompt records as the model
-     - planned
+     - Fixed as stated; case copy_fifo_overflow. Open: drops under record-
+       limited policy-1 traffic (ts_wrap 5, random_a 9) and 9 against
+       the model's 12
    * - R2-4
      - High
-     - A core reset alone between two beats cleared the beat count while the
-       sender went on, misframing every later single. ``mod_ready`` could also
-       fall within a link cycle.
+     - ``core_rst_n`` alone let ``mod_ready`` fall at any point of the link cycle, so a
+       sender could advance on a beat that ``csu_link_rx`` did not take, and
+       every later single was misframed.
      - The core reset leaves the beat count and held single alone and reaches
        ``mod_ready`` through a ``link_clk`` synchronizer.
      - Core reset in each cycle of a single's two beats
-     - planned
+     - Met. Bench run sweep_link, core reset over every link beat
    * - R2-5
      - High
-     - A link reset alone left singles in the heads and merge nodes and the old
-       reference at the root, so the restarted modules' singles were dropped
-       as late.
+     - A link reset shorter than ``idle_cycles`` cleared the FIFOs and heads but
+       not the merge nodes, so an old single with a late timestamp
+       blocked the restarted stream until that stream caught up.
      - The synchronized link reset clears the read side, heads and merge nodes
        of both levels and the reference, and the first single after it is a
        counted restart.
      - Link reset alone in mid-traffic, senders restarting at time 0
-     - planned
+     - Met. Bench reset runs, link reset alone with the senders restarting at
+       time 0
    * - R2-6
      - High
-     - The delayed window paired both orders, which covered twice the time
-       range of the prompt window and doubled the randoms.
+     - The delayed window paired both orders in a merged stream of twice the
+       singles density, so it counted twice the randoms and judged
+       multiples on the wrong density.
      - Pairs count only with the delayed copy first. Grouping from delayed
        copies before and prompt singles after is not done, so the delayed
        window's group sizes do not follow the prompt window's statistics.
      - Directed case with both orders in one delayed group
-     - planned (pairs), open (grouping)
+     - Pairs fixed and checked in every case. Grouping statistics open
 
 The review found no fault at the wrap of the FIFO pointers, in the port
 budgets once the edge registers are placed, in the partition's area at 52%, or

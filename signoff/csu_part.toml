@@ -88,3 +88,29 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_pair[*].u_fifo_read.read_gray", "g_pair[*].u_fifo_write.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage[1]", "u_link_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset reaches the other domain as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_link_reset_sync.stage"]
+reason = "port reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage"]
+reason = "port reset, asserted asynchronously and released through the reset synchronizer"

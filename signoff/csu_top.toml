@@ -73,3 +73,36 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.load_request", "u_cfg_sync.load_ack", "u_cfg_sync.reload_request",
+          "u_cfg_sync.apb_ready", "u_counters.snapshot_request", "u_counters.snapshot_ack"]
+reason = "request and acknowledge toggles of the configuration transfer and the counter snapshot, and the APB end's out-of-reset level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_apb"]
+to     = ["u_cfg_sync.cfg"]
+reason = "configuration held stable in the APB domain and loaded under an enable that follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.snapshot_core"]
+to     = ["u_counters.snapshot_data"]
+reason = "snapshot held stable in the core domain and copied under an enable that follows from the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "link_rst_n"]
+to     = ["u_part*.core_rst_n", "u_part*.link_rst_n"]
+reason = "the port resets pass to the partitions' own reset synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn", "core_rst_n", "link_rst_n"]
+reason = "port resets, asserted asynchronously and released through reset synchronizers"
