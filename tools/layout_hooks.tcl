@@ -17,9 +17,11 @@ proc hook_detail_options {} {
   return {-no_timing}
 }
 
-# The partition's abstract merges grown shapes and closes its inside, but
-# keeps 2 um at the edge in detail, so that the pins stay open. With
-# -bloat_occupied_layers the edge detail is ignored.
+# The partition's abstract closes its inside, but keeps 2 um at the edge in
+# detail, so that the pins stay open. With -bloat_occupied_layers the edge
+# detail is ignored. The edge shapes are written as they are: grown by 10,
+# they reached the south end of every north pin, and the top's router broke
+# Metal4 spacing there with a side jog into two pins at the end of a module.
 proc hook_abstract_options {} {
-  return {-bloat_factor 10 -edge_detail 2}
+  return {-bloat_factor 0 -edge_detail 2}
 }
