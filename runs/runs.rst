@@ -16,4 +16,8 @@ R01     both       synthesis   26f6d7f     +0.01     0.00      n/a        n/a   
 R02     csu_part   placement   26f6d7f     -1.02     -3.79     -0.24      n/a       n/a          840 x 1,693 um
 R02     csu_part   placement   26f6d7f     +0.61     0.00      -0.32      n/a       n/a          975 x 1,452 um
 R03     csu_top    placement   26f6d7f     +0.27     0.00      -0.65      n/a       n/a          4,002 x 2,011 um
+R04     csu_part   route       61a0438     +0.394    0.00      +0.073     0         0            965,678 um2 cells
+R05     csu_top    route       1e0cb0c     -0.156    -0.568    +0.047     0         0            4,002 x 2,011 um
+R05     csu_top    route       4dbf54b     -0.534    -2.609    +0.060     0         0            4,002 x 2,011 um
+R06     csu_part   sign-off    7592c66     +0.431    0.00      +0.071     0         0            585,964 um2 cells
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
