@@ -419,6 +419,10 @@ The first record of a group is presented on ``coinc_data`` within five core
 cycles of the cycle in which the single that closes the group enters the
 window stage, while ``coinc_ready`` is high and no earlier record waits. Later
 records of a multiple follow from one multiple buffer, one a cycle at most.
+The delayed window's records queue four deep. While the prompt-copy FIFO is
+at least half full, delayed records go first at the output, except a prompt
+first record that no earlier record holds, so that the delayed window drains
+its backlog.
 
 The prompt window holds its input, with no single lost, in three cases:
 

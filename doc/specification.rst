@@ -217,10 +217,11 @@ the prompt window (0 to ``window_width``).
 Window depth
 ------------
 
-``WINDOW_DEPTH`` is a localparam in ``rtl/csu_pkg.sv``. Its starting value is
+``WINDOW_DEPTH`` is a localparam in ``rtl/csu_pkg.sv``. Its starting value was
 12, and the accepted range is 8 to 16. It is set once after the first
 synthesis to the value that comes nearest the planned size, and throughput
-does not depend on it.
+does not depend on it. The first synthesis gave the top's own logic 43,704
+cells at 8, 53,415 at 12 and 64,318 at 16, so the depth is 8 (run record R01).
 
 Clocks, resets and modes
 ========================
@@ -681,8 +682,7 @@ budget, with a register stage in the strip in front of the farther partitions.
 Sizes
 =====
 
-The sizes are planned and will be replaced by the figures of the first
-synthesis and layout.
+The planned sizes are listed below, followed by the measured ones.
 
 ============  ===========  ======  ==========================
 Level         Cells        Macros  Area
@@ -691,6 +691,19 @@ Level         Cells        Macros  Area
 ``csu_top``   15,000 own   2       strip 1.20 mm2
 Whole         83,000       18      5.99 mm2 (3,460 x 1,730 um)
 ============  ===========  ======  ==========================
+
+The measured sizes come from the first synthesis and the layouts of run
+records R01, R03 and R05. The partition is wider than planned so that four
+of them and the top strip keep the outline at 2:1 (R03), and the top has a
+60.48 um band with rows above the partitions (R05).
+
+============  ================  ======  ====================================
+Level         Cells (synth.)    Macros  Outline
+============  ================  ======  ====================================
+``csu_part``  19,663            4       1.42 mm2 (975.36 x 1,451.52 um)
+``csu_top``   43,036 own        2       strip 478.8 um tall
+Whole         121,688           18      8.05 mm2 (4,002.24 x 2,010.96 um)
+============  ================  ======  ====================================
 
 Verification
 ============
