@@ -5,6 +5,10 @@
 SYNTHESIS := gatesyn
 LAYOUT    := laypnr
 
+# Install locations of the PDK and of the OpenROAD flow platforms
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
