@@ -20,4 +20,6 @@ R04     csu_part   route       61a0438     +0.394    0.00      +0.073     0     
 R05     csu_top    route       1e0cb0c     -0.156    -0.568    +0.047     0         0            4,002 x 2,011 um
 R05     csu_top    route       4dbf54b     -0.534    -2.609    +0.060     0         0            4,002 x 2,011 um
 R06     csu_part   sign-off    7592c66     +0.431    0.00      +0.071     0         0            585,964 um2 cells
+R07     csu_part   placement   7592c66     +0.47     0.00      -0.32      n/a       n/a          current RTL, scan stitched
+R07     csu_top    placement   7592c66     +0.53     0.00      -0.63      n/a       n/a          current RTL, scan stitched
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
