@@ -78,6 +78,9 @@ block_hold_margin 0.15
 repair_timing -hold -hold_margin 0.1
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Hold repair sizes drivers down without the load margin
+repair_design -cap_margin 15 -slew_margin 15
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/placement_faults.rpt

@@ -80,6 +80,10 @@ sram_hold_margin 0.15
 block_hold_margin 0.15
 repair_timing -hold -hold_margin 0.1
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Hold repair sizes drivers down without the load margin. One buf_1 was
+# left on a 1.2 mm wire at 345 fF in sign-off, so loads are repaired last.
+repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 
 clear_congestion_report $stage_dir/congestion.rpt
