@@ -422,7 +422,40 @@ module csu_window
   always_ff @(posedge clk) begin
     s1_data         <= {lane_data[1], lane_data[0]};
     s1_partner_slot <= {partner_slot_1, partner_slot_0};
-    s1_partner_data <= {partner_1, partner_0};
+  end
+
+  // The delayed window takes the partner's data from the entries one cycle
+  // late, to keep the partner select out of the lane compares. The entries
+  // still hold it then, as a lane 1 partner in slot_0 is lane 0 itself,
+  // written there in cycle 0. Only slot 0 can be lost, to a lane 1 that
+  // opens the next group, so its earlier content is kept for lane 0.
+  if (DELAYED) begin : g_late_partner
+    logic [DEPTH-1:0] pick_0;
+    logic [DEPTH-1:0] pick_1;
+    logic [63:0]      slot_0_before;
+    logic [63:0]      late_0;
+    logic [63:0]      late_1;
+
+    always_ff @(posedge clk) begin
+      pick_0        <= best_0;
+      pick_1        <= best_1;
+      slot_0_before <= entry_data[0];
+    end
+
+    always_comb begin
+      late_0 = slot_0_before & {64{pick_0[0]}};
+      late_1 = entry_data[0] & {64{pick_1[0]}};
+      for (int i = 1; i < DEPTH; i++) begin
+        late_0 = late_0 | (entry_data[i] & {64{pick_0[i]}});
+        late_1 = late_1 | (entry_data[i] & {64{pick_1[i]}});
+      end
+    end
+
+    assign s1_partner_data = {late_1, late_0};
+  end else begin : g_early_partner
+    always_ff @(posedge clk) begin
+      s1_partner_data <= {partner_1, partner_0};
+    end
   end
 
   // ==========================================================================
