@@ -132,8 +132,11 @@ module csu_record_out (
     end
 
     // Each slot's bank is loaded through its own clock gate
+    // A register of its own per slot, not an array element, since each is
+    // written on its own gated clock
     for (genvar k = 0; k < DEPTH; k++) begin : g_slot
-      logic slot_clk;
+      logic         slot_clk;
+      logic [127:0] slot_data;
 
       csu_clock_gate u_gate (
         .clk       (clk),
@@ -143,8 +146,10 @@ module csu_record_out (
       );
 
       always_ff @(posedge slot_clk) begin
-        data[k] <= push_data[w];
+        slot_data <= push_data[w];
       end
+
+      assign data[k] = slot_data;
     end
 
     assign head_data[w]    = data[read_slot];

@@ -113,6 +113,7 @@ flat_run = rm -f $(FLAT)/$(1).txt; \
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(call flat_netlist,csu_part) $(call flat_netlist,csu_top)
+	@mkdir -p $(FLAT)
 	@status=0; $(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(call flat_spef,csu_part,$(word 2,$(subst _, ,$(run)))))) exit $$status
 
 # The top's parasitics read in place of the partition's must fail

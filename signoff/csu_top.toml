@@ -106,3 +106,12 @@ reason = "the port resets pass to the partitions' own reset synchronizers, which
 scheme = "reset"
 from   = ["presetn", "core_rst_n", "link_rst_n"]
 reason = "port resets, asserted asynchronously and released through reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "the APB slave has no wait states, so apb_pready is tied to 1"
