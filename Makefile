@@ -344,6 +344,6 @@ signoff: handoff
 # Small pictures for the documents, made from the final layouts
 .PHONY: doc-pictures
 doc-pictures: final-part final-top
-	$(foreach level,csu_part csu_top,$(PART_VIEWS) QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=360 \
+	$(foreach level,csu_part csu_top,$(PART_VIEWS) QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=480 \
 	  DEF_FILE=$(BUILD)/$(level)/final/$(level).def IMAGE_FILE=doc/pictures/$(level).png \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(level)/final/doc_picture.log 2>&1 &&) true

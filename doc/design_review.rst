@@ -118,8 +118,8 @@ R2-1 to R2-6 from the second.
      - Running best pair, updated the cycle after each join. Resolve in cycle
        2, output register in cycle 4.
      - Placed timing of ``csu_resolve``, five-cycle bound checked by the bench
-     - Five-cycle assertion holds in every run. Top sign-off setup is open on
-       the delayed merge path (record R05)
+     - Five-cycle assertion holds in every run. Top sign-off setup misses by
+       0.0013 ns on one copy-FIFO path, listed open (run record R08)
    * - DR-11
      - High
      - Metal1 rails every 3.78 um fall 0.42 um off the 1.68 um reservation
@@ -128,15 +128,16 @@ R2-1 to R2-6 from the second.
      - Metal4 ladders under the TopMetal1 straps, rising only between
        reserved tracks.
      - Grid check in sign-off, rules report clean at both levels
-     - Partition grid check passes and both rules reports show no reserved-
-       track breach (R04, R05). Top grid check: see R05
+     - Met. Grid check passes at both levels (R06, R08); rules reports show no
+       reserved-track breach at either level (R08)
    * - DR-12
      - High
      - ``coinc_ready`` fed only a register, so a record taken at edge k was
        presented again and taken twice.
      - ``coinc_ready`` drives the output load enable and skid select directly.
      - Bench with ``coinc_ready`` toggled at random, port timing in sign-off
-     - Met. Bench run with coinc_ready random every cycle; port timing: see R05
+     - Met. Bench run with coinc_ready random every cycle; port budgets and
+       clocks pass in top sign-off (R08)
    * - DR-13
      - Medium
      - The columns beside the macros carried about 290 nets against about 300
@@ -152,7 +153,8 @@ R2-1 to R2-6 from the second.
        up to 1.38 ns (address) and 1.20 ns (data).
      - Figures corrected, about two delay cells a pin expected.
      - Hold at the fast and slow corners in sign-off
-     - Partition hold +0.076 ns at every corner in sign-off (R04); top: see R05
+     - Met. Sign-off hold at every corner: partition +0.071 ns (R06), top
+       passes (R08)
    * - R2-1
      - High
      - At low rates every other merge input was idle, so the newer single of a

@@ -22,4 +22,6 @@ R05     csu_top    route       4dbf54b     -0.534    -2.609    +0.060     0     
 R06     csu_part   sign-off    7592c66     +0.431    0.00      +0.071     0         0            585,964 um2 cells
 R07     csu_part   placement   7592c66     +0.47     0.00      -0.32      n/a       n/a          current RTL, scan stitched
 R07     csu_top    placement   7592c66     +0.53     0.00      -0.63      n/a       n/a          current RTL, scan stitched
+R08     csu_top    sign-off    e99da2c     -0.554    n/a       n/a        0         0            rtl check could not run
+R08     csu_top    sign-off    ddf09c5     -0.0013   -0.0013   +0.05      0         0            4,002 x 2,011 um
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
