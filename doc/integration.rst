@@ -54,8 +54,11 @@ Reserved Metal5 tracks
 One Metal5 track in four is kept free across the whole outline for chip-level
 routes. The reserved tracks run east-west and repeat every 1.68 um in y. The
 block's own wires and power straps never use them, and the block's abstract
-leaves them open. The reserved-track view, handed over with the abstract,
-shows their exact positions over the outline.
+leaves them open. The reserved-track view of each level
+(``build/handoff/lef/csu_top_reserved.lef`` and ``csu_part_reserved.lef``)
+is a LEF cover macro of the outline, placed at the block's origin, whose
+Metal5 obstructions mark the reserved tracks at 1.68 um pitch from the lower
+edge.
 
 Power
 =====
@@ -101,12 +104,15 @@ The Makefile builds the hand-off views from the routed databases into
 Folder                             Content
 =================================  ============================================
 ``build/handoff/gds``              GDS of ``csu_top`` with the partitions merged
-``build/handoff/lef``              LEF abstracts of ``csu_top`` and ``csu_part``
-``build/handoff/lib``              Liberty timing models at each corner
+``build/handoff/lef``              LEF abstract of ``csu_part`` and the
+                                   reserved-track views of both levels
+``build/handoff/lib``              Liberty timing models of ``csu_part`` at
+                                   each corner
 ``build/handoff/netlist``          Verilog netlists of both levels
 ``build/handoff/spef``             Extracted parasitics of both levels
 ``build/handoff/sdc``              Constraints of both levels by mode (``func``,
                                    ``shift``)
 =================================  ============================================
 
-The rules reports of both levels are handed over with these views.
+The rules reports of both levels are handed over with these views. The
+top's own abstract and timing models are not built yet.
