@@ -497,7 +497,11 @@ def write_readme(rows):
         "tick less than its delay_offset, so that each prompt single releases one",
         "delayed copy and the delayed window keeps up at two items a cycle.",
         "",
-        "Other folders under tests/cases/ are not written by the model.",
+        "Other folders under tests/cases/ are not written by the model. They",
+        "hold small hand-written bad inputs of the project's own layout checks:",
+        "bad_floorplan and bad_measure (floorplan check and measure),",
+        "bad_stage (stage report check; its floorplan.log is one typed line, not",
+        "a tool log) and rules_routed (rules report and reserved-track view).",
         "",
     ]
     with open(os.path.join(CASE_ROOT, "README.rst"), "w", encoding="ascii") as handle:
