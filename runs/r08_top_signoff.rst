@@ -9,7 +9,9 @@ R08 Top sign-off
 ------
 
 Both levels were built from a clean folder with commit ddf09c5 (``make
-final-top views-part``, 2 min 19 s on four threads), and the whole sign-off of
+final-top views-part``, 2 min 19 s on four threads; the synthesis report
+gives 19,667 cells for the partition and 42,702 for the top's own logic),
+and the whole sign-off of
 ``csu_top`` ran on that layout with ``-j 8``. The project's own scripts ran
 on the same build.
 
