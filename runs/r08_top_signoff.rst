@@ -30,7 +30,10 @@ at the slow corner rose from -0.189 to +0.331 ns.
 3. Result
 ---------
 
-The report's lines are these (DRC is given in section 4):
+The report's lines are these. The DRC check was still running when this
+record was written, 57 minutes into the deck: its back-end rule tables and
+three of its six extra rule groups had finished with no violation, and the
+front-end and well tables and the other three extra groups had not.
 
 .. code-block:: text
 
