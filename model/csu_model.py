@@ -4,19 +4,30 @@
 """Reference model of the coincidence sorter, from the interface specification.
 
 The model takes the register settings and a list of phases, each a list of
-singles, and returns the records of both windows and the eleven counters.
-It works on the order of events, not on cycles. Where the outcome depends on
-cycle timing it makes the following assumptions, and ``timing_variants``
-lists the alternatives that a case must be insensitive to.
+singles, with link resets between them, and returns the records of both
+windows and the eleven counters. It works on the order of events, not on
+cycles. Where the outcome depends on cycle timing it makes the following
+assumptions, and ``timing_variants`` lists the alternatives that a case must
+be insensitive to.
 
-* A run starts after a core reset and has no reset within it, so its first
-  single only loads the root reference. Link resets are not modelled.
+* A run starts after a core reset, so its first single only loads the root
+  reference. A link reset (``LinkReset``) comes between two phases or after
+  the last one, either once the phase before it has drained or while that
+  phase is stopped behind the first module that has sent its last single.
+  In the second case every later single of the phase is lost. The reset
+  leaves the reference invalid, so the next single at the root is a
+  restart, and it leaves the windows and the delay buffer as they are.
+* A link reset clears the idle timers, so every module stays non-idle for
+  ``idle_cycles`` after it. A phase sent straight after the reset is
+  therefore merged in time order like any other phase.
 * Every module that sends in a phase leaves its idle state before any single
   of that phase is visible to the merge, so the merge within a phase is exact:
   time order, equal timestamps by module number. A module that runs empty
   within a phase stays non-idle because idle_cycles is large.
 * Between phases every module is idle, both windows have closed their groups,
-  and the delayed window has taken every released copy and prompt copy.
+  and the delayed window has taken every released copy and prompt copy. After
+  a link reset the windows may instead close their groups at the restart,
+  which gives the same records.
 * A restart is expected only at the first single of a phase. A restart while
   copies wait for the delayed window is reported as timing dependent.
 * A restart single rejected by the energy gate still restarts the time base.
@@ -323,6 +334,35 @@ def merge_phase(singles):
         merged.append(queues[oldest].popleft())
 
 
+def backlog_reach(ordered):
+    """Singles of a merged phase that pass the root before the merge stops.
+
+    The merge stops behind the first module that has sent its last single of
+    the phase while others still have singles, until that module turns idle.
+    """
+    last_of_module = {single.module: index for index, single in enumerate(ordered)}
+    for index, single in enumerate(ordered[:-1]):
+        if last_of_module[single.module] == index:
+            return index + 1
+    raise ValueError("phase never stops the merge, so no link reset can cut it")
+
+
+# ----------------------------------------------------------------------------
+# Link reset
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class LinkReset:
+    """A link reset after the phase before it in a run's list.
+
+    With backed_up set, the reset comes while the merge is stopped behind
+    the first module that has sent its last single (``backlog_reach``), and
+    the later singles of the phase, held in the links, FIFOs, heads and merge
+    nodes, are lost. Otherwise it comes once the phase has drained.
+    """
+    backed_up: bool = False
+
+
 # ----------------------------------------------------------------------------
 # Core model
 # ----------------------------------------------------------------------------
@@ -377,6 +417,7 @@ class Core:
         self.prompt_window = Window(config, depth, delayed=False)
         self.delayed_window = Window(config, depth, delayed=True)
         self.reference = None
+        self.restart_armed = False
         self.newest = None
         self.delay_buffer = deque()
         self.pending = deque()
@@ -416,6 +457,9 @@ class Core:
         """Return 'late', 'restart', 'load' or 'pass' and update the reference."""
         if self.reference is None:
             self.reference = single.ts
+            if self.restart_armed:
+                self.restart_armed = False
+                return "restart"
             return "load"
         difference = signed_difference(self.reference, single.ts)
         if difference > 0 and difference > self.config.restart_ticks:
@@ -425,6 +469,11 @@ class Core:
             return "late"
         self.reference = single.ts
         return "pass"
+
+    def link_reset(self):
+        """Invalidate the reference and arm a restart on the next single."""
+        self.reference = None
+        self.restart_armed = True
 
     def restart(self):
         self.prompt_window.close()
@@ -476,10 +525,12 @@ class Core:
         self.max_copy_occupancy = max(self.max_copy_occupancy, self.copy_count)
         self.pending.append((self.cycle + self.timing.latency, Member(single, single.ts)))
 
-    def run_phase(self, singles):
+    def run_phase(self, singles, backed_up=False):
         self.cycle = 0
         arrival = 0
         ordered = merge_phase(singles)
+        if backed_up:
+            ordered = ordered[:backlog_reach(ordered)]
         last_of_module = {single.module: index for index, single in enumerate(ordered)}
         resume = 0
         for index, single in enumerate(ordered):
@@ -526,10 +577,20 @@ class Core:
 
 
 def run(config, phases, depth=None, timing=NOMINAL):
-    """Expected records and counters for phases sent after a core reset."""
+    """Expected records and counters for phases sent after a core reset.
+
+    phases holds lists of singles and ``LinkReset`` items between or after
+    them. A backed-up link reset must follow a phase directly.
+    """
     core = Core(config, WINDOW_DEPTH if depth is None else depth, timing)
-    for singles in phases:
-        core.run_phase(singles)
+    for index, item in enumerate(phases):
+        following = phases[index + 1] if index + 1 < len(phases) else None
+        if isinstance(item, LinkReset):
+            if item.backed_up and (index == 0 or isinstance(phases[index - 1], LinkReset)):
+                raise ValueError("a backed-up link reset must follow a phase")
+            core.link_reset()
+        else:
+            core.run_phase(item, isinstance(following, LinkReset) and following.backed_up)
     return core.result()
 
 

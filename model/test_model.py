@@ -5,11 +5,12 @@
 import os
 import sys
 import unittest
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import csu_model as model
-from csu_model import Config, Single, decode_record, run
+from csu_model import Config, LinkReset, Single, decode_record, run
 
 
 def pairs_of(records):
@@ -142,6 +143,75 @@ class RootTest(unittest.TestCase):
         result = run(config, [singles])
         self.assertEqual(result.counters["window_overflows"], 1)
         self.assertEqual(len(result.prompt), depth * (depth - 1) // 2 + 1)
+
+
+class LinkResetTest(unittest.TestCase):
+    config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
+
+    def test_next_single_restarts(self):
+        phases = [[Single(0, 1000), Single(16, 1002)], LinkReset(),
+                  [Single(3, 2000), Single(19, 2001)]]
+        result = run(self.config, phases)
+        self.assertEqual(result.counters["restarts"], 1)
+        self.assertEqual(result.counters["singles_in"], 4)
+        self.assertEqual(pairs_of(result.prompt), [(0, 16), (3, 19)])
+        self.assertEqual(model.timing_dependence(self.config, phases), [])
+
+    def test_restart_with_restarts_off(self):
+        # Older by one tick is late without the reset and a restart after it
+        config = replace(self.config, restart_ticks=0xFFFF_FFFF)
+        before = [Single(0, 5000)]
+        after = [Single(1, 4999), Single(2, 4999)]
+        plain = run(config, [before, after])
+        self.assertEqual((plain.counters["late_singles"], plain.counters["restarts"]), (2, 0))
+        reset = run(config, [before, LinkReset(), after])
+        self.assertEqual((reset.counters["late_singles"], reset.counters["restarts"]), (0, 1))
+        self.assertEqual(reset.counters["singles_in"], 3)
+
+    def test_restart_empties_delay_buffer(self):
+        # Copies 1100 and 1102 fall due on prompts 1101 and 1102 and pair with them
+        before = [Single(0, 1000), Single(16, 1002)]
+        after = [Single(8, 1101), Single(24, 1102), Single(8, 1300)]
+        plain = run(self.config, [before, after])
+        self.assertEqual(pairs_of(plain.delayed), [(0, 8), (0, 24), (16, 24)])
+        reset = run(self.config, [before, LinkReset(), after])
+        self.assertEqual(reset.delayed, [])
+        self.assertEqual(reset.counters["delay_drops"], 0)
+
+    def test_rejected_restart_single(self):
+        config = replace(self.config, energy_low=10, energy_high=1000)
+        phases = [[Single(0, 50, energy=500)], LinkReset(),
+                  [Single(1, 60, energy=2000), Single(2, 61, energy=500)]]
+        result = run(config, phases)
+        self.assertEqual(result.counters["restarts"], 1)
+        self.assertEqual(result.counters["energy_rejects"], 1)
+        self.assertEqual(result.counters["singles_in"], 2)
+
+    def test_resets_in_a_row_and_at_the_end(self):
+        phases = [[Single(0, 10)], LinkReset(), LinkReset(), [Single(1, 20)], LinkReset()]
+        result = run(self.config, phases)
+        self.assertEqual(result.counters["restarts"], 1)
+        self.assertEqual(result.counters["singles_in"], 2)
+
+    def test_backed_up_reset_cuts_phase(self):
+        # Module 5 runs out at tick 4 while modules 0 and 16 have later singles
+        phase = [Single(0, 0), Single(5, 4), Single(0, 10), Single(16, 11), Single(0, 30)]
+        self.assertEqual(model.backlog_reach(model.merge_phase(phase)), 2)
+        result = run(self.config, [phase, LinkReset(backed_up=True)])
+        self.assertEqual(result.counters["singles_in"], 2)
+        self.assertEqual(result.counters["restarts"], 0)
+        self.assertEqual(pairs_of(result.prompt), [(0, 5)])
+
+        after = [Single(9, 2), Single(25, 3)]
+        result = run(self.config, [phase, LinkReset(backed_up=True), after])
+        self.assertEqual((result.counters["singles_in"], result.counters["restarts"]), (4, 1))
+        self.assertEqual(pairs_of(result.prompt), [(0, 5), (9, 25)])
+
+    def test_backed_up_reset_needs_a_stop(self):
+        with self.assertRaises(ValueError):
+            model.backlog_reach(model.merge_phase([Single(3, 1), Single(3, 2)]))
+        with self.assertRaises(ValueError):
+            run(self.config, [LinkReset(backed_up=True), [Single(0, 1)]])
 
 
 if __name__ == "__main__":
