@@ -80,7 +80,8 @@
       "+test=resets +seed=2 +gaps",
       "+test=sweep_config",
       "+test=sweep_link",
-      "+test=flow"
+      "+test=flow",
+      "+test=apb_reload"
     ]
   },
   "spec": "doc/specification.rst",
