@@ -396,12 +396,13 @@ signoff: handoff
 	$(MAKE) own-checks release-pictures
 
 # The release starts from an empty build folder and applies the release
-# bars, under which an open item fails
+# bars, under which an open item fails. It compares its figures with
+# runs/signoff.csv, which only a run of its own (make signoff) may write.
 release:
 	@if [ -n "$$(ls -A $(BUILD)/ 2>/dev/null)" ]; then echo "release: $(BUILD) is not empty"; exit 1; fi
 	$(MAKE) handoff
-	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --release --record
-	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --release --record
+	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --release
+	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --release
 	$(MAKE) own-checks release-pictures
 
 own-checks:
