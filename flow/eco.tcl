@@ -10,6 +10,7 @@ set started   [clock seconds]
 source $flow_dir/libraries.tcl
 source $flow_dir/floorplan_procs.tcl
 source $flow_dir/layout_procs.tcl
+source $flow_dir/clock_align.tcl
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,51 +22,8 @@ set block [ord::get_db_block]
 # Parasitics at sign-off's corners
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts with the nominal rules and scales capacitance alone by
-# corner, through the C_UNIT of each SPEF file. Resistance stays nominal.
-set capacitance_scale {slow 1.12 fast 0.88}
-
-# Sign-off also extracts with the kit's via resistances, in ohms a cut,
-# which exceed the technology LEF's several times. A 1.4 mm Metal2 and
-# Metal3 net of the top then came to 5.4 kOhm in place of 1.3, and its far
-# end slewed at 2.72 ns where this stage had seen 1.61.
-set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick when they are read. Read before the parasitics,
-# they picked a register 0.08 ns early at the slow corner, so they are read
-# again on the extracted wires, and the parasitics once more after them, as
-# a load set in the constraints is timed wrongly until then.
-proc read_corner_parasitics {stage_dir design scale} {
-  foreach {layer ohms} $::via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stage_dir/${design}_nominal.spef
-  set file [open $stage_dir/${design}_nominal.spef]
-  set text [read $file]
-  close $file
-  file delete $stage_dir/${design}_nominal.spef
-  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
-    error "no capacitance unit of 1 PF in the extracted SPEF"
-  }
-  foreach corner $::flow_corners {
-    set file [open $stage_dir/${design}_${corner}.spef w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scale $corner] PF"]
-    close $file
-  }
-  unset text
-
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $stage_dir/${design}_${corner}.spef
-  }
-  read_sdc $::env(SDC_FILE)
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $stage_dir/${design}_${corner}.spef
-  }
-}
-
-read_corner_parasitics $stage_dir $design $capacitance_scale
+source $flow_dir/parasitics.tcl
+read_corner_parasitics $stage_dir $design $::flow_corners $::env(SDC_FILE)
 slack_summary $stage_dir/slack_before.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_end_before.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/hold_end_before.rpt
@@ -88,11 +46,35 @@ set load_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: worst setup %.3f ns against %.2f, worst hold %.3f ns against %.2f, %d slew and %d load misses" \
   $setup_worst $setup_trigger $hold_worst $hold_trigger $slew_misses $load_misses]
 
+# The level's tree is balanced on placement estimates, which read the top's
+# deep core_clk tree 0.34 ns short of the extracted one, while the short
+# branches to the partitions' clock pins came out only 0.07 ns later. The
+# partitions' registers then ran up to 0.5 ns ahead of the top's, and the
+# core_clk skew over both levels reached 0.81 ns against 0.6. At sign-off's
+# parasitics each partition's latest register, by its view's longest clock
+# tree path, is brought back to within 0.05 ns of the level's own latest
+# flip-flop by buffers ahead of its clock pin.
+set clock_lag_limit 0.05
+set late_derate     1.05
+set clock_lags [dict create]
+if {[llength [block_instances]] && [info exists ::env(PART_SLOW_LIB)]} {
+  set clock_lags [block_clock_lag core_clk $::env(PART_SLOW_LIB) $late_derate]
+  dict for {name lag} $clock_lags {
+    puts [format "ECO: %s core_clk %.3f ns ahead of the level's latest flip-flop" $name $lag]
+  }
+}
+set clock_misses 0
+foreach lag [dict values $clock_lags] {
+  if {$lag > $clock_lag_limit} {
+    incr clock_misses
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Unchanged layout
 # ----------------------------------------------------------------------------
 
-if {$setup_worst >= $setup_trigger && $hold_worst >= $hold_trigger && !$slew_misses && !$load_misses} {
+if {$setup_worst >= $setup_trigger && $hold_worst >= $hold_trigger && !$slew_misses && !$load_misses && !$clock_misses} {
   puts "ECO: no miss, routed layout kept"
   # The copy keeps the routed file's date, which make would take as stale
   file copy -force $::env(IN_DB) $stage_dir/${design}.odb
@@ -156,6 +138,60 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -start_incremental
+
+# Clock delay ahead of the partitions, one buffer at a time. The buffers
+# stand beside the tree's driver of the partition's branch, so that the
+# branch keeps its own route on Metal4 and Metal5 to the partition's pin.
+# Beside the pin, the buffers' last net reached it on Metal3.
+set dbu [$block getDbUnitsPerMicron]
+dict for {name lag} $clock_lags {
+  set branch [[$block findITerm $name/core_clk] getNet]
+  set driver {}
+  foreach iterm [$branch getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+      error "the core_clk branch of $name drives [[$iterm getInst] getName] as well"
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver of the core_clk branch of $name"
+  }
+  foreach term [[$driver getMaster] getMTerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      set output [$driver findITerm [$term getName]]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set count 0
+  while {$lag > $clock_lag_limit} {
+    if {[incr count] > 8} {
+      error "core_clk of $name still $lag ns ahead after eight buffers"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$output getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    set lag [dict get [block_clock_lag core_clk $::env(PART_SLOW_LIB) $late_derate] $name]
+  }
+  if {$count} {
+    puts [format "ECO: %d buffers ahead of %s/core_clk beside %s, now %.3f ns ahead" \
+      $count $name [$driver getName] $lag]
+  }
+}
+
+# The nets to the partitions carry the trunk rule, as the tree's own do
+if {[dict size $clock_lags]} {
+  foreach net [clock_trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+  set trunk [trunk_net_names]
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    hook_trunk_layers $trunk
+  }
+}
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -311,7 +347,7 @@ write_def $stage_dir/${design}.def
 if {[llength $margin_pins]} {
   unset_clock_uncertainty -hold $margin_pins
 }
-read_corner_parasitics $stage_dir $design $capacitance_scale
+read_corner_parasitics $stage_dir $design $::flow_corners $::env(SDC_FILE)
 slack_summary $stage_dir/slack_after.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_end_after.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/hold_end_after.rpt

@@ -13,9 +13,9 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/${design}_${corner}.spef
-read_spef $stage_dir/${design}_${corner}.spef
+# At sign-off's parasitics, as the ECO stage and the timing views
+source $flow_dir/parasitics.tcl
+read_corner_parasitics $stage_dir $design [list $corner] $::env(SDC_FILE)
 
 slack_summary $stage_dir/slack_${corner}.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_end_${corner}.rpt

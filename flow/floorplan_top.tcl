@@ -108,13 +108,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
 # No cells below the macros or in the gap between them. Their wires had
 # to turn round the macros' corners by the south edge and overflowed there.
+# The nets from the logic to the west enter the halo band above the pins at
+# the west corner, where the cells beside it took the horizontal tracks
+# that they need (24 on 23 at global route), so the keep-out reaches 20 um
+# further west.
+set corner_room 20.16
 lassign [box_of [lindex $macros 0]] x1 y1 x2 y2
 foreach inst $macros {
   lassign [box_of $inst] mx1 my1 mx2 my2
   set x1 [expr {min($x1, $mx1)}]
   set x2 [expr {max($x2, $mx2)}]
 }
-placement_blockage [expr {$x1 - $macro_halo}] 0 [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]
+placement_blockage [expr {$x1 - $macro_halo - $corner_room}] 0 [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

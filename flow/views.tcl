@@ -25,9 +25,9 @@ if {[info exists ::env(VIEW_ESTIMATES)]} {
   source $::env(RC_TCL)
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stage_dir/${design}_${corner}.spef
-  read_spef $stage_dir/${design}_${corner}.spef
+  # At sign-off's parasitics, as the final timing and the ECO stage
+  source [file dirname [info script]]/parasitics.tcl
+  read_corner_parasitics $stage_dir $design [list $corner] $stage_dir/${design}_${corner}.sdc
 }
 
 write_timing_model -library_name ${design}_${corner} $stage_dir/${design}_${corner}.lib
