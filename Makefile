@@ -143,19 +143,21 @@ SIM := $(BUILD)/sim
 
 .PHONY: scan-sim-part scan-sim-top scan-sim-bad xcheck xcheck-bad
 
-# A random pattern through every chain of the placed netlists
-scan-sim-part: place-part
-	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/place/csu_part.v \
+# A random pattern through every chain of the final netlists, after the ECO
+# stage, so that a chain broken by a hold or repair buffer fails. The
+# chains are those stitched at placement.
+scan-sim-part: $(PART)/final/csu_part.v
+	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/final/csu_part.v \
 	  --chains $(PART)/place/scan_chains.rpt --out $(SIM)/scan_part --simulate '$(simulate_gate)'
 
-scan-sim-top: place-top
-	python3 scripts/scan_shift_sim.py --module csu_top --netlist $(TOP)/place/csu_top.v \
-	  --part-netlist $(PART)/place/csu_part.v --chains $(TOP)/place/scan_chains.rpt \
+scan-sim-top: $(TOP)/final/csu_top.v $(PART)/final/csu_part.v
+	python3 scripts/scan_shift_sim.py --module csu_top --netlist $(TOP)/final/csu_top.v \
+	  --part-netlist $(PART)/final/csu_part.v --chains $(TOP)/place/scan_chains.rpt \
 	  --out $(SIM)/scan_top --simulate '$(simulate_gate)'
 
 # Partition chain 1 with one link cut must fail, and no other chain
-scan-sim-bad: place-part
-	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/place/csu_part.v \
+scan-sim-bad: $(PART)/final/csu_part.v
+	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/final/csu_part.v \
 	  --chains $(PART)/place/scan_chains.rpt --out $(SIM)/scan_bad --cut 1 --simulate '$(simulate_gate)'
 
 # Control outputs known after reset, and caught without one reset
@@ -198,7 +200,7 @@ $(2)/route/$(1).odb: $(2)/route/inputs.sha
 	$(PYTHON) scripts/check_stage.py --settings $(3) --placed $(2)/route
 
 $(2)/eco/inputs.sha: $(2)/route/$(1).odb FORCE
-	$$(call inputs_hash,$(2)/route/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/eco.tcl $(5))
+	$$(call inputs_hash,$(2)/route/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/eco.tcl flow/parasitics.tcl flow/clock_align.tcl $(5))
 
 $(2)/eco/$(1).odb: $(2)/eco/inputs.sha
 	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
@@ -207,7 +209,7 @@ $(2)/eco/$(1).odb: $(2)/eco/inputs.sha
 
 $(2)/final/inputs.sha: $(2)/eco/$(1).odb FORCE
 	$$(call inputs_hash,$(2)/eco/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) \
-	  flow/finish.tcl flow/final_timing.tcl scripts/stream_gds.py $(STDCELL_GDS) $(SRAM_GDS) $(6) $(5))
+	  flow/finish.tcl flow/final_timing.tcl flow/parasitics.tcl scripts/stream_gds.py $(STDCELL_GDS) $(SRAM_GDS) $(6) $(5))
 
 $(2)/final/$(1).odb: $(2)/final/inputs.sha
 	$(4) CORNER=slow DESIGN=$(1) IN_DB=$(2)/eco/$(1).odb SDC_FILE=constraints/$(1).sdc \
@@ -252,7 +254,7 @@ PART_VIEW_STAGE ?= final
 PART_VIEW_DB    := $(PART)/$(PART_VIEW_STAGE)/csu_part.odb
 
 $(PART)/views/inputs.sha: $(PART_VIEW_DB) FORCE
-	$(call inputs_hash,$(PART_VIEW_DB) constraints/csu_part.sdc $(LIBRARY_TCL) $(CORNER_KIT) flow/views.tcl $(LAYOUT_HOOKS))
+	$(call inputs_hash,$(PART_VIEW_DB) constraints/csu_part.sdc $(LIBRARY_TCL) $(CORNER_KIT) flow/views.tcl flow/parasitics.tcl $(LAYOUT_HOOKS))
 
 $(PART)/views/csu_part.lef: $(PART)/views/inputs.sha
 	$(foreach corner,slow typ fast,CORNER=$(corner) DESIGN=csu_part IN_DB=$(PART_VIEW_DB) \
@@ -265,7 +267,7 @@ $(PART)/views/csu_part.lef: $(PART)/views/inputs.sha
 # The top's own views for the chip, from its routed layout
 $(TOP)/views/inputs.sha: $(TOP)/final/csu_top.odb FORCE
 	$(call inputs_hash,$(TOP)/final/csu_top.odb constraints/csu_top.sdc $(LIBRARY_TCL) $(CORNER_KIT) \
-	  $(PART_VIEW_FILES) flow/views.tcl $(LAYOUT_HOOKS))
+	  $(PART_VIEW_FILES) flow/views.tcl flow/parasitics.tcl $(LAYOUT_HOOKS))
 
 $(TOP)/views/csu_top.lef: $(TOP)/views/inputs.sha
 	$(foreach corner,slow typ fast,$(PART_VIEWS) CORNER=$(corner) DESIGN=csu_top IN_DB=$(TOP)/final/csu_top.odb \
@@ -339,6 +341,7 @@ include tools/equiv.mk
 
 include scripts/layout_checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views and whole sign-off
@@ -355,7 +358,7 @@ stamp_view   = sed -e '1s@^\(\# \|/\* \)generated-by: .*@\1$(VIEW_HEADER)$(if $(
 
 .PHONY: handoff handoff-views handoff-manifest
 handoff: layout
-	$(MAKE) reserved-views handoff-sdc rules-part rules-top
+	$(MAKE) reserved-views handoff-sdc rules-part rules-top integration-figures
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc rules)
 	cp $(PART)/final/csu_part.gds $(TOP)/final/csu_top.gds $(HANDOFF)/gds/
 	$(call stamp_view,$(PART)/views/csu_part.lef,$(HANDOFF)/lef/csu_part.lef)
@@ -376,7 +379,8 @@ HANDOFF_FILES := $(addprefix gds/,csu_part.gds csu_top.gds) \
                  $(foreach level,csu_part csu_top,$(foreach corner,slow fast,spef/$(level)_$(corner).spef)) \
                  $(foreach level,csu_part csu_top,$(foreach mode,func shift,$(foreach corner,slow fast,\
                    sdc/$(level)_$(mode)_$(corner).sdc))) \
-                 $(addprefix rules/,csu_part.rpt csu_top.rpt)
+                 $(addprefix rules/,csu_part.rpt csu_top.rpt) \
+                 $(addprefix figures/,csu_part.txt csu_top.txt)
 
 handoff-manifest:
 	cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
@@ -406,7 +410,7 @@ release:
 	$(MAKE) own-checks release-pictures
 
 own-checks:
-	$(MAKE) scan-sim-part scan-sim-top xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad
+	$(MAKE) scan-sim-part scan-sim-top scan-sim-bad xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad
 
 # Small pictures for the documents, made from the final layouts
 .PHONY: doc-pictures

@@ -56,9 +56,103 @@ foreach library $::env(LIBERTY_FILES) {
 }
 quietly "netlist" {read_verilog $::env(NETLIST)}
 quietly "link" {link_design $::env(DESIGN)}
-quietly "SDC $::env(SDC_FILE)" {read_sdc $::env(SDC_FILE)}
+
+# ----------------------------------------------------------------------------
+# Constraints, with the exceptions apart
+# ----------------------------------------------------------------------------
+
+# The exceptions are read after the other constraints, each once a path
+# that it could match has been found without it
+set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
+set file [open $::env(SDC_FILE)]
+set text [read $file]
+close $file
+set commands {}
+set command ""
+foreach line [split $text "\n"] {
+  append command $line "\n"
+  if {[info complete $command]} {
+    if {[string trim $command] ne ""} {
+      lappend commands $command
+    }
+    set command ""
+  }
+}
+if {[string trim $command] ne ""} {
+  stop "incomplete command at the end of $::env(SDC_FILE)"
+}
+set exceptions [lsearch -all -inline -regexp $commands "^\\s*(?:[join $exception_commands |])\\M"]
+set others [lsearch -all -inline -not -regexp $commands "^\\s*(?:[join $exception_commands |])\\M"]
+set base_sdc [file rootname $::env(FIGURES)].base.sdc
+set file [open $base_sdc w]
+puts -nonewline $file [join $others ""]
+close $file
+quietly "SDC $::env(SDC_FILE) without exceptions" {read_sdc $base_sdc}
 if {![quietly "SPEF $::env(SPEF_FILE)" {read_spef $::env(SPEF_FILE)}]} {
   stop "SPEF $::env(SPEF_FILE) was not read"
+}
+
+# An exception's command is run once to take its arguments apart
+namespace eval capture {}
+foreach name $exception_commands {
+  proc capture::$name {args} [string map [list NAME $name] {set ::captured [list NAME {*}$args]}]
+}
+
+# Paths that an exception could match: its from, through and to points
+# with no other constraint on them
+proc exception_paths {captured} {
+  set args [lassign $captured name]
+  set options {}
+  set delay [expr {$name eq "set_min_delay" ? "min" : "max"}]
+  if {$name in {set_false_path set_multicycle_path}} {
+    set delay min_max
+  }
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -from - -to - -through - -rise_from - -fall_from - -rise_to - -fall_to - -rise_through - -fall_through {
+        lappend options $word [lindex $args [incr index]]
+      }
+      -setup { set delay max }
+      -hold  { set delay min }
+      -start - -end - -rise - -fall - -ignore_clock_latency - -datapath_only - -reset_path {}
+      default {
+        if {![string is double -strict $word]} {
+          error "unknown argument $word of $name"
+        }
+      }
+    }
+  }
+  # Paths between clocks of no common period are searched with a warning
+  # each, which says nothing of the exception
+  sta::redirect_string_begin
+  set code [catch {find_timing_paths {*}$options -path_delay $delay -unconstrained -group_path_count 1} paths]
+  sta::redirect_string_end
+  if {$code} {
+    error $paths
+  }
+  return $paths
+}
+
+set unmatched 0
+foreach command $exceptions {
+  set ::captured {}
+  if {[catch {namespace eval capture $command} message]} {
+    stop "exception not read: $message: [string range [string trim $command] 0 119]"
+  }
+  if {![llength $::captured]} {
+    stop "exception not taken apart: [string range [string trim $command] 0 119]"
+  }
+  if {[catch {exception_paths $::captured} paths]} {
+    stop "exception not searched: $paths: [string range [string trim $command] 0 119]"
+  }
+  if {![llength $paths]} {
+    incr unmatched
+    lappend faults "exception that matches no path: [string range [regsub -all {\s+} [string trim $command] { }] 0 159]"
+  }
+}
+foreach command $exceptions {
+  quietly "exception" {uplevel #0 $command}
 }
 
 # ----------------------------------------------------------------------------
@@ -79,6 +173,7 @@ if {$report ne "" && $count != [llength $listed]} {
 }
 set unconstrained {}
 set delay_only 0
+set delay_only_names {}
 foreach name $listed {
   set name [string trim $name]
   set pins [get_pins -quiet $name]
@@ -93,6 +188,7 @@ foreach name $listed {
   set timed [sta::redirect_string_end]
   if {[regexp {group path delay} $timed] && [regexp {\((?:MET|VIOLATED)\)} $timed]} {
     incr delay_only
+    lappend delay_only_names $name
   } else {
     lappend unconstrained $name
   }
@@ -112,8 +208,12 @@ if {abs($hold - $flow_hold) > $tolerance} {
     $hold [expr {1000 * ($hold - $flow_hold)}] $flow_hold]
 }
 
-puts [format "%-22s setup %8.4f flow %8.4f  hold %8.4f flow %8.4f  %d timed by a path delay alone  %s" $run \
-  $setup $flow_setup $hold $flow_hold $delay_only [expr {[llength $faults] ? "FAILED" : "passed"}]]
+puts [format "%-22s setup %8.4f flow %8.4f  hold %8.4f flow %8.4f  %d exceptions  %s" $run \
+  $setup $flow_setup $hold $flow_hold [llength $exceptions] [expr {[llength $faults] ? "FAILED" : "passed"}]]
+puts [format "%-22s %d endpoints timed by a path delay alone, not counted as constrained" $run $delay_only]
+foreach name $delay_only_names {
+  puts "  path delay alone: $name"
+}
 foreach fault $faults {
   puts "  $fault"
 }

@@ -55,13 +55,17 @@ check-handoff-sdc: $(SDC_FILES)
 	  $(call sdc_check,$(level),$(mode),$(corner),$(HANDOFF_SDC)/$(level)_$(mode)_$(corner).sdc) || status=1;))) \
 	exit $$status
 
-# Copies of the partition's func SDC with a pin that does not exist and with
-# the output delays of one port taken out must both fail, each for its own reason
+# Copies of the partition's func SDC with a pin that does not exist, with
+# the output delays of one port taken out, and with a false path from an
+# input to an output that no path joins must each fail for its own reason
 check-handoff-sdc-bad: $(HANDOFF_SDC)/csu_part_func_slow.sdc
 	@mkdir -p $(SDC_RUNS)/bad
 	@sed '0,/\/CLK}\]/s//\/CLK_missing}]/' $< > $(SDC_RUNS)/bad/missing_pin.sdc
 	@grep -v '^set_output_delay .*\[get_ports {str_valid}\]$$' $< > $(SDC_RUNS)/bad/no_output_delay.sdc
-	@status=0; for case in missing_pin:"not found" no_output_delay:"unconstrained endpoint"; do \
+	@{ cat $<; echo 'set_false_path -from [get_ports {cfg_idle_cycles[0]}] -to [get_ports {str_valid}]'; } \
+	  > $(SDC_RUNS)/bad/unmatched_exception.sdc
+	@status=0; for case in missing_pin:"not found" no_output_delay:"unconstrained endpoint" \
+	    unmatched_exception:"exception that matches no path"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
 	  if cmp -s $< $(SDC_RUNS)/bad/$$name.sdc; then echo "bad copy $$name.sdc equals the hand-off SDC"; exit 1; fi; \
 	  if output=$$($(call sdc_check,csu_part,func,slow,$(SDC_RUNS)/bad/$$name.sdc) 2>&1); then \
@@ -70,3 +74,31 @@ check-handoff-sdc-bad: $(HANDOFF_SDC)/csu_part_func_slow.sdc
 	    echo "$$output"; echo "hand-off SDC check caught the bad copy $$name.sdc"; \
 	  else echo "$$output"; echo "hand-off SDC check failed on $$name.sdc, but not for '$$reason'"; status=1; fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Figures of the integration notes
+# ----------------------------------------------------------------------------
+
+# Insertion delays at each corner, one corner a session, and the outline,
+# pins and supplies, all from the final layouts
+FIGURES := $(BUILD)/handoff/figures
+
+# level_figures LEVEL VIEWS
+define level_figures
+$(FIGURES)/$(1).txt: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/views/$(1).lef constraints/$(1).sdc \
+                     flow/integration_figures.tcl $(LIBRARY_TCL)
+	@mkdir -p $(FIGURES)
+	$$(foreach corner,slow typ fast,$(2) CORNER=$$(corner) DESIGN=$(1) IN_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  SDC_FILE=constraints/$(1).sdc SPEF_FILE=$(BUILD)/$(1)/views/$(1)_$$(corner).spef \
+	  OUT_FILE=$(FIGURES)/$(1)_$$(corner).part \
+	  $$(call layout,flow/integration_figures.tcl,$(FIGURES)/$(1)_$$(corner).log) &&) true
+	cat $(FIGURES)/$(1)_slow.part $(FIGURES)/$(1)_typ.part $(FIGURES)/$(1)_fast.part > $$@
+	rm $(FIGURES)/$(1)_slow.part $(FIGURES)/$(1)_typ.part $(FIGURES)/$(1)_fast.part
+endef
+
+$(eval $(call level_figures,csu_part,))
+$(eval $(call level_figures,csu_top,$(PART_VIEWS)))
+
+.PHONY: integration-figures
+integration-figures: $(FIGURES)/csu_part.txt $(FIGURES)/csu_top.txt
+	@cat $^

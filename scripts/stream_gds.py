@@ -77,6 +77,8 @@ def main():
     # The name may end in .partial until the caller moves it in place
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    # Without dates in the headers, two builds of one commit give equal files
+    save_options.gds2_write_timestamps = False
     layout.write(arguments.output, save_options)
     print(f"stream_gds: {arguments.output} with {len(placed)} cell masters, top {arguments.top}")
 
