@@ -246,6 +246,109 @@ same way before it was made.
      - Cases ts_wrap, random_a and copy_fifo_overflow against the model
      - Met. Bench runs 4 to 6, no copy lost in ts_wrap or random_a
 
+A third review took the proposed grouping of the delayed window (row R2-6,
+second half), given only the requirements and the change. It stopped after
+five serious faults. The change is described with its model and statistics
+run in ``eco/r2_6``, and it is not made, because of row R3-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - High
+     - A gap in the prompt stream releases 17 delayed copies at once. The
+       first 16 open groups of one member that can gain no member, and the
+       17th, the only copy that pairs, is left out (0 records, one drop).
+       After idle up to 144 copies are dropped in one burst.
+     - Count only groups that can still gain a member against the limit,
+       judge a copy released together with a single beyond its window at
+       release, and derive the occupancy table from the stated rule.
+     - Directed burst case at each policy, idle spell followed by a burst
+     - Open, change not made
+   * - R3-2
+     - High
+     - Sixteen open delayed groups cost 17,000 to 22,000 cells and take the
+       strip from 54.6% to 76% to 82% against the 62% of the floorplan
+       window. The outline and die area are fixed, so about four groups fit,
+       and at eight groups 13% of copies are already lost at one single a
+       cycle.
+     - None within an ECO on the released layout. The rule needs a cheaper
+       architecture or a new floorplan, and the statistics run must judge the
+       size that can be built.
+     - Sign-off of the ECO under the locked limits, statistics run at the
+       chosen size
+     - Open, change not made
+   * - R3-3
+     - Medium
+     - A restart one cycle behind a prompt single that pairs with a released
+       copy gives one delayed record or none, depending on latencies of the
+       prompt-copy FIFO and the delay buffer that the interface does not
+       give.
+     - At a restart, take every accepted prompt copy and released delayed
+       copy and close all groups before the copies not yet released are
+       discarded, as at idle.
+     - Directed case with the restart one and two cycles behind, with and
+       without a record-path hold
+     - Open, change not made
+   * - R3-4
+     - Medium
+     - The concurrent-requests row says that two copies released by one
+       single each open their own group. Section 4.5 makes them join the open
+       group of prompt copies, which gives 0 records under policy 0 where the
+       row gives 2.
+     - Each copy forms its own delayed group, which joins the open group of
+       prompt copies or opens one.
+     - Directed case at policies 0, 1 and 2
+     - Open, change not made
+   * - R3-5
+     - Medium
+     - Eight prompt singles in eight ticks give delayed_overflows 1 by the
+       counter table and 0 by the derivation, since the delayed window's own
+       group of prompt copies also reaches WINDOW_DEPTH.
+     - Count only groups of delayed copies closed at WINDOW_DEPTH.
+     - Directed case, counter check in the statistics run
+     - Open, change not made
+   * - R3-6
+     - Low
+     - One prompt copy closes five delayed multiples at once, and the fifth
+       group's first record leaves at least 12 cycles later. The delayed
+       window's holds and the close order at idle and restart are not stated.
+     - State the bound that holds, the hold cases and the close order.
+     - Directed case with coinc_ready high and toggled
+     - Open, change not made
+   * - R3-7
+     - Low
+     - Under policy 2 with every energy 0, the 13-bit best sums cannot tell a
+       valid pair of sum 0 from no pair.
+     - A valid bit for each best sum.
+     - Directed cases with and without the earlier pair
+     - Open, change not made
+   * - R3-8
+     - Low
+     - Prompt singles of one timestamp are not accepted in (timestamp,
+       module, address) order, so the release of a copy on an equal timestamp
+       depends on which single was accepted last.
+     - Release a copy once any accepted prompt single is not before it, and
+       place it before the first such prompt copy in FIFO order.
+     - Directed case in both arrival orders
+     - Open, change not made
+   * - R3-9
+     - Low
+     - The statistics run's bound names neither the summed difference nor the
+       block length, and under policy 0 at one single a cycle almost no
+       records exist, so sigma can be 0.
+     - Give the block length, a least record count a line and the meaning of
+       a sigma of 0.
+     - The statistics run, seen to fail with a deliberate bias
+     - Open, change not made
+
 The review found no fault at the wrap of the FIFO pointers, in the port
 budgets once the edge registers are placed, in the partition's area at 52%, or
 in the even split of the IR-drop limit. Switching from scan shift to
