@@ -70,11 +70,42 @@ foreach lag [dict values $clock_lags] {
   }
 }
 
+# An input port that switches needs a buffer of its own. Setup repair after
+# the tree can remove the one that the tree stage gave it and rebuffer the
+# port's net: link_rst_n of the rebuilt top then reached a gate, a repair
+# buffer and a partition pin directly. The clock ports have their trees, and
+# scan_en and test_mode are held by case analysis in every mode of sign-off.
+set steady_ports [concat [clock_ports] scan_en test_mode]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $steady_ports} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    lappend bare_ports [$bterm getName]
+    continue
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+    lappend bare_ports [$bterm getName]
+  }
+}
+puts "ECO: [llength $bare_ports] input ports without a buffer of their own: $bare_ports"
+
 # ----------------------------------------------------------------------------
 # Unchanged layout
 # ----------------------------------------------------------------------------
 
-if {$setup_worst >= $setup_trigger && $hold_worst >= $hold_trigger && !$slew_misses && !$load_misses && !$clock_misses} {
+if {$setup_worst >= $setup_trigger && $hold_worst >= $hold_trigger && !$slew_misses && !$load_misses && !$clock_misses
+    && ![llength $bare_ports]} {
   puts "ECO: no miss, routed layout kept"
   # The copy keeps the routed file's date, which make would take as stale
   file copy -force $::env(IN_DB) $stage_dir/${design}.odb
@@ -138,6 +169,15 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -start_incremental
+
+# A buffer at each bare port, beside its pin
+foreach name $bare_ports {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $name] getNet] getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name ${name}_port -net_name ${name}_port
+}
 
 # Clock delay ahead of the partitions, one buffer at a time. The buffers
 # stand beside the tree's driver of the partition's branch, so that the
