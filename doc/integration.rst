@@ -13,7 +13,7 @@ Normanton-CSU is delivered as one hard block, ``csu_top``, with its four
 the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 -40 C) corners. The port list and protocols are given in the Normanton-CSU
 interface specification (section 2). Every built figure below comes from the
-release build of run record R12.
+release build of run record R13.
 
 Outline and pins
 ================
@@ -22,7 +22,7 @@ Outline
 -------
 
 The outline of ``csu_top`` is 4,002.24 x 2,001.12 um, exactly 2:1, with its
-origin at the lower left corner (R12). The partitions stand in R0 below a
+origin at the lower left corner (R13). The partitions stand in R0 below a
 north band of 65.76 um, with their origins at the places listed below.
 
 ===========  ==============  ==============  ==========================
@@ -87,7 +87,7 @@ at 2.88 um from west to east.
 Supply pins
 -----------
 
-The supply pins of both levels are listed below (R12).
+The supply pins of both levels are listed below (R13).
 
 ============  =========  =========  ================================================
 Level         Pin        Layer      Shapes
@@ -119,7 +119,7 @@ top's.
 
 Each level comes with a reserved-track view, a LEF file that holds one
 macro of class ``COVER`` with the level's size and an ``OBS`` shape on
-Metal5 for every reserved track. Its contents are listed below (R12).
+Metal5 for every reserved track. Its contents are listed below (R13).
 
 =============================  =====================  =======================  ======
 File                           Macro                  Size (um)                Tracks
@@ -149,8 +149,8 @@ comes on top of their sum, at most 0.53% on ``VDD`` and 0.48% on ``VSS``.
 ============  =====================  =====================  ========  ======
 Level         ``VDD``                ``VSS``                Share     Run
 ============  =====================  =====================  ========  ======
-``csu_part``  0.31% (3.74 mV)        0.27% (3.25 mV)        1.5%      R12
-``csu_top``   0.21% (2.57 mV)        0.21% (2.53 mV)        1.5%      R12
+``csu_part``  0.31% (3.74 mV)        0.27% (3.25 mV)        1.5%      R13
+``csu_top``   0.19% (2.29 mV)        0.23% (2.78 mV)        1.5%      R13
 ============  =====================  =====================  ========  ======
 
 Clocks
@@ -175,33 +175,36 @@ Insertion delay
 
 The insertion delays of the built trees are listed below as the least, mean
 and greatest arrival of the rising edge at the register and memory clock
-pins, in ns. They were read in an OpenROAD timing session on the final
-layout of each level, with its extracted parasitics, the corner's
-libraries and the level's constraints, and without the 5% timing derates
-(R12). A partition register is clocked at the sum of the top's arrival at
-the partition pin and the partition's own insertion delay. The top has no
-``link_clk`` register of its own.
+pins, in ns. ``make integration-figures`` writes them from the final layout
+of each level into ``build/handoff/figures``, one corner a session, with the
+level's extracted parasitics, the corner's libraries and the level's
+constraints, and without the 5% timing derates (R13). A partition register
+is clocked at the sum of the top's arrival at the partition pin and the
+partition's own insertion delay. The top has no ``link_clk`` register of its
+own. The top's ECO stage delays each partition's ``core_clk`` branch by two
+or three buffers, so that the partitions' latest registers meet the top's
+latest flip-flops (Normanton-CSU specification, section 5).
 
 ==============  ===============================  =====================  =====================  =====================
 Clock           From, to                         Slow                   Typical                Fast
 ==============  ===============================  =====================  =====================  =====================
-``core_clk``    top pin, top registers           1.989 / 2.083 / 2.195  1.313 / 1.389 / 1.513  0.923 / 0.994 / 1.121
-``core_clk``    top pin, partition pins          0.585 / 0.592 / 0.605  0.406 / 0.418 / 0.431  0.305 / 0.320 / 0.333
-``core_clk``    partition pin, its registers     0.930 / 1.291 / 1.531  0.595 / 0.837 / 0.989  0.404 / 0.573 / 0.666
-``link_clk``    top pin, partition pins          0.542 / 0.547 / 0.550  0.367 / 0.370 / 0.373  0.266 / 0.270 / 0.272
-``link_clk``    partition pin, its registers     0.882 / 0.966 / 1.310  0.566 / 0.617 / 0.837  0.386 / 0.416 / 0.564
-``pclk``        top pin, top registers           0.768 / 0.783 / 0.797  0.491 / 0.510 / 0.526  0.334 / 0.352 / 0.369
+``core_clk``    top pin, top registers           2.403 / 2.525 / 2.701  1.544 / 1.636 / 1.765  1.045 / 1.126 / 1.229
+``core_clk``    top pin, partition pins          0.995 / 1.048 / 1.084  0.626 / 0.669 / 0.701  0.424 / 0.462 / 0.494
+``core_clk``    partition pin, its registers     1.020 / 1.417 / 1.668  0.644 / 0.923 / 1.077  0.435 / 0.637 / 0.734
+``link_clk``    top pin, partition pins          0.562 / 0.563 / 0.564  0.367 / 0.368 / 0.368  0.255 / 0.256 / 0.257
+``link_clk``    partition pin, its registers     0.964 / 1.028 / 1.414  0.611 / 0.646 / 0.922  0.409 / 0.431 / 0.631
+``pclk``        top pin, top registers           0.825 / 0.839 / 0.857  0.513 / 0.526 / 0.545  0.337 / 0.350 / 0.368
 ==============  ===============================  =====================  =====================  =====================
 
 Across both levels the ``core_clk`` arrivals at all 29,529 flip-flops
-spread over 0.460 ns at the slow corner and 0.303 ns at the fast corner
-against a limit of 0.6 ns, as the flat timing measures it (R12). Sign-off
+spread over 0.455 ns at the slow corner and 0.220 ns at the fast corner
+against a limit of 0.6 ns, as the flat timing measures it (R13). Sign-off
 takes each pin midway between its early and late arrival with the derates,
 on its own extraction, and gives these mean arrivals at the slow, typical and
-fast corners (R12): ``core_clk`` 2.140, 1.380 and 0.951 ns at the top's
+fast corners (R13): ``core_clk`` 2.508, 1.625 and 1.120 ns at the top's
 registers and 1.402, 0.914 and 0.632 ns in the partition, ``link_clk``
-1.017, 0.640 and 0.428 ns in the partition, and ``pclk`` 0.794, 0.506 and
-0.344 ns. In sign-off the port budgets of section 6 count from these means.
+1.017, 0.640 and 0.428 ns in the partition, and ``pclk`` 0.831, 0.521 and
+0.347 ns. In sign-off the port budgets of section 6 count from these means.
 
 Port budgets
 ============
@@ -327,19 +330,23 @@ netlist and SPEF of its level, one mode and corner a session, with every
 budget resolved against the built clock tree: a number, or a number against
 the reference register that sign-off picks at that corner. Each exception
 keeps its written reason as a comment. ``make check-handoff-sdc`` loads each
-file on its own with the hand-off netlist, Liberty and SPEF, and fails on an
-unconstrained endpoint, on a name that matches nothing and on worst slack
-more than 5 ps from that of the project constraints in the same session.
-The router of the flow times a budget against a reference register from its
-early arrival with reconvergence credit, where OpenSTA and sign-off take the
-late arrival, so the flow's own final report reads such port paths up to
-61 ps worse (partition, slow corner, R12).
+file on its own with the hand-off netlist, Liberty and SPEF. It reads the
+exceptions after the other constraints and fails on one that matches no
+path, and it fails on an unconstrained endpoint, on a name that matches
+nothing and on worst slack more than 5 ps from that of the project
+constraints in the same session. Endpoints that only a path delay times (the
+port resets into their synchronizers) are listed apart and not counted as
+constrained: none in the partition's func files, 2 in its shift files and 9
+in each of the top's (R13). The router of the flow times a budget against a
+reference register from its early arrival with reconvergence credit, where
+OpenSTA and sign-off take the late arrival, so the flow's own final report
+reads such port paths up to 95 ps worse (partition, slow corner, R13).
 
-The SPEF files are extracted with the nominal rules, and sign-off scales
-their capacitance by 1.12 and 0.88 for the slow and fast corners. The top's
-extraction takes the kit's via resistances, as sign-off does; the
-partition's takes those of the technology LEF, which are several times
-lower.
+The SPEF files of both levels are extracted once with the nominal rules and
+the kit's via resistances, as sign-off extracts. The capacitance of the slow
+and fast files is scaled by 1.12 and 0.88 through their ``*C_UNIT`` line,
+which a reader must apply. The timing models are written from the same
+extraction at each corner, the typical one unscaled.
 
 Copies of the abstracts, the reserved-track views, the partition's timing
 models and the constraint files are committed under ``views/``, and each

@@ -22,7 +22,7 @@ seen at the ports and registers is specified in the Normanton-CSU interface
 specification.
 
 The main figures are listed below. The sizes are those of the release build
-(run record R12), derived in section 5 and listed in section 7.
+(run record R13), derived in section 5 and listed in section 7.
 
 ====================================  ==========================================
 Figure                                Value
@@ -32,10 +32,10 @@ Sustained throughput                  1 single per core cycle (135 M singles/s)
 Core clock                            135 MHz (7.41 ns)
 Link clock                            125 MHz (8.0 ns), asynchronous
 APB clock                             40 MHz (25.0 ns), asynchronous
-Cells after synthesis (R12)           19,663 a partition, 42,901 top's own,
-                                      121,553 in all
+Cells after synthesis (R13)           19,663 a partition, 42,892 top's own,
+                                      121,544 in all
 SRAM macros                           18 (16 in the partitions, 2 at the top)
-Outline (R12)                         4,002.24 x 2,001.12 um, exactly 2:1
+Outline (R13)                         4,002.24 x 2,001.12 um, exactly 2:1
 ====================================  ==========================================
 
 Data flow
@@ -331,7 +331,7 @@ margin at each end, kept on twice the 0.48 um site grid so that the height
 can be exactly half of it. The partitions stand on the 15.12 um grid as high
 as a north band of at least 60.48 um allows, and the strip takes the rest
 below a 20.16 um channel. The outline measured in the release build
-(R12) follows from these rules as derived below.
+(R13) follows from these rules as derived below.
 
 ==========================  ======================================  =================
 Quantity                    Derivation                              Value
@@ -348,7 +348,7 @@ Area                        4,002.24 x 2,001.12                     8,008,963 um
 The 15.12 um grid of the partition origins in y is the least common multiple
 of the 3.78 um row height and the 1.68 um pitch of the reserved Metal5
 tracks, so that rows and reserved tracks of both levels line up. In x the
-origins lie on the 0.48 um site grid. The origins are listed below (R12).
+origins lie on the 0.48 um site grid. The origins are listed below (R13).
 
 ===========  ============  ============  ====================================
 Instance     x (um)        y (um)        Note
@@ -360,7 +360,7 @@ Instance     x (um)        y (um)        Note
 ===========  ============  ============  ====================================
 
 The partition is 975.36 x 1,451.52 um, that is 2,032 sites by 384 rows
-(R12). The north band of 65.76 um holds the link wires with their port
+(R13). The north band of 65.76 um holds the link wires with their port
 buffers and hold cells and the link clock trunk, and the 483.84 um south of
 the partitions holds the top strip and the channel under them.
 
@@ -402,7 +402,7 @@ The macros stand 4 x 136.97 = 547.88 um tall with a 20 um gap between the
 pairs, so 1,451.52 - 547.88 - 20 = 883.64 um are shared among the bands, 20%,
 33%, 33% and 14% from north to south, each edge snapped to the 1.68 um
 reservation pitch. Between the macro edges the bands measure 172.15, 293.11,
-293.11 and 124.32 um (R12). Each band between two macros holds its pair's
+293.11 and 124.32 um (R13). Each band between two macros holds its pair's
 first two merge levels, so only one stream a pair crosses a macro row.
 
 Macros, halos and columns
@@ -411,7 +411,7 @@ Macros, halos and columns
 Each macro keeps a 10 um halo on its three pin-less edges and none on its pin
 edge. The macros stand at x = 136.32 um, centred on the site grid, which
 leaves 126.32 um of column on the west side and 126.21 um on the east beyond
-the halo (R12). Because the macros block Metal1 to Metal4 and Metal5 runs
+the halo (R13). Because the macros block Metal1 to Metal4 and Metal5 runs
 east-west, no north-south wire crosses a macro. Pair 1's write port and
 pointers and the one merged stream of each pair run in these columns, which
 are kept at low cell density.
@@ -437,7 +437,7 @@ Pins
 ----
 
 Pins are placed by interface and in module order. The top pins are listed by
-edge as the release build placed them (R12).
+edge as the release build placed them (R13).
 
 =======  =====  ================================================================
 Edge     Pins   Content and layer
@@ -476,7 +476,7 @@ Utilization is the standard-cell area over the core area less the macros and
 their halos, the core being the outline. The partition's height is set by a
 starting utilization of 52% at the fixed width of 975.36 um, rounded to the
 15.12 um grid. The top's strip takes what the 2:1 outline leaves. The
-derivation from the cell areas of the release build's floorplans (R12) is
+derivation from the cell areas of the release build's floorplans (R13) is
 given below.
 
 =================================  ==================================  ==============
@@ -491,15 +491,15 @@ Partition height                   1,411,116 / 975.36 = 1,446.76,      1,451.52 
 Partition core less macros         1,415,754.5 - 4 x 106,234.3         990,817 um2
 Partition utilization              512,813 / 990,817                   51.8%
 Strip less macros                  4,002.24 x 463.68 - 2 x 106,234.3   1,643,290 um2
-Top cell area at floorplan                                             896,535 um2
-Strip utilization                  896,535 / 1,643,290                 54.6%
+Top cell area at floorplan                                             895,267 um2
+Strip utilization                  895,267 / 1,643,290                 54.5%
 =================================  ==================================  ==============
 
 Both lie within the floorplan's windows (47% to 62% for the partition, 30% to
 62% for the strip). The padding of one site on each side of flip-flops and of
 cells with five or more signal pins is not counted in the cell area, so the
 placed density is reported beside the utilization. The partition's placed
-utilization is 59.1% (R12).
+utilization is 59.1% (R13).
 
 Reserved tracks and power grid
 ------------------------------
@@ -507,7 +507,7 @@ Reserved tracks and power grid
 One Metal5 track in four is reserved across the whole outline, partitions
 included, for chip-level routes. Metal5 runs east-west at a 0.42 um pitch, so
 the reserved tracks repeat every 1.68 um in y, 865 of them in the partition
-and 1,192 in the top (R12). They are made as routing blockages on every
+and 1,192 in the top (R13). They are made as routing blockages on every
 fourth track. Tracks are made from the kit's technology LEF pitches (0.48 um
 in x for Metal2 and Metal4, 0.42 um in y for Metal1, Metal3 and Metal5),
 because the stock platform's track script uses other pitches on which the
@@ -548,14 +548,22 @@ pins. ``pclk`` enters at the west edge and serves the APB block only.
 
 Clock nets from the root down to the last level above the leaf buffers route
 on Metal4 and Metal5 at double spacing, and the leaf nets are free. Each
-partition's tree is built first, and its insertion delay is balanced by the
-top's tree so that the core-domain skew stays within 0.6 ns across both
-levels, measured flat. The top's ``link_clk`` tree is balanced so that the mean
-clock arrival at each partition's link registers stays within 0.24 ns of the
-top's mean. In the release build the flat ``core_clk`` arrivals spread over
-0.460 ns at the slow corner, and the top's ``link_clk`` reaches the four
-partition pins within 8 ps of each other (R12). The insertion delays of both
-levels are listed in the Normanton-CSU integration notes (section 5).
+partition's tree is built first, and its insertion delay, as its timing
+model gives it, is balanced by the top's tree so that the core-domain skew
+stays within 0.6 ns across both levels, measured flat. The top's tree is
+built on placement estimates, which read its deep ``core_clk`` tree about
+0.34 ns short of the extracted one while the short branches to the
+partitions come out nearly as estimated. The top's ECO stage therefore
+compares, at sign-off's parasitics, each partition's latest register by its
+model's longest clock tree path with the top's latest flip-flop, and delays
+the partition's branch by buffers beside its driver until the two lie within
+0.05 ns (two or three buffers a partition, R13). The top's ``link_clk`` tree
+is balanced so that the mean clock arrival at each partition's link
+registers stays within 0.24 ns of the top's mean. In the release build the
+flat ``core_clk`` arrivals spread over 0.455 ns at the slow corner and 0.220
+ns at the fast corner, and the top's ``link_clk`` reaches the four partition
+pins within 2 ps of each other (R13). The insertion delays of both levels
+are listed in the Normanton-CSU integration notes (section 5).
 
 Manufacturability rules
 -----------------------
@@ -717,7 +725,7 @@ budget, with a register stage in the strip in front of the farther partitions.
 Sizes
 =====
 
-The sizes of the release build are listed below (R12). Cells are counted
+The sizes of the release build are listed below (R13). Cells are counted
 after synthesis and cell area after layout, the top's without the
 partitions.
 
@@ -725,14 +733,14 @@ partitions.
 Level         Cells           Cell area           Macros  Outline
 ============  ==============  ==================  ======  ===================================
 ``csu_part``  19,663          585,953 um2         4       975.36 x 1,451.52 um (1,415,755 um2)
-``csu_top``   42,901 own      1,036,780 um2 own   2       4,002.24 x 2,001.12 um (8,008,963 um2)
-Whole         121,553         3,380,594 um2       18      as ``csu_top``
+``csu_top``   42,892 own      1,049,148 um2 own   2       4,002.24 x 2,001.12 um (8,008,963 um2)
+Whole         121,544         3,392,961 um2       18      as ``csu_top``
 ============  ==============  ==================  ======  ===================================
 
 Margins
 -------
 
-The margins of the release build against the limits are listed below (R12).
+The margins of the release build against the limits are listed below (R13).
 Slack is taken by sign-off on its own extraction with 5% derates, in the
 ``func`` mode unless the ``shift`` mode is named. The core-clock skew is
 measured flat over both levels and is given under the top.
@@ -740,26 +748,26 @@ measured flat over both levels and is given under the top.
 =====================================  ===============  ==============  ==============
 Figure                                 Limit            ``csu_part``    ``csu_top``
 =====================================  ===============  ==============  ==============
-Setup slack, slow                      0 ns             +0.449 ns       +0.113 ns
-Setup slack, typical                   0 ns             +1.257 ns       +1.125 ns
-Setup slack, fast                      0 ns             +1.714 ns       +1.563 ns
-Setup slack, ``shift``, slow           0 ns             +32.036 ns      +21.525 ns
-Hold slack, slow                       0 ns             +0.323 ns       +0.324 ns
-Hold slack, typical                    0 ns             +0.170 ns       +0.192 ns
-Hold slack, fast                       0 ns             +0.063 ns       +0.088 ns
-Static IR drop, ``VDD``                1.5% each        0.31%           0.21%
-Static IR drop, ``VSS``                1.5% each        0.27%           0.21%
+Setup slack, slow                      0 ns             +0.449 ns       +0.148 ns
+Setup slack, typical                   0 ns             +1.257 ns       +0.975 ns
+Setup slack, fast                      0 ns             +1.714 ns       +1.459 ns
+Setup slack, ``shift``, slow           0 ns             +32.036 ns      +21.661 ns
+Hold slack, slow                       0 ns             +0.323 ns       +0.316 ns
+Hold slack, typical                    0 ns             +0.170 ns       +0.186 ns
+Hold slack, fast                       0 ns             +0.063 ns       +0.093 ns
+Static IR drop, ``VDD``                1.5% each        0.31%           0.19%
+Static IR drop, ``VSS``                1.5% each        0.27%           0.23%
 Die area, partition                    1,415,800 um2    1,415,755 um2
 Die area, top                          8,048,400 um2                    8,008,963 um2
 Utilization at floorplan, partition    47% to 62%       51.8%
-Utilization at floorplan, strip        30% to 62%                       54.6%
+Utilization at floorplan, strip        30% to 62%                       54.5%
 Channels between partitions            30 um                            20.16 um
-Core-clock skew, flat, slow            0.6 ns                           0.460 ns
-Core-clock skew, flat, fast            0.6 ns                           0.303 ns
+Core-clock skew, flat, slow            0.6 ns                           0.455 ns
+Core-clock skew, flat, fast            0.6 ns                           0.220 ns
 =====================================  ===============  ==============  ==============
 
-The top's slow-corner setup slack of 0.113 ns is the tightest margin of the
-block. The partition's die area lies about 45 um2 under its limit, because its
+The top's slow-corner setup slack of 0.148 ns is the tightest setup margin
+of the block. The partition's die area lies about 45 um2 under its limit, because its
 outline is the one fixed at RTL freeze.
 
 RTL freeze
@@ -789,7 +797,7 @@ gives the activity for power.
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.
 The project's own scripts cover the rest: a scan shift simulation through
-every chain, a short four-state simulation in which no control output is
+every chain of the final netlists, a short four-state simulation in which no control output is
 unknown after reset, flat timing and core-clock skew across the hierarchy, a
 check of the placed design against the floorplan and scan targets, and the
 manufacturability rules report with the reserved-track view. CI runs the

@@ -33,4 +33,9 @@ R11     csu_top    sign-off    b8a0dad     +0.074    0.00      +0.065     0     
 R11     csu_top    sign-off    ffae709     +0.113    0.00      +0.088     0         n/a          slack and electrical only
 R12     csu_part   release     f1f4dd2     +0.449    0.00      +0.063     0         0            release 1.0, PASS
 R12     csu_top    release     f1f4dd2     +0.113    0.00      +0.088     0         0            release 1.0, PASS
+R13     csu_top    sign-off    f5e5fd9     +0.148    0.00      +0.095     0         0            rebuilt top, port_buffers and record fail
+R13     csu_top    sign-off    9e00964     +0.148    0.00      +0.093     0         n/a          port buffers, slack and electrical only
+R13     csu_part   sign-off    9e00964     +0.449    0.00      +0.063     0         0            make signoff, clean clone, PASS
+R13     csu_top    sign-off    9e00964     +0.148    0.00      +0.093     0         0            make signoff, clean clone, PASS
+R14     csu_top    model       debe13c     n/a       n/a       n/a        n/a       n/a          delayed grouping statistics, not made
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
