@@ -37,5 +37,7 @@ R13     csu_top    sign-off    f5e5fd9     +0.148    0.00      +0.095     0     
 R13     csu_top    sign-off    9e00964     +0.148    0.00      +0.093     0         n/a          port buffers, slack and electrical only
 R13     csu_part   sign-off    9e00964     +0.449    0.00      +0.063     0         0            make signoff, clean clone, PASS
 R13     csu_top    sign-off    9e00964     +0.148    0.00      +0.093     0         0            make signoff, clean clone, PASS
+R13     csu_part   release     001c3f1     +0.449    0.00      +0.063     0         0            release 1.0.1, PASS
+R13     csu_top    release     001c3f1     +0.148    0.00      +0.093     0         0            release 1.0.1, PASS
 R14     csu_top    model       debe13c     n/a       n/a       n/a        n/a       n/a          delayed grouping statistics, not made
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
