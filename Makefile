@@ -96,10 +96,10 @@ PART_VIEWS := PART_SLOW_LIB=$(PART)/views/csu_part_slow.lib PART_TYP_LIB=$(PART)
 TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(PART)/views/csu_part_slow.lib
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
-                    flow/pdn_top.tcl flow/stage_checks.tcl $(PART)/views/csu_part.lef
+                    flow/pdn_top.tcl flow/stage_checks.tcl flow/strip_plan.tcl $(PART)/views/csu_part.lef
 TOP_PLACE_INPUTS := $(TOP)/floorplan/csu_top.odb constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/place.tcl flow/scan_stitch.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl \
-                    $(PART)/views/csu_part.lef $(PART)/views/csu_part_slow.lib $(PART)/place/scan_chains.rpt
+                    flow/settings_top.tcl $(PART)/views/csu_part.lef $(PART)/views/csu_part_slow.lib $(PART)/place/scan_chains.rpt
 
 $(TOP)/synth/inputs.sha: $(PART)/views/csu_part.lef FORCE
 	$(call inputs_hash,$(TOP_SYNTH_INPUTS))
@@ -121,7 +121,7 @@ $(TOP)/floorplan/csu_top.odb: $(TOP)/floorplan/inputs.sha
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl $(TOP)/floorplan
 
 $(TOP)/place/csu_top.odb: $(TOP)/place/inputs.sha
-	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt \
+	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt SETTINGS_TCL=flow/settings_top.tcl \
 	  DESIGN=csu_top IN_DB=$(TOP)/floorplan/csu_top.odb SDC_FILE=constraints/csu_top.sdc \
 	  STAGE_DIR=$(TOP)/place $(call layout,flow/place.tcl,$(TOP)/place/place.log)
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl --placed $(TOP)/place
@@ -238,7 +238,10 @@ endef
 $(eval $(call backend,csu_part,$(PART),flow/settings_part.tcl,,,))
 PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu_part_typ.lib csu_part_fast.lib)
 
-$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(PART_VIEWS),$(PART_VIEW_FILES),$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
+# The top's clock tree is balanced on estimates corrected to sign-off's
+# extraction. The partition, frozen since release 1.0, keeps the platform's.
+TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl
+$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
 $(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
 $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
 
@@ -313,7 +316,8 @@ SIGNOFF := signoff run
 CI      := $(BUILD)/ci
 
 .PHONY: check check-function check-layout check-early
-check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad
+check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad \
+       measure-strip measure-strip-bad
 
 # Sources, testbench and its runs
 check-function:
@@ -410,7 +414,8 @@ release:
 	$(MAKE) own-checks release-pictures
 
 own-checks:
-	$(MAKE) scan-sim-part scan-sim-top scan-sim-bad xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad
+	$(MAKE) scan-sim-part scan-sim-top scan-sim-bad xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad \
+	  measure-strip measure-strip-bad
 
 # Small pictures for the documents, made from the final layouts
 .PHONY: doc-pictures

@@ -13,6 +13,11 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 
+# A level may correct the estimates that its clock tree is balanced on
+if {[info exists ::env(ESTIMATES_TCL)]} {
+  source $::env(ESTIMATES_TCL)
+}
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

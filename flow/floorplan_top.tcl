@@ -77,51 +77,19 @@ foreach inst $parts {
   lappend part_x $x
 }
 
-# The band north of the partitions, the channels between them and the
-# margins beside them are kept for the link ports' buffers and hold cells.
-# Soft blockages keep the strip's logic out of them in global placement,
-# while legalization may still put cells there. Strip logic that had
-# spread into the margins overflowed the 20 um columns on global routes.
+# The band north of the partitions and the channels between them are kept
+# for the link ports' buffers and hold cells. Soft blockages keep the
+# strip's logic out of them in global placement, while legalization may
+# still put cells there. The margins beside the partitions hold no cells:
+# strip logic that legalization had moved there overflowed the 20 um
+# columns on global routes.
 set part_top [expr {$part_y + $part_height}]
 [placement_blockage 0 $part_top $width $height] setSoft
-set gap_x 0
-foreach x $part_x {
-  [placement_blockage $gap_x $part_y $x $part_top] setSoft
-  set gap_x [expr {$x + $part_width}]
+placement_blockage 0 $part_y [lindex $part_x 0] $part_top
+foreach x1 [lrange $part_x 0 end-1] x2 [lrange $part_x 1 end] {
+  [placement_blockage [expr {$x1 + $part_width}] $part_y $x2 $part_top] setSoft
 }
-[placement_blockage $gap_x $part_y $width $part_top] setSoft
-
-# ----------------------------------------------------------------------------
-# Delay-buffer macros
-# ----------------------------------------------------------------------------
-
-# Side by side in the south half of the strip, pins north towards the logic,
-# west of the record output at the east edge.
-set macro_y [snap [expr {$edge_margin + $macro_halo}] $reserved_pitch]
-set x [snap [expr {$width - $edge_margin - $record_room - 2 * $macro_width - $macro_gap}] 0.48]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
-  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation MX -exact
-  $inst setPlacementStatus FIRM
-  sram_halo $inst $macro_halo
-  set x [snap [expr {$x + $macro_width + $macro_gap}] 0.48]
-}
-
-# No cells below the macros or in the gap between them. Their wires had
-# to turn round the macros' corners by the south edge and overflowed there.
-# The nets from the logic to the west enter the halo band above the pins at
-# the west corner, where the cells beside it took the horizontal tracks
-# that they need (24 on 23 at global route), so the keep-out reaches 20 um
-# further west.
-set corner_room 20.16
-lassign [box_of [lindex $macros 0]] x1 y1 x2 y2
-foreach inst $macros {
-  lassign [box_of $inst] mx1 my1 mx2 my2
-  set x1 [expr {min($x1, $mx1)}]
-  set x2 [expr {max($x2, $mx2)}]
-}
-placement_blockage [expr {$x1 - $macro_halo - $corner_room}] 0 [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]
-
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+placement_blockage [expr {[lindex $part_x end] + $part_width}] $part_y $width $part_top
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -157,47 +125,13 @@ pin_row $south $start $pin_pitch south $pin_layer_vertical
 pad_masters
 
 # ----------------------------------------------------------------------------
-# Scan flops and record output
+# Scan flops and the strip
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scan_swap.tcl
 
-# The output register drives coinc_data straight to the east pins, whose
-# budget leaves room for no long wire, and coinc_ready loads it and the
-# skid directly. A region keeps these registers at the east edge: without
-# it the placer drew them 2 mm to the west, towards their sources.
-set block  [ord::get_db_block]
-set region [odb::dbRegion_create $block record_out]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [microns [expr {$width - $edge_margin - $record_room}]] [microns $edge_margin] \
-  [microns [expr {$width - $edge_margin}]] [microns [expr {$part_y - $channel_width}]]
-set group [odb::dbGroup_create $region record_out]
-set record_registers [concat \
-  [get_fanin -to [get_ports {coinc_data[*] coinc_valid}] -flat -startpoints_only -only_cells] \
-  [get_fanout -from [get_ports coinc_ready] -flat -endpoints_only -only_cells]]
-foreach cell [lsort -unique [lmap cell $record_registers {get_full_name $cell}]] {
-  $group addInst [$block findInst $cell]
-}
-puts "Floorplan: [llength [$group getInsts]] record output registers in the east region"
-
-# The delay buffer registers the read data at the macro pins, since the
-# macros' clock-to-out takes 5.3 ns of the cycle. A region along each
-# macro's pin edge keeps those registers there: placed freely, one landed
-# 500 um away and missed setup by 0.23 ns.
-set read_band 40.0
-foreach inst $macros {
-  lassign [box_of $inst] x1 y1 x2 y2
-  set name   [$inst getName]
-  set region [odb::dbRegion_create $block ${name}_read]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [microns $x1] [microns $y2] [microns $x2] [microns [expr {$y2 + $read_band}]]
-  set group [odb::dbGroup_create $region ${name}_read]
-  set read_registers [get_fanout -from [get_pins $name/B_DOUT*] -flat -endpoints_only -only_cells]
-  foreach cell [lsort -unique [lmap cell $read_registers {get_full_name $cell}]] {
-    $group addInst [$block findInst $cell]
-  }
-  puts "Floorplan: [llength [$group getInsts]] read registers along the pins of $name"
-}
+# Delay-buffer macros, strip units and their regions
+source $flow_dir/strip_plan.tcl
 
 # ----------------------------------------------------------------------------
 # Power grid, reserved tracks

@@ -12,11 +12,45 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 
+# A level may set its own target density and a fence that placement
+# leaves open
+set place_density 0.60
+if {[info exists ::env(SETTINGS_TCL)]} {
+  source $::env(SETTINGS_TCL)
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60
+# The placer holds each fence on its own and weighs no net that leaves it,
+# and it puts its timing buffers outside every fence. The shared fence of
+# the strip's large units stays open, so that these units and the buffers
+# find their places by timing and wire, and the small fences hold the rest.
+set block [ord::get_db_block]
+if {[info exists strip_shared_name]} {
+  foreach group [$block getGroups] {
+    if {[[$group getRegion] getName] eq $strip_shared_name} {
+      odb::dbGroup_destroy $group
+    }
+  }
+  odb::dbRegion_destroy [$block findRegion $strip_shared_name]
+}
+global_placement -timing_driven -density $place_density
+
+# Legalization keeps cells of no group out of the fences, and the later
+# repair buffers too, so the fences go once the cells stand. The floorplan's
+# DEF keeps them, and the DEF of this global placement shows the cells as
+# the fences held them.
+if {[llength [$block getGroups]]} {
+  detailed_placement
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # Chains follow the placed flops, and repair below buffers them
 source $flow_dir/scan_stitch.tcl

@@ -17,6 +17,74 @@ set macro_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo     10.0
 set macro_gap      30.0
 set record_room    150.0
+set read_band      40.0
+
+# Strip units from west to east in the order of the data, each with the
+# hierarchical names of its cells. The delayed path, which holds the macros
+# and the longer chain, comes first, and the prompt path ends beside the
+# record output, which joins both. The north lane's units stand under the
+# partitions' stream pins.
+set strip_units {
+  west            {u_apb_regs u_cfg_sync u_counters}
+  merge_a         u_merge_a
+  strip_0         {g_strip[0]}
+  root            u_merge_root
+  window_stage    u_window_stage
+  delay_buffer    u_delay_buffer
+  copy_fifo       u_copy_fifo
+  delay_merge     u_delay_merge
+  delayed_window  u_delayed_window
+  delayed_resolve u_delayed_resolve
+  prompt_window   u_prompt_window
+  prompt_resolve  u_prompt_resolve
+  record_out      u_record_out
+}
+
+# Ranks of the strip from west to east. Units of one rank are fed side by
+# side or exchange data in both directions every cycle.
+set strip_ranks {
+  west merge_a strip_0 root window_stage {delay_buffer copy_fifo delay_merge}
+  {delayed_window delayed_resolve} {prompt_window prompt_resolve record_out}
+}
+
+# Units east of the window stage share one fence over their bands. The
+# placer holds each fence on its own and weighs no net that leaves it, so
+# one fence a unit there more than doubled the wire at placement.
+set strip_shared_name main
+set strip_shared {
+  delay_buffer copy_fifo delay_merge delayed_window delayed_resolve
+  prompt_window prompt_resolve record_out
+}
+
+set strip_north {
+  strip_1         {g_strip[1]}
+  merge_b         u_merge_b
+}
+set strip_north_height 90.0
+
+# Stream lengths that the plan gives, in um from the stream pins or the
+# unit's centre to the next unit's centre, and the margin of the placed
+# top over them, as a share and in um
+set strip_lengths {
+  u_part0         merge_a         319
+  u_part1         merge_a         1314
+  u_part2         merge_b         386
+  u_part3         merge_b         740
+  root            window_stage    191
+  window_stage    prompt_window   2413
+  window_stage    delayed_window  1617
+  prompt_resolve  record_out      280
+  delayed_resolve record_out      1025
+}
+set strip_length_margin {0.25 50.0}
+
+# A member may stand this far outside its fence once repair and
+# legalization have moved it, in um
+set strip_region_margin 20.0
+
+# Global placement's target density: the strip's bands are planned at
+# about 65 % of their free room with the padding
+set place_density 0.70
 
 # Pins
 set pin_layer_vertical   Metal4
