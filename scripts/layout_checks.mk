@@ -91,6 +91,78 @@ measure-floorplan-bad:
 	@echo "floorplan measure passed the same case on the 2:1 outline"
 
 # ----------------------------------------------------------------------------
+# Strip units on the placed top
+# ----------------------------------------------------------------------------
+
+# The placed top is read as it stands: a prerequisite on it would start a
+# placement run whenever the settings are newer
+STRIP_DEF      ?= $(TOP)/place/csu_top_global.def
+STRIP_PLAN     ?= $(TOP)/floorplan/csu_top.def
+STRIP_SETTINGS ?= flow/settings_top.tcl
+STRIP_CASES    := $(RULES)/strip
+STRIP_MISS     := ^MISS csu_top: (group|unit|stream|strip_|no (REGIONS|GROUPS))
+measure_strip   = $(PART_VIEWS) python3 scripts/measure_floorplan.py --strip --settings $(2) --plan $(or $(3),$(STRIP_PLAN)) $(1)
+
+# strip_case NAME DEF SETTINGS PATTERNS PLAN: must end with misses, one line for each pattern
+strip_case = $(call measure_strip,$(2),$(3),$(5)) > $(STRIP_CASES)/$(1).txt; status=$$?; \
+  grep "^MISS" $(STRIP_CASES)/$(1).txt | cut -c1-160; \
+  if [ $$status -ne 1 ]; then echo "strip case $(1) ended with $$status, not 1"; exit 1; fi; \
+  for pattern in $(4); do grep -Eq "^MISS csu_top: $$pattern" $(STRIP_CASES)/$(1).txt \
+    || { echo "strip case $(1) gave no miss like '$$pattern'"; exit 1; }; done; \
+  echo "strip measure caught case $(1)"
+
+# Members of group $(1) moved by $(2) DEF units in x
+strip_shift = awk -v group='$(1)' -v shift=$(2) ' \
+  FNR == NR { \
+    if (/^GROUPS/) groups = 1; else if (/^END GROUPS/) groups = 0; \
+    else if (groups) { first = 1; if ($$1 == "-") { take = $$2 == group; first = 3 } \
+      for (i = first; take && i <= NF; i++) if ($$i == "+") take = 0; else member[$$i] = 1 } \
+    next } \
+  /^COMPONENTS/ { components = 1 } /^END COMPONENTS/ { components = 0 } \
+  components && $$1 == "-" && ($$2 in member) { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += shift; break } } \
+  { print }' $(STRIP_PLAN) $(STRIP_DEF)
+
+# Boxes of region $(1) in the REGIONS section
+strip_boxes = sed -n '/^REGIONS/,/^END REGIONS/s/^ *- $(1) \(.*\) ;$$/\1/p' $(STRIP_PLAN)
+
+.PHONY: measure-strip measure-strip-bad
+measure-strip:
+	$(call measure_strip,$(STRIP_DEF),$(STRIP_SETTINGS))
+
+# Cases made from the placed top, which is a layout and stays out of the
+# repository: the unchanged DEF must meet the strip checks, and every
+# damaged copy must miss them
+measure-strip-bad:
+	@mkdir -p $(STRIP_CASES)
+	@$(call measure_strip,$(STRIP_DEF),$(STRIP_SETTINGS)) > $(STRIP_CASES)/unchanged.txt; \
+	if [ $$? -gt 1 ]; then cat $(STRIP_CASES)/unchanged.txt; echo "strip measure cannot run on the placed top"; exit 1; \
+	elif grep -Eq "$(STRIP_MISS)" $(STRIP_CASES)/unchanged.txt; then \
+	  grep -E "$(STRIP_MISS)" $(STRIP_CASES)/unchanged.txt | cut -c1-160; \
+	  echo "strip measure failed the unchanged placed top"; exit 1; \
+	else echo "strip measure passed the unchanged placed top"; fi
+	@merge_a=$$($(call strip_boxes,merge_a)); merge_b=$$($(call strip_boxes,merge_b)); \
+	if [ -z "$$merge_a" ] || [ -z "$$merge_b" ]; then echo "no regions merge_a and merge_b to swap"; exit 1; fi; \
+	sed -e "/^REGIONS/,/^END REGIONS/s/^\( *- merge_a \).* ;$$/\1$$merge_b ;/" \
+	    -e "/^REGIONS/,/^END REGIONS/s/^\( *- merge_b \).* ;$$/\1$$merge_a ;/" \
+	    $(STRIP_PLAN) > $(STRIP_CASES)/swapped.def
+	@$(call strip_case,swapped,$(STRIP_DEF),$(STRIP_SETTINGS),\
+	  "group merge_a: .* outside its region" "group merge_b: .* outside its region",$(STRIP_CASES)/swapped.def)
+	@$(call strip_shift,merge_b,-2000000) > $(STRIP_CASES)/shifted.def
+	@$(call strip_case,shifted,$(STRIP_CASES)/shifted.def,$(STRIP_SETTINGS),\
+	  "unit merge_b at x .* not east of strip_1" "stream u_part2 to merge_b .* limit")
+	@$(call strip_shift,record_out,-3000000) > $(STRIP_CASES)/ranks.def
+	@$(call strip_case,ranks,$(STRIP_CASES)/ranks.def,$(STRIP_SETTINGS),\
+	  "unit .* not east of" "stream prompt_resolve to record_out .* limit")
+	@sed -e '/^REGIONS/,/^END REGIONS/d' -e '/^GROUPS/,/^END GROUPS/d' $(STRIP_PLAN) > $(STRIP_CASES)/no_regions.def
+	@$(call strip_case,no_regions,$(STRIP_DEF),$(STRIP_SETTINGS),"no REGIONS section",$(STRIP_CASES)/no_regions.def)
+	@sed 's/^\( *u_part0  *\)merge_a/\1merge_c/' $(STRIP_SETTINGS) > $(STRIP_CASES)/unknown_unit.tcl
+	@$(call strip_case,unknown_unit,$(STRIP_DEF),$(STRIP_CASES)/unknown_unit.tcl,"strip_lengths row u_part0 to merge_c")
+	@sed 's/^\( *u_part0  *merge_a  *\)[0-9.]*/\1far/' $(STRIP_SETTINGS) > $(STRIP_CASES)/unparsed.tcl
+	@$(call measure_strip,$(STRIP_DEF),$(STRIP_CASES)/unparsed.tcl) > $(STRIP_CASES)/unparsed.txt; \
+	if [ $$? -ne 2 ]; then cat $(STRIP_CASES)/unparsed.txt; echo "strip measure ran on settings it cannot read"; exit 1; \
+	else cat $(STRIP_CASES)/unparsed.txt; echo "strip measure refused settings it cannot read"; fi
+
+# ----------------------------------------------------------------------------
 # Flat timing across the levels
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from check_floorplan import halo_boxes, lef_sizes, read_def, read_settings, section  # noqa: E402
+from measure_strip import measure_strip, strip_settings  # noqa: E402
 
 # Floorplan of the specification
 START_UTILIZATION = 0.52
@@ -73,9 +74,16 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--strip", action="store_true", help="also the strip's regions, order and stream lengths")
+    parser.add_argument("--plan", help="floorplan DEF whose regions and groups the strip is measured against")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    if args.strip:
+        if not settings.get("part_master"):
+            print("FAIL the strip is measured on the top alone")
+            return 2
+        strip_settings(args.settings)
     lefs = args.lef or [os.environ[n] for n in ("STDCELL_LEF", "SRAM_LEF", "PART_LEF")
                         if os.environ.get(n) and pathlib.Path(os.environ[n]).is_file()]
     if not lefs:
@@ -156,6 +164,10 @@ def main():
         print(f"  module links              modules {order[0][2]} to {order[-1][2]} west to east")
     else:
         misses.append("no module link pins")
+
+    # Strip units in their regions, west to east, and their stream lengths
+    if args.strip:
+        misses += measure_strip(args.def_file, args.settings, part_master, sizes, classes, lefs, args.plan)
 
     for miss in misses:
         print(f"MISS {design}: {miss}")
