@@ -153,3 +153,25 @@ built     = "$build/handoff/sdc/csu_top_shift_slow.sdc"
 [[rebuilt]]
 committed = "views/csu_top_shift_fast.sdc"
 built     = "$build/handoff/sdc/csu_top_shift_fast.sdc"
+
+# ----------------------------------------------------------------------------
+# Goals against release 1.0.1 (run record R13)
+# ----------------------------------------------------------------------------
+
+# Release 1.2 places the strip along its data to spend less wire and power
+# than release 1.0.1, at no loss of margin
+[[goal]]
+figure = "power_mw"
+max    = 180.95
+
+[[goal]]
+figure = "wire_length_um"
+max    = 4520669
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.148
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.093
