@@ -239,9 +239,11 @@ $(eval $(call backend,csu_part,$(PART),flow/settings_part.tcl,,,))
 PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu_part_typ.lib csu_part_fast.lib)
 
 # The top's clock tree is balanced on estimates corrected to sign-off's
-# extraction. The partition, frozen since release 1.0, keeps the platform's.
-TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl
-$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
+# extraction, and its ECO stage reads the top's settings. The partition,
+# frozen since release 1.0, keeps the platform's estimates and the stage's
+# own margins.
+TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl
+$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
 $(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
 $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
 

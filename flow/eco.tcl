@@ -39,6 +39,15 @@ report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/hold
 set setup_trigger 0.05
 set hold_trigger  0.03
 
+# A level's settings may keep more setup and load in hand
+set eco_setup_trigger $setup_trigger
+set eco_setup_margin  0.08
+set eco_cap_margin    15
+if {[info exists ::env(SETTINGS_TCL)]} {
+  source $::env(SETTINGS_TCL)
+}
+set setup_trigger $eco_setup_trigger
+
 set setup_worst [worst_slack -max]
 set hold_worst  [worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -124,7 +133,7 @@ if {$setup_worst >= $setup_trigger && $hold_worst >= $hold_trigger && !$slew_mis
 
 # Setup keeps more in hand than the trigger, for the port paths above. Hold
 # keeps the margins of the global-route repair.
-set setup_margin 0.08
+set setup_margin $eco_setup_margin
 set hold_margin  0.1
 set margin_pins [concat [sram_hold_margin 0.15] [block_hold_margin 0.15]]
 
@@ -233,13 +242,16 @@ if {[dict size $clock_lags]} {
   }
 }
 
+if {[info exists eco_area_per_period] && [info exists ::env(LAYOUT_HOOKS)]} {
+  hook_area_per_period $eco_area_per_period
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Hold repair sizes drivers down without the load margin
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin $eco_cap_margin -slew_margin 15
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells

@@ -82,6 +82,16 @@ set strip_length_margin {0.25 50.0}
 # legalization have moved it, in um
 set strip_region_margin 20.0
 
+# The ECO stage repairs setup below 0.2 ns, to keep release 1.0.1's
+# +0.148 ns at sign-off, which reads the top's ports 0.03 to 0.04 ns worse.
+# Its repair otherwise stopped at +0.03 ns, where a step of slack cost more
+# area than the router weighs it at. Loads keep 30 % in hand: a buffer's
+# long net in the channel read 326 fF at sign-off against 300.
+set eco_setup_trigger   0.2
+set eco_setup_margin    0.25
+set eco_area_per_period 20
+set eco_cap_margin      30
+
 # Global placement's target density: the strip's bands are planned at
 # about 65 % of their free room with the padding
 set place_density 0.70
