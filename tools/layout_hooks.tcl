@@ -32,3 +32,9 @@ proc hook_abstract_options {} {
 proc hook_hold_options {} {
   return {-hold_missed_only}
 }
+
+# Setup repair weighs the area that a step of slack costs against the
+# period, and stopped 0.2 ns short of the ECO stage's margin on the top
+proc hook_area_per_period {ratio} {
+  set_opt_config -area_per_period $ratio
+}
