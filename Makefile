@@ -90,18 +90,22 @@ check-part: place-part
 
 # The top takes the partition as a black box by its views
 TOP := $(BUILD)/csu_top
-PART_VIEWS := PART_SLOW_LIB=$(PART)/views/csu_part_slow.lib PART_TYP_LIB=$(PART)/views/csu_part_typ.lib \
-              PART_FAST_LIB=$(PART)/views/csu_part_fast.lib PART_LEF=$(PART)/views/csu_part.lef
+# Continuous integration places the top on the committed views of the
+# released partition, which sign-off holds equal to their rebuild
+TOP_PART_VIEWS ?= $(PART)/views
+PART_VIEWS := PART_SLOW_LIB=$(TOP_PART_VIEWS)/csu_part_slow.lib PART_TYP_LIB=$(TOP_PART_VIEWS)/csu_part_typ.lib \
+              PART_FAST_LIB=$(TOP_PART_VIEWS)/csu_part_fast.lib PART_LEF=$(TOP_PART_VIEWS)/csu_part.lef
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(PART)/views/csu_part_slow.lib
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(TOP_PART_VIEWS)/csu_part_slow.lib
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
-                    flow/pdn_top.tcl flow/stage_checks.tcl flow/strip_plan.tcl $(PART)/views/csu_part.lef
+                    flow/pdn_top.tcl flow/stage_checks.tcl flow/strip_plan.tcl $(TOP_PART_VIEWS)/csu_part.lef
 TOP_PLACE_INPUTS := $(TOP)/floorplan/csu_top.odb constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/place.tcl flow/scan_stitch.tcl flow/floorplan_procs.tcl flow/stage_checks.tcl \
-                    flow/settings_top.tcl $(PART)/views/csu_part.lef $(PART)/views/csu_part_slow.lib $(PART)/place/scan_chains.rpt
+                    flow/settings_top.tcl $(TOP_PART_VIEWS)/csu_part.lef $(TOP_PART_VIEWS)/csu_part_slow.lib \
+                    $(PART)/place/scan_chains.rpt
 
-$(TOP)/synth/inputs.sha: $(PART)/views/csu_part.lef FORCE
+$(TOP)/synth/inputs.sha: $(TOP_PART_VIEWS)/csu_part.lef FORCE
 	$(call inputs_hash,$(TOP_SYNTH_INPUTS))
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/csu_top.v FORCE
@@ -331,7 +335,8 @@ check-layout: check-part equiv-part
 
 # Constraints of both levels on their placed layouts
 check-early:
-	$(MAKE) PART_VIEW_STAGE=place place-part views-part place-top
+	$(MAKE) PART_VIEW_STAGE=place place-part views-part
+	$(MAKE) TOP_PART_VIEWS=views place-top
 	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) --early $(PART)/place/csu_part.def --out $(CI)/early_part -j $(THREADS)
 	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) --early $(TOP)/place/csu_top.def --out $(CI)/early_top -j $(THREADS)
 

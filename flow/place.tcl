@@ -27,32 +27,8 @@ if {[info exists ::env(SETTINGS_TCL)]} {
 # and it puts its timing buffers outside every fence. The shared fence of
 # the strip's large units stays open, so that these units and the buffers
 # find their places by timing and wire, and the small fences hold the rest.
-# The open units start spread over their own bands, so that the placer
-# keeps their order: started from the middle, it set the prompt and the
-# delayed path in either order, as the partition's views changed.
 set block [ord::get_db_block]
-set seeded 0
 if {[info exists strip_shared_name]} {
-  expr {srand(1)}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {[$region getName] ne $strip_shared_name} {
-      continue
-    }
-    set band {}
-    foreach name {band_x1 band_x2 band_y2} {
-      lappend band [expr {round([[odb::dbDoubleProperty_find $group $name] getValue] * [$block getDefUnits])}]
-    }
-    lassign $band x1 x2 y2
-    foreach inst [$group getInsts] {
-      set master [$inst getMaster]
-      set x [expr {$x1 + int(rand() * max(1, $x2 - $x1 - [$master getWidth]))}]
-      set y [expr {int(rand() * max(1, $y2 - [$master getHeight]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr seeded
-    }
-  }
   foreach group [$block getGroups] {
     if {[[$group getRegion] getName] eq $strip_shared_name} {
       odb::dbGroup_destroy $group
@@ -60,11 +36,7 @@ if {[info exists strip_shared_name]} {
   }
   odb::dbRegion_destroy [$block findRegion $strip_shared_name]
 }
-if {$seeded} {
-  global_placement -timing_driven -density $place_density -skip_initial_place
-} else {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -timing_driven -density $place_density
 
 # Legalization keeps cells of no group out of the fences, and the later
 # repair buffers too, so the fences go once the cells stand. The floorplan's

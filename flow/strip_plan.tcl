@@ -415,7 +415,6 @@ proc strip_group {region name insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  return $group
 }
 
 set report [open $::env(STAGE_DIR)/strip_plan.rpt w]
@@ -452,12 +451,7 @@ foreach unit [dict keys $regions] {
   set boxes [dict get $regions $unit]
   set insts [dict get $members $unit]
   if {$unit in $strip_shared} {
-    # The band of a unit under the shared fence, where placement starts it
-    set group [strip_group $shared_region $unit $insts]
-    lassign [dict get $bands $unit] x1 x2
-    odb::dbDoubleProperty_create $group band_x1 $x1
-    odb::dbDoubleProperty_create $group band_x2 $x2
-    odb::dbDoubleProperty_create $group band_y2 $strip_top
+    strip_group $shared_region $unit $insts
   } else {
     strip_group [strip_region $unit $boxes] $unit $insts
   }
