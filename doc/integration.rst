@@ -12,8 +12,9 @@ Normanton-CSU is delivered as one hard block, ``csu_top``, with its four
 ``csu_part`` instances merged into it. It is built on IHP SG13G2 and timed at
 the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 -40 C) corners. The port list and protocols are given in the Normanton-CSU
-interface specification (section 2). Every built figure below comes from the
-release build of run record R13.
+interface specification (section 2). Every built figure below names its run
+record: R15 for release 1.2, and R13 where the figure did not change (the
+partition, the outline and the pins).
 
 Outline and pins
 ================
@@ -150,7 +151,7 @@ comes on top of their sum, at most 0.53% on ``VDD`` and 0.48% on ``VSS``.
 Level         ``VDD``                ``VSS``                Share     Run
 ============  =====================  =====================  ========  ======
 ``csu_part``  0.31% (3.74 mV)        0.27% (3.25 mV)        1.5%      R13
-``csu_top``   0.19% (2.29 mV)        0.23% (2.78 mV)        1.5%      R13
+``csu_top``   0.22% (2.65 mV)        0.21% (2.56 mV)        1.5%      R15
 ============  =====================  =====================  ========  ======
 
 Clocks
@@ -178,33 +179,29 @@ and greatest arrival of the rising edge at the register and memory clock
 pins, in ns. ``make integration-figures`` writes them from the final layout
 of each level into ``build/handoff/figures``, one corner a session, with the
 level's extracted parasitics, the corner's libraries and the level's
-constraints, and without the 5% timing derates (R13). A partition register
+constraints, and without the 5% timing derates (R15). A partition register
 is clocked at the sum of the top's arrival at the partition pin and the
 partition's own insertion delay. The top has no ``link_clk`` register of its
-own. The top's ECO stage delays each partition's ``core_clk`` branch by two
-or three buffers, so that the partitions' latest registers meet the top's
-latest flip-flops (Normanton-CSU specification, section 5).
+own. The top's tree is balanced so that the partitions' latest registers
+meet the top's latest flip-flops (Normanton-CSU specification, section 5).
 
 ==============  ===============================  =====================  =====================  =====================
 Clock           From, to                         Slow                   Typical                Fast
 ==============  ===============================  =====================  =====================  =====================
-``core_clk``    top pin, top registers           2.403 / 2.525 / 2.701  1.544 / 1.636 / 1.765  1.045 / 1.126 / 1.229
-``core_clk``    top pin, partition pins          0.995 / 1.048 / 1.084  0.626 / 0.669 / 0.701  0.424 / 0.462 / 0.494
+``core_clk``    top pin, top registers           2.156 / 2.245 / 2.332  1.351 / 1.404 / 1.486  0.890 / 0.932 / 1.016
+``core_clk``    top pin, partition pins          0.728 / 0.741 / 0.752  0.439 / 0.454 / 0.465  0.279 / 0.294 / 0.310
 ``core_clk``    partition pin, its registers     1.020 / 1.417 / 1.668  0.644 / 0.923 / 1.077  0.435 / 0.637 / 0.734
 ``link_clk``    top pin, partition pins          0.562 / 0.563 / 0.564  0.367 / 0.368 / 0.368  0.255 / 0.256 / 0.257
 ``link_clk``    partition pin, its registers     0.964 / 1.028 / 1.414  0.611 / 0.646 / 0.922  0.409 / 0.431 / 0.631
-``pclk``        top pin, top registers           0.825 / 0.839 / 0.857  0.513 / 0.526 / 0.545  0.337 / 0.350 / 0.368
+``pclk``        top pin, top registers           0.818 / 0.825 / 0.832  0.507 / 0.520 / 0.532  0.335 / 0.350 / 0.365
 ==============  ===============================  =====================  =====================  =====================
 
 Across both levels the ``core_clk`` arrivals at all 29,529 flip-flops
-spread over 0.455 ns at the slow corner and 0.220 ns at the fast corner
-against a limit of 0.6 ns, as the flat timing measures it (R13). Sign-off
+spread over 0.393 ns at the slow corner and 0.175 ns at the fast corner
+against a limit of 0.6 ns, as the flat timing measures it (R15). Sign-off
 takes each pin midway between its early and late arrival with the derates,
-on its own extraction, and gives these mean arrivals at the slow, typical and
-fast corners (R13): ``core_clk`` 2.508, 1.625 and 1.120 ns at the top's
-registers and 1.402, 0.914 and 0.632 ns in the partition, ``link_clk``
-1.017, 0.640 and 0.428 ns in the partition, and ``pclk`` 0.831, 0.521 and
-0.347 ns. In sign-off the port budgets of section 6 count from these means.
+on its own extraction, and the port budgets of section 6 count from these
+means in sign-off.
 
 Port budgets
 ============
@@ -337,10 +334,15 @@ nothing and on worst slack more than 5 ps from that of the project
 constraints in the same session. Endpoints that only a path delay times (the
 port resets into their synchronizers) are listed apart and not counted as
 constrained: none in the partition's func files, 2 in its shift files and 9
-in each of the top's (R13). The router of the flow times a budget against a
-reference register from its early arrival with reconvergence credit, where
-OpenSTA and sign-off take the late arrival, so the flow's own final report
-reads such port paths up to 95 ps worse (partition, slow corner, R13).
+in each of the top's (R13). The router of the flow times an output budget
+against its reference register as against a capture clock, from the
+early arrival with reconvergence credit for setup and from the late arrival
+less that credit for hold. OpenSTA and sign-off take the reference
+register's arrival on the data path's own side, without credit. The flow's
+own reports therefore read such port paths worse by the derate spread on the
+reference register's unshared tree, for setup and hold alike: 95 ps in the
+partition and 148 ps in the top at the slow corner (R13 layouts, checked in
+R15). No setting of the router changes which arrival it takes.
 
 The SPEF files of both levels are extracted once with the nominal rules and
 the kit's via resistances, as sign-off extracts. The capacitance of the slow
