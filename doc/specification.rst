@@ -22,7 +22,7 @@ seen at the ports and registers is specified in the Normanton-CSU interface
 specification.
 
 The main figures are listed below. The sizes are those of the release build
-(run record R13), derived in section 5 and listed in section 7.
+(run record R15), derived in section 5 and listed in section 7.
 
 ====================================  ==========================================
 Figure                                Value
@@ -32,10 +32,10 @@ Sustained throughput                  1 single per core cycle (135 M singles/s)
 Core clock                            135 MHz (7.41 ns)
 Link clock                            125 MHz (8.0 ns), asynchronous
 APB clock                             40 MHz (25.0 ns), asynchronous
-Cells after synthesis (R13)           19,663 a partition, 42,892 top's own,
+Cells after synthesis (R15)           19,663 a partition, 42,892 top's own,
                                       121,544 in all
 SRAM macros                           18 (16 in the partitions, 2 at the top)
-Outline (R13)                         4,002.24 x 2,001.12 um, exactly 2:1
+Outline (R15)                         4,002.24 x 2,001.12 um, exactly 2:1
 ====================================  ==========================================
 
 Data flow
@@ -425,12 +425,130 @@ into them (R04).
 Top strip
 ---------
 
-The strip holds the top's own logic from west to east: the APB block at the
-west edge, the first 4:1 node under ``u_part0`` and ``u_part1``, the second under
-``u_part2`` and ``u_part3``, the root, both windows and ``csu_resolve`` towards
-the east end, and ``csu_record_out`` at the east edge. The two delay-buffer
-macros stand side by side in the strip's south half, in MX with pins north,
-with the same 10 um halos. Long strip wires get a register stage with
+The strip holds the top's own logic in the order of its data. The four
+streams leave the partitions' south edges, meet in two 4:1 nodes under their
+pairs, join at the root and pass the window stage. The delayed path, which
+holds the delay-buffer macros and the longer chain of units, follows, then
+the prompt path, and the records leave at the east edge. The floorplan
+script (``flow/strip_plan.tcl``) derives the plan from the scan netlist at
+the floorplan stage.
+
+* Each unit's cells are found by their hierarchical names. Synthesis keeps
+  the names of registers and of the cells that the source names and numbers
+  the rest. A numbered gate joins the unit that holds two thirds of the named
+  cells that it reaches or that reach it through numbered gates. A gate that
+  serves several units more evenly (reset, configuration, events) joins the
+  unit it serves most where that unit has a fence of its own, and is left to
+  the placer otherwise.
+* The units take bands over the strip's whole height, west to east, each as
+  wide as its padded area needs at one density common to all bands. The
+  padded area counts one site on each side of flip-flops and of cells with
+  five or more signal pins, the placement padding.
+* Node b stands in a north lane 90 um tall along the partitions' south edge,
+  from the centre of ``u_part2``'s stream pins east, and strip stage 1 half
+  way between the root and node b. Both lanes give way to the bands below.
+* The delay-buffer macros stand side by side in MX with their pins north,
+  centred under the bands from the delay buffer to the delayed merge. The
+  copies come from the window stage at their west end, and their read data
+  goes to the delayed merge above them. A band 40 um tall along each pin edge
+  holds its read registers, and cells keep 20 um further off both corners
+  than the halo asks.
+* The record output's port registers keep a column 150 um wide at the east
+  edge.
+* The channel between the strip and the partitions holds no cells.
+
+The plan of the release build is listed below (floorplan of R15). Cells and
+area are those of the scan netlist, the padded area adds the padding, and
+the density is the padded area over the band's free room. 10,426 gates
+(94,238 um2) are left to the placer.
+
+===================  ====================================  =====  =======  =======  ==================  =======
+Unit                 Hierarchical names                    Cells  Area     Padded   Band x (um)         Density
+                                                                  (um2)    (um2)
+===================  ====================================  =====  =======  =======  ==================  =======
+west                 ``u_apb_regs``, ``u_cfg_sync``,       3,275  104,856  111,243  0 to 418.56         57.3%
+                     ``u_counters``
+merge_a              ``u_merge_a``                         1,485  30,963   33,213   418.56 to 543.84    57.2%
+strip_0              ``g_strip[0]``                        522    11,830   12,730   543.84 to 591.84    57.2%
+root                 ``u_merge_root``                      2,334  40,309   42,878   591.84 to 753.12    57.3%
+window_stage         ``u_window_stage``                    326    10,351   11,077   753.12 to 820.80    57.2%
+delay_buffer         ``u_delay_buffer``                    2,301  55,265   60,537   820.80 to 1,232.64  57.3%
+copy_fifo            ``u_copy_fifo``                       1,932  83,241   89,914   1,232.64 to         57.3%
+                                                                                    1,931.52
+delay_merge          ``u_delay_merge``                     1,613  22,085   25,761   1,931.52 to         57.3%
+                                                                                    2,106.72
+delayed_window       ``u_delayed_window``                  4,290  88,476   96,738   2,106.72 to         57.3%
+                                                                                    2,529.60
+delayed_resolve      ``u_delayed_resolve``                 3,065  71,132   75,719   2,529.60 to         57.3%
+                                                                                    2,880.96
+prompt_window        ``u_prompt_window``                   3,424  81,216   88,492   2,880.96 to         57.3%
+                                                                                    3,272.16
+prompt_resolve       ``u_prompt_resolve``                  2,387  65,848   70,968   3,272.16 to         57.2%
+                                                                                    3,539.52
+record_out           ``u_record_out``                      3,178  72,244   78,460   3,539.52 to         57.8%
+                                                                                    3,832.08
+strip_1 (north)      ``g_strip[1]``                        522    11,884   12,788   1,491.84 to 1,740   57.3%
+merge_b (north)      ``u_merge_b``                         1,489  30,818   33,089   2,539.20 to         57.3%
+                                                                                    3,180.48
+record_ports         port registers of ``u_record_out``    259    16,448   17,387   3,832.08 to         22.0%
+                                                                                    4,002.24
+read bands           read registers of ``u_delay_buffer``  64     4,064    4,296    along the macros    7.6%
+===================  ====================================  =====  =======  =======  ==================  =======
+
+The macros stand at x = 792.96 and 1,525.92 um, y = 30.24 um. Each unit,
+the two north units, the port column and each read band has a fence of its
+own. The eight units from the delay buffer to the record output share one
+fence over their bands. The placer places each fence on its own and weighs
+no net that leaves it, and one fence a unit there more than doubled the wire
+at placement (R15), so global placement leaves the shared fence open, and
+these units find their places by timing and wire. Legalization after global
+placement holds the cells in their fences, and the fences then go, so that
+repair and the clock tree may place buffers anywhere.
+
+The order is given by ranks from west to east. Units of one rank are fed
+side by side or exchange data in both directions every cycle, and every unit
+of a rank must lie west of every unit of the next rank.
+
+====  ===============================================================
+Rank  Units
+====  ===============================================================
+1     west
+2     merge_a
+3     strip_0
+4     root
+5     window_stage
+6     delay_buffer, copy_fifo, delay_merge
+7     delayed_window, delayed_resolve
+8     prompt_window, prompt_resolve, record_out
+====  ===============================================================
+
+The north lane runs from the root through strip_1 to merge_b. The stream
+lengths that the plan gives are measured from a partition's stream pins, or
+a unit's centre, to the next unit's centre (R15). Node a stands at the west
+end of its pair, beside ``u_part0``'s pins: the root must lie west of the
+window stage and of the delayed path, and at one density for all bands the
+units up to the window stage fill the strip only to x = 820.80 um.
+
+=================  =================  ===========
+From               To                 Length (um)
+=================  =================  ===========
+``u_part0``        merge_a            319
+``u_part1``        merge_a            1,314
+``u_part2``        merge_b            386
+``u_part3``        merge_b            740
+root               window_stage       191
+window_stage       prompt_window      2,413
+window_stage       delayed_window     1,617
+prompt_resolve     record_out         280
+delayed_resolve    record_out         1,025
+=================  =================  ===========
+
+The floorplan measure (``make measure-strip``) holds the top's legalized
+global placement to this plan: each member within 20 um of its fence, the
+ranks in order by the centroid of each unit's members, and each stream
+length within the plan's figure plus 25% and 50 um. For a partition, the
+placed length runs from its stream pins to the centroid of the first top
+registers that they reach. Long strip wires get a register stage with
 registered ready.
 
 Pins
@@ -551,18 +669,21 @@ on Metal4 and Metal5 at double spacing, and the leaf nets are free. Each
 partition's tree is built first, and its insertion delay, as its timing
 model gives it, is balanced by the top's tree so that the core-domain skew
 stays within 0.6 ns across both levels, measured flat. The top's tree is
-built on placement estimates, which read its deep ``core_clk`` tree about
-0.34 ns short of the extracted one while the short branches to the
-partitions come out nearly as estimated. The top's ECO stage therefore
-compares, at sign-off's parasitics, each partition's latest register by its
-model's longest clock tree path with the top's latest flip-flop, and delays
-the partition's branch by buffers beside its driver until the two lie within
-0.05 ns (two or three buffers a partition, R13). The top's ``link_clk`` tree
+built on placement estimates with the kit's via resistances and a Metal5
+capacitance fitted to the extracted trunk (``flow/estimates.tcl``). The
+platform's values read the deep ``core_clk`` tree 0.36 ns short of its
+extraction at the top's registers, and the fitted ones 0.03 ns (release
+1.0.1's layout, R15). The top's ECO stage then compares, at sign-off's
+parasitics, each partition's latest register by its model's longest clock
+tree path with the top's latest flip-flop, and would delay the partition's
+branch by buffers beside its driver until the two lie within 0.05 ns. In
+the release build every partition lies within 0.07 ns after the top, so no
+buffer is added (R15). The top's ``link_clk`` tree
 is balanced so that the mean clock arrival at each partition's link
 registers stays within 0.24 ns of the top's mean. In the release build the
-flat ``core_clk`` arrivals spread over 0.455 ns at the slow corner and 0.220
+flat ``core_clk`` arrivals spread over 0.393 ns at the slow corner and 0.175
 ns at the fast corner, and the top's ``link_clk`` reaches the four partition
-pins within 2 ps of each other (R13). The insertion delays of both levels
+pins within 2 ps of each other (R15). The insertion delays of both levels
 are listed in the Normanton-CSU integration notes (section 5).
 
 Manufacturability rules
@@ -725,7 +846,7 @@ budget, with a register stage in the strip in front of the farther partitions.
 Sizes
 =====
 
-The sizes of the release build are listed below (R13). Cells are counted
+The sizes of the release build are listed below (R15). Cells are counted
 after synthesis and cell area after layout, the top's without the
 partitions.
 
@@ -733,14 +854,14 @@ partitions.
 Level         Cells           Cell area           Macros  Outline
 ============  ==============  ==================  ======  ===================================
 ``csu_part``  19,663          585,953 um2         4       975.36 x 1,451.52 um (1,415,755 um2)
-``csu_top``   42,892 own      1,049,148 um2 own   2       4,002.24 x 2,001.12 um (8,008,963 um2)
-Whole         121,544         3,392,961 um2       18      as ``csu_top``
+``csu_top``   42,892 own      1,068,900 um2 own   2       4,002.24 x 2,001.12 um (8,008,963 um2)
+Whole         121,544         3,412,712 um2       18      as ``csu_top``
 ============  ==============  ==================  ======  ===================================
 
 Margins
 -------
 
-The margins of the release build against the limits are listed below (R13).
+The margins of the release build against the limits are listed below (R15).
 Slack is taken by sign-off on its own extraction with 5% derates, in the
 ``func`` mode unless the ``shift`` mode is named. The core-clock skew is
 measured flat over both levels and is given under the top.
@@ -748,26 +869,27 @@ measured flat over both levels and is given under the top.
 =====================================  ===============  ==============  ==============
 Figure                                 Limit            ``csu_part``    ``csu_top``
 =====================================  ===============  ==============  ==============
-Setup slack, slow                      0 ns             +0.449 ns       +0.148 ns
-Setup slack, typical                   0 ns             +1.257 ns       +0.975 ns
-Setup slack, fast                      0 ns             +1.714 ns       +1.459 ns
-Setup slack, ``shift``, slow           0 ns             +32.036 ns      +21.661 ns
-Hold slack, slow                       0 ns             +0.323 ns       +0.316 ns
-Hold slack, typical                    0 ns             +0.170 ns       +0.186 ns
-Hold slack, fast                       0 ns             +0.063 ns       +0.093 ns
-Static IR drop, ``VDD``                1.5% each        0.31%           0.19%
-Static IR drop, ``VSS``                1.5% each        0.27%           0.23%
+Setup slack, slow                      0 ns             +0.449 ns       +0.091 ns
+Setup slack, typical                   0 ns             +1.257 ns       +1.231 ns
+Setup slack, fast                      0 ns             +1.714 ns       +1.632 ns
+Setup slack, ``shift``, slow           0 ns             +32.036 ns      +21.247 ns
+Hold slack, slow                       0 ns             +0.323 ns       +0.300 ns
+Hold slack, typical                    0 ns             +0.170 ns       +0.174 ns
+Hold slack, fast                       0 ns             +0.063 ns       +0.099 ns
+Static IR drop, ``VDD``                1.5% each        0.31%           0.22%
+Static IR drop, ``VSS``                1.5% each        0.27%           0.21%
 Die area, partition                    1,415,800 um2    1,415,755 um2
 Die area, top                          8,048,400 um2                    8,008,963 um2
 Utilization at floorplan, partition    47% to 62%       51.8%
 Utilization at floorplan, strip        30% to 62%                       54.5%
 Channels between partitions            30 um                            20.16 um
-Core-clock skew, flat, slow            0.6 ns                           0.455 ns
-Core-clock skew, flat, fast            0.6 ns                           0.220 ns
+Core-clock skew, flat, slow            0.6 ns                           0.393 ns
+Core-clock skew, flat, fast            0.6 ns                           0.175 ns
 =====================================  ===============  ==============  ==============
 
-The top's slow-corner setup slack of 0.148 ns is the tightest setup margin
-of the block. The partition's die area lies about 45 um2 under its limit, because its
+The top's slow-corner setup slack of 0.091 ns is the tightest setup margin
+of the block, on the path from the delayed merge to the delayed resolver's
+bank clock gates. The partition's die area lies about 45 um2 under its limit, because its
 outline is the one fixed at RTL freeze.
 
 RTL freeze

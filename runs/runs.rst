@@ -40,4 +40,8 @@ R13     csu_top    sign-off    9e00964     +0.148    0.00      +0.093     0     
 R13     csu_part   release     001c3f1     +0.449    0.00      +0.063     0         0            release 1.0.1, PASS
 R13     csu_top    release     001c3f1     +0.148    0.00      +0.093     0         0            release 1.0.1, PASS
 R14     csu_top    model       debe13c     n/a       n/a       n/a        n/a       n/a          delayed grouping statistics, not made
+R15     csu_top    placement   751a3c8     +0.41     0.00      -0.61      n/a       n/a          strip plan, HPWL 4.04 m
+R15     csu_top    sign-off    751a3c8     +0.091    0.00      +0.099     0         n/a          slack, electrical, power 180.04 mW
+R15     csu_part   sign-off    df83ec6     +0.449    0.00      +0.063     0         0            make signoff, clean clone, PASS
+R15     csu_top    sign-off    df83ec6     +0.091    0.00      +0.099     0         0            make signoff, clean clone, PASS
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======

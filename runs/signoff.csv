@@ -14,16 +14,16 @@ csu_part,synth_cells,19663
 csu_part,timed_endpoints,27450
 csu_part,wire_length_um,1.90221e+06
 csu_top,bench_singles_per_kcycle,1000
-csu_top,cell_area_um2,1.04915e+06
+csu_top,cell_area_um2,1.0689e+06
 csu_top,core_area_um2,8.00296e+06
 csu_top,die_area_um2,8.00896e+06
 csu_top,excepted_endpoints,5762
 csu_top,exceptions,12
-csu_top,hold_slack_ns,0.0925
+csu_top,hold_slack_ns,0.09911
 csu_top,max_delays_ns,47.41
 csu_top,period_ns,7.41
-csu_top,power_mw,180.959
-csu_top,setup_slack_ns,0.148489
+csu_top,power_mw,180.038
+csu_top,setup_slack_ns,0.091121
 csu_top,synth_cells,42892
 csu_top,timed_endpoints,43351
-csu_top,wire_length_um,4.52067e+06
+csu_top,wire_length_um,4.2078e+06
