@@ -186,3 +186,164 @@ The router's reconvergence modes, the order of constraints and parasitics,
 and its propagated clocks changed nothing, and turning the credit off or
 derating the early clock moved register paths by up to 141 ps. The
 difference stays, listed in the README.
+
+6. Before and after
+-------------------
+
+The sign-off figures of release 1.0.1 (R13) and release 1.2 are listed
+below. The stream lengths are those of section 2.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.0.1    Release 1.2
+=====================================  ===============  ===============
+Top setup, slow                        +0.148 ns        +0.091 ns
+Top setup, fast                        +1.459 ns        +1.632 ns
+Top hold, slow                         +0.316 ns        +0.300 ns
+Top hold, fast                         +0.093 ns        +0.099 ns
+Core-clock skew, flat, slow            0.455 ns         0.393 ns
+Core-clock skew, flat, fast            0.220 ns         0.175 ns
+Top power at the workload              180.96 mW        180.04 mW
+Top routed wire length                 4,520,670 um     4,207,800 um
+Top cell area                          1,049,148 um2    1,068,900 um2
+Top's own cells after synthesis        42,892           42,892
+Global-route overflow, route stage     0                0
+DRC violations                         0                0
+ECO stage: new, resized, moved cells   215              187
+ECO stage: partition clock buffers     11               0
+Partition, every figure and view       release 1.0.1    unchanged
+=====================================  ===============  ===============
+
+The wire falls by 6.9%, the power by 0.92 mW, most of it in the top's
+clock tree, whose registers are now clocked 0.28 ns earlier. The cell area
+grows by 1.9%, from repair buffers on the longer west-to-east paths. The
+ECO stage's incremental global route left one edge one track over its
+adjusted capacity, which detailed routing closed without a violation.
+
+7. Runs
+-------
+
+``make signoff`` ran on a clean clone of df83ec6 beside the locked limits,
+in 76 minutes: both levels to GDS, the whole sign-off of each level with
+``--record``, which wrote ``runs/signoff.csv``, and the project's own
+scripts. Both levels gave SIGNOFF PASS (partition 30 passed, top 31 passed,
+``record`` not applicable while recording). The release commit 298c566 adds
+that record and the documents to df83ec6 and changes no input of the build.
+
+``make release`` ran on a second clean clone beside the locked limits, in
+90 minutes. It was cloned at df83ec6 and built both levels and the hand-off.
+Its sign-off was held stopped for 50 minutes as it began, so that one
+sign-off ran at a time, and the clone was moved to 298c566 before it went
+on; the two commits differ in ``runs/``, ``doc/``, the README files and
+nothing that the build reads. The lines of its sign-off are listed below
+(the times include the stop).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 3000 s
+   PASS  electrical   19 of 19 items passed, 3356 s
+   PASS  slack        39 of 39 items passed, 3356 s
+   PASS  drc          3 of 3 items passed, 3361 s
+   PASS  lvs          10 of 10 items passed, 3407 s
+   PASS  mutants      2 of 2 items passed, 3550 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_singles_per_kcycle=1000 synth_cells=19663
+   die_area_um2=1.4158e+06 core_area_um2=1.4158e+06 cell_area_um2=5.8595e+05
+   wire_length_um=1.9022e+06 power_mw=28.834 period_ns=7.41
+   setup_slack_ns=0.44918 hold_slack_ns=0.062911 timed_endpoints=27450
+   SIGNOFF PASS csu_part: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 280 s
+   PASS  slack        45 of 45 items passed, 286 s
+   PASS  power        5 of 5 items passed, 508 s
+   PASS  drc          3 of 3 items passed, 725 s
+   PASS  lvs          11 of 11 items passed, 729 s
+   PASS  ir           2 of 2 items passed, 750 s
+   PASS  mutants      2 of 2 items passed, 1051 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_singles_per_kcycle=1000 synth_cells=42892
+   die_area_um2=8.009e+06 core_area_um2=8.003e+06 cell_area_um2=1.0689e+06
+   wire_length_um=4.2078e+06 power_mw=180.04 period_ns=7.41
+   setup_slack_ns=0.091121 hold_slack_ns=0.09911 timed_endpoints=43351
+   SIGNOFF PASS csu_top: 32 passed; not applicable: frozen, faults
+
+8. Own scripts
+--------------
+
+Every own script passed in both runs, and each bad case failed as due. The
+lines of the release run are listed below.
+
+.. code-block:: text
+
+   rules csu_part: 0 breaches (clock 0, padding 0, reserved 0)
+   rules csu_top: 0 breaches (clock 0, padding 0, reserved 0)
+   scan shift: all 4 chains passed
+   scan shift: all 20 chains passed
+   scan shift: the cut in chain 1 was caught
+   reset check: all control outputs known from 100 ns on
+   measure csu_part: 0 misses against the plan
+   measure csu_top: 0 misses against the plan
+   flat func slow: setup 0.051 ns, hold 0.285 ns, core_clk skew 0.393 ns over 29529 flip-flops (limit 0.6)
+   flat func fast: setup 1.640 ns, hold 0.067 ns, core_clk skew 0.175 ns over 29529 flip-flops (limit 0.6)
+   csu_top_func_slow      setup   0.0512 flow   0.0512  hold   0.3015 flow   0.3015  10 exceptions  passed
+   csu_top_func_fast      setup   1.6308 flow   1.6308  hold   0.1008 flow   0.1008  10 exceptions  passed
+   strip measure passed the unchanged placed top
+   strip measure caught case swapped
+   strip measure caught case shifted
+   strip measure caught case ranks
+   strip measure caught case no_regions
+   strip measure caught case unknown_unit
+   strip measure refused settings it cannot read
+
+The flat and hand-off setup figures are the router's, which reads the port
+paths worse than sign-off (section 5). Continuous integration (``make
+check``) passed on df83ec6 from a clean clone with an empty home folder in
+15.6 minutes, the strip measure included.
+
+9. Hand-off
+-----------
+
+The hand-off folders of the two runs and of the development build hold 30
+files each, and their manifests are equal in size and SHA-256 for every
+file. The partition's GDS and views are those of release 1.0.1.
+
+.. code-block:: text
+
+   gds/csu_part.gds                         34368552  97e9beb9ab5ac1a03f485b33138d4ffd8f8185afed5dcd5c527371242221087c
+   gds/csu_top.gds                         106238974  b76089a8efc3a3cf2206c46e8e1ccd4b97987d8b9795f51f095efadf44fe6f1b
+   lef/csu_top.lef                           1471268  6b9995a6bb8263542f3fe046cdff0fcbca80afdf481178d0bb594244ff71d0f9
+   lib/csu_part_slow.lib                     1310650  8cdcfcc4866caf5d53f1bf97ffee5d615af38ccf3b91a927d76b78d4672cea59
+   figures/csu_top.txt                          1859  f65039a8a352d42b8232ed37f518a8a235f38269567fee78a978d90504d8daf1
+
+10. Pictures
+------------
+
+The top's strip with the placed cells of each main unit coloured, before
+(release 1.0.1, R13) and after (release 1.2, from the ``make signoff`` run),
+is shown below. Clock-tree and repair buffers stay grey.
+
+.. image:: pictures/r13_top_strip.png
+   :width: 100%
+   :alt: top strip of release 1.0.1 with its units marked
+
+.. image:: pictures/r15_top_strip.png
+   :width: 100%
+   :alt: top strip of release 1.2 with its units marked
+
+11. Not run or left open
+------------------------
+
+The setup goal stays open (section 4). The router's port-budget reading
+stays (section 5). The tree estimates were fitted on release 1.0.1's trunk
+and checked on the release 1.2 top only through the ECO stage's alignment
+figures; their typical and fast values are scaled from the slow one and
+were not fitted. The top's DRC took 48 minutes in the ``make signoff`` run
+and 12 minutes in the release run; the cause was not looked into. The
+equivalence jobs of the mutants (``make equiv-mutants``) were not run; their
+results are those of R11. The grouping statistics of the delayed window
+stay open (R14).

@@ -44,4 +44,6 @@ R15     csu_top    placement   751a3c8     +0.41     0.00      -0.61      n/a   
 R15     csu_top    sign-off    751a3c8     +0.091    0.00      +0.099     0         n/a          slack, electrical, power 180.04 mW
 R15     csu_part   sign-off    df83ec6     +0.449    0.00      +0.063     0         0            make signoff, clean clone, PASS
 R15     csu_top    sign-off    df83ec6     +0.091    0.00      +0.099     0         0            make signoff, clean clone, PASS
+R15     csu_part   release     298c566     +0.449    0.00      +0.063     0         0            release 1.2, PASS
+R15     csu_top    release     298c566     +0.091    0.00      +0.099     0         0            release 1.2, PASS
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
