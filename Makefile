@@ -323,7 +323,7 @@ CI      := $(BUILD)/ci
 
 .PHONY: check check-function check-layout check-early
 check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad \
-       measure-strip measure-strip-bad
+       measure-strip measure-strip-bad model-tests statistics-short statistics-bad
 
 # Sources, testbench and its runs
 check-function:
@@ -352,7 +352,12 @@ include tools/equiv.mk
 
 include scripts/layout_checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views and whole sign-off
@@ -422,7 +427,7 @@ release:
 
 own-checks:
 	$(MAKE) scan-sim-part scan-sim-top scan-sim-bad xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad \
-	  measure-strip measure-strip-bad
+	  measure-strip measure-strip-bad statistics statistics-bad
 
 # Small pictures for the documents, made from the final layouts
 .PHONY: doc-pictures

@@ -29,7 +29,13 @@ be insensitive to.
   a link reset the windows may instead close their groups at the restart,
   which gives the same records.
 * A restart is expected only at the first single of a phase. A restart while
-  copies wait for the delayed window is reported as timing dependent.
+  copies wait for the delayed window is reported as timing dependent. Under
+  the inserted rule of release 2.0 the delayed window first takes every
+  waiting item and closes its groups, so such a restart gives one result.
+* Under the inserted rule a copy of tick T is released by the first accepted
+  single later than T, and at idle and at a restart every copy of a tick no
+  later than the newest accepted one is released. Copies of later ticks stay
+  in the delay buffer at idle.
 * A restart single rejected by the energy gate still restarts the time base.
   It leaves the prompt stream without a newest timestamp until the next
   accepted single, so no copy is released before then.
@@ -46,6 +52,9 @@ be insensitive to.
   Holds of either window (record backpressure, multiple buffer) are not
   modelled, since the prompt window waits for the FIFO while the delayed
   window is held by its record path.
+* A delayed group frees its place when it closes. The hold of the delayed
+  window's input while closed groups still wait for the record queue is not
+  modelled, so ``group_drops`` does not depend on the record path.
 """
 
 import os
@@ -58,6 +67,12 @@ MODULES = 32
 DELAY_DEPTH = 256
 COPY_FIFO_DEPTH = 16
 TAKE_PER_CYCLE = 2
+DELAYED_GROUPS = 9
+
+# Grouping rules of the delayed window
+MERGED_RULE = "merged"
+INSERTED_RULE = "inserted"
+DELAYED_RULES = (MERGED_RULE, INSERTED_RULE)
 
 COUNTER_NAMES = (
     "singles_in",
@@ -223,6 +238,40 @@ def decode_record(record):
 
 
 # ----------------------------------------------------------------------------
+# Pair test and policy
+# ----------------------------------------------------------------------------
+
+def pair_in_window(config, first, second):
+    """Time and ring tests of a pair, first member earlier in join order."""
+    if signed_difference(second.ts, first.ts) > config.window_width:
+        return False
+    return ring_distance(first.single.module, second.single.module) >= config.ring_min
+
+
+def resolve(members, policy, pair_valid):
+    """Pairs (i, j) that a closed group of two or more members gives."""
+    count = len(members)
+    pairs = [(i, j)
+             for i in range(count)
+             for j in range(i + 1, count)
+             if pair_valid(members[i], members[j])]
+    if count == 2 or policy == 1:
+        return pairs
+    if policy != 2 or not pairs:
+        return []
+
+    # Ties go to the smallest i, then the smallest j
+    best = pairs[0]
+    best_sum = members[best[0]].single.energy + members[best[1]].single.energy
+    for i, j in pairs[1:]:
+        energy_sum = members[i].single.energy + members[j].single.energy
+        if energy_sum > best_sum:
+            best = (i, j)
+            best_sum = energy_sum
+    return [best]
+
+
+# ----------------------------------------------------------------------------
 # Coincidence window
 # ----------------------------------------------------------------------------
 
@@ -239,9 +288,7 @@ class Window:
         self.multiples = 0
 
     def pair_valid(self, first, second):
-        if signed_difference(second.ts, first.ts) > self.config.window_width:
-            return False
-        if ring_distance(first.single.module, second.single.module) < self.config.ring_min:
+        if not pair_in_window(self.config, first, second):
             return False
         if self.delayed:
             return first.delayed and not second.delayed
@@ -265,36 +312,158 @@ class Window:
         count = len(members)
         if count < 2:
             return
-
-        pairs = [(i, j)
-                 for i in range(count)
-                 for j in range(i + 1, count)
-                 if self.pair_valid(members[i], members[j])]
-
-        if count == 2:
-            for i, j in pairs:
-                self.emit(members[i], members[j], count, False)
-            return
-
-        if not self.delayed:
+        if count > 2 and not self.delayed:
             self.multiples += 1
-        policy = self.config.policy
-        if policy == 1:
-            for i, j in pairs:
-                self.emit(members[i], members[j], count, True)
-        elif policy == 2 and pairs:
-            # Ties go to the smallest i, then the smallest j
-            best = pairs[0]
-            best_sum = members[best[0]].single.energy + members[best[1]].single.energy
-            for i, j in pairs[1:]:
-                energy_sum = members[i].single.energy + members[j].single.energy
-                if energy_sum > best_sum:
-                    best = (i, j)
-                    best_sum = energy_sum
-            self.emit(members[best[0]], members[best[1]], count, True)
+        for i, j in resolve(members, self.config.policy, self.pair_valid):
+            self.emit(members[i], members[j], count, count > 2)
 
     def emit(self, first, second, count, multiple):
         self.records.append(make_record(first, second, count, multiple, self.delayed))
+
+
+# ----------------------------------------------------------------------------
+# Delayed window of release 2.0
+# ----------------------------------------------------------------------------
+
+class DelayedGroup:
+    """The group of one delayed copy, the copy at index place."""
+
+    def __init__(self, members):
+        self.members = members
+        self.place = len(members) - 1
+
+
+class InsertedWindow:
+    """Delayed window that forms one group for each delayed copy.
+
+    Prompt copies are grouped as the prompt window groups prompt singles. A
+    delayed copy takes the group that it would form as a prompt single at its
+    place, later prompt copies join it, and other delayed copies never do.
+
+    The delayed copies of one tick enter in delay buffer order. Each is
+    placed after the first r prompt copies of its tick in FIFO order, where r
+    of those prompt copies sort before it by module and address. The window
+    keeps the prompt-copy group as it stood before each prompt copy of the
+    newest tick, so a copy starts its group at its own place even when a
+    copy that entered before it sits further on. A copy counts against the
+    limit the groups open when it enters, which have taken every prompt copy
+    of its tick.
+    """
+
+    def __init__(self, config, depth, limit, lookahead=None):
+        self.config = config
+        self.depth = depth
+        self.limit = limit
+        self.lookahead = lookahead
+        self.prompt_group = []
+        self.tick_copies = []
+        self.tick_groups = []
+        self.groups = []
+        self.records = []
+        self.overflows = 0
+        self.group_drops = 0
+        self.occupancy = {}
+
+    def within(self, later, earlier):
+        return signed_difference(later.ts, earlier.ts) <= self.config.window_width
+
+    def pair_valid(self, first, second):
+        return pair_in_window(self.config, first, second)
+
+    def push(self, member):
+        if member.delayed:
+            self.enter(member)
+        else:
+            self.join(member)
+
+    def enter(self, copy):
+        # Place among the prompt copies of the newest tick
+        prompt_group = self.prompt_group
+        later = []
+        if self.tick_copies and self.tick_copies[0].ts == copy.ts:
+            key = (copy.single.module, copy.single.addr)
+            rank = sum(1 for prompt in self.tick_copies if (prompt.single.module, prompt.single.addr) < key)
+            if rank < len(self.tick_copies):
+                prompt_group = self.tick_groups[rank]
+                later = self.tick_copies[rank:]
+
+        # Judged against the next prompt copy present after its place
+        following = later[0] if later else None
+        if following is None and self.lookahead is not None:
+            following = self.lookahead()
+        members = [copy]
+        if prompt_group and self.within(copy, prompt_group[-1]):
+            members = prompt_group + [copy]
+        full = len(members) == self.depth
+        needs_group = not full and (following is None or self.within(following, copy))
+        if following is None:
+            gaining = len(self.groups)
+        else:
+            gaining = sum(1 for group in self.groups if self.within(following, group.members[-1]))
+        tally = self.occupancy.setdefault(gaining, [0, 0])
+        tally[0 if needs_group else 1] += 1
+
+        # A copy that fills its group closes it at once, and being the last
+        # member it gives no record
+        if full:
+            self.overflows += 1
+            return
+        if not needs_group:
+            return
+        if self.limit is not None and gaining >= self.limit:
+            self.group_drops += 1
+            return
+
+        group = DelayedGroup(members)
+        for prompt in later:
+            if not self.gain(group, prompt):
+                return
+        self.groups.append(group)
+
+    def gain(self, group, prompt):
+        """Add a prompt copy to a group, and return whether it stays open."""
+        if not self.within(prompt, group.members[-1]):
+            self.finish(group)
+            return False
+        group.members.append(prompt)
+        if len(group.members) == self.depth:
+            self.overflows += 1
+            self.finish(group)
+            return False
+        return True
+
+    def join(self, prompt):
+        # Groups that close together leave in the order of their copies
+        self.groups = [group for group in self.groups if self.gain(group, prompt)]
+
+        if self.tick_copies and self.tick_copies[0].ts != prompt.ts:
+            self.tick_copies = []
+            self.tick_groups = []
+        self.tick_copies.append(prompt)
+        self.tick_groups.append(self.prompt_group)
+
+        if self.prompt_group and not self.within(prompt, self.prompt_group[-1]):
+            self.prompt_group = []
+        self.prompt_group = self.prompt_group + [prompt]
+        if len(self.prompt_group) == self.depth:
+            self.prompt_group = []
+
+    def finish(self, group):
+        members = group.members
+        count = len(members)
+        if count < 2:
+            return
+        for i, j in resolve(members, self.config.policy, self.pair_valid):
+            if i == group.place:
+                self.records.append(make_record(members[i], members[j], count, count > 2, True))
+
+    def close(self):
+        for group in self.groups:
+            self.finish(group)
+        self.groups = []
+        self.prompt_group = []
+        self.tick_copies = []
+        self.tick_groups = []
 
 
 # ----------------------------------------------------------------------------
@@ -400,6 +569,8 @@ class Result:
     max_copy_occupancy: int = 0
     max_delay_occupancy: int = 0
     warnings: list = field(default_factory=list)
+    group_drops: int = None
+    group_occupancy: dict = None
 
     def counter_list(self):
         return [self.counters[name] & MASK32 for name in COUNTER_NAMES]
@@ -410,12 +581,18 @@ class Result:
 
 
 class Core:
-    def __init__(self, config, depth, timing):
+    def __init__(self, config, depth, timing, delayed_rule=MERGED_RULE, delayed_groups=DELAYED_GROUPS):
+        if delayed_rule not in DELAYED_RULES:
+            raise ValueError(f"unknown delayed window rule {delayed_rule!r}")
         self.config = config
         self.timing = timing
+        self.delayed_rule = delayed_rule
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.prompt_window = Window(config, depth, delayed=False)
-        self.delayed_window = Window(config, depth, delayed=True)
+        if delayed_rule == INSERTED_RULE:
+            self.delayed_window = InsertedWindow(config, depth, delayed_groups, self.next_prompt_copy)
+        else:
+            self.delayed_window = Window(config, depth, delayed=True)
         self.reference = None
         self.restart_armed = False
         self.newest = None
@@ -448,6 +625,9 @@ class Core:
             cycle += 1
         self.cycle = max(self.cycle, until)
 
+    def next_prompt_copy(self):
+        return next((member for _, member in self.pending if not member.delayed), None)
+
     def drain(self):
         while self.pending:
             self.take(max(self.cycle, self.pending[-1][0]) + len(self.pending) + 1)
@@ -477,6 +657,9 @@ class Core:
 
     def restart(self):
         self.prompt_window.close()
+        if self.delayed_rule == INSERTED_RULE:
+            self.release(closing=True)
+            self.drain()
         self.delayed_window.close()
         if self.pending:
             self.warnings.append("restart while the delayed window has items waiting")
@@ -488,8 +671,17 @@ class Core:
         self.counters["restarts"] += 1
 
     # Delay buffer
-    def release(self):
-        while self.delay_buffer and signed_difference(self.newest, self.delay_buffer[0].ts) >= 0:
+    def due(self, copy, closing):
+        """Under the inserted rule a copy waits for a later prompt single."""
+        difference = signed_difference(self.newest, copy.ts)
+        if self.delayed_rule == MERGED_RULE or closing:
+            return difference >= 0
+        return difference > 0
+
+    def release(self, closing=False):
+        if self.newest is None:
+            return
+        while self.delay_buffer and self.due(self.delay_buffer[0], closing):
             member = self.delay_buffer.popleft()
             self.pending.append((self.cycle + self.timing.latency, member))
             self.released_count += 1
@@ -542,20 +734,28 @@ class Core:
             if last_of_module[single.module] == index:
                 resume = max(resume, arrival + self.config.idle_cycles)
 
-            outcome = self.root(single)
-            if outcome == "late":
-                self.counters["late_singles"] += 1
-                continue
-            if outcome == "restart":
-                self.restart()
+            self.enter(single)
+        self.idle()
 
-            if not self.config.energy_low <= single.energy <= self.config.energy_high:
-                self.counters["energy_rejects"] += 1
-                continue
-            self.accept(single)
+    def enter(self, single):
+        """Root, restart, energy gate and window intake of one single."""
+        outcome = self.root(single)
+        if outcome == "late":
+            self.counters["late_singles"] += 1
+            return
+        if outcome == "restart":
+            self.restart()
 
-        # Root idle closes both windows
+        if not self.config.energy_low <= single.energy <= self.config.energy_high:
+            self.counters["energy_rejects"] += 1
+            return
+        self.accept(single)
+
+    def idle(self):
+        """Root idle closes both windows."""
         self.prompt_window.close()
+        if self.delayed_rule == INSERTED_RULE:
+            self.release(closing=True)
         self.drain()
         self.delayed_window.close()
 
@@ -566,7 +766,7 @@ class Core:
         counters["multiples"] = self.prompt_window.multiples
         counters["window_overflows"] = self.prompt_window.overflows
         counters["delayed_overflows"] = self.delayed_window.overflows
-        return Result(
+        result = Result(
             prompt=list(self.prompt_window.records),
             delayed=list(self.delayed_window.records),
             counters=counters,
@@ -574,15 +774,27 @@ class Core:
             max_delay_occupancy=self.max_delay_occupancy,
             warnings=list(self.warnings),
         )
+        if self.delayed_rule == INSERTED_RULE:
+            result.group_drops = self.delayed_window.group_drops
+            result.group_occupancy = {found: tuple(tally)
+                                      for found, tally in sorted(self.delayed_window.occupancy.items())}
+        return result
 
 
-def run(config, phases, depth=None, timing=NOMINAL):
+def run(config, phases, depth=None, timing=NOMINAL, delayed_rule=MERGED_RULE,
+        delayed_groups=DELAYED_GROUPS):
     """Expected records and counters for phases sent after a core reset.
 
     phases holds lists of singles and ``LinkReset`` items between or after
-    them. A backed-up link reset must follow a phase directly.
+    them. A backed-up link reset must follow a phase directly. delayed_rule
+    selects the delayed window's grouping: ``MERGED_RULE`` of release 1.x or
+    ``INSERTED_RULE`` of release 2.0, which keeps at most delayed_groups
+    groups that can still gain a member open (None for no limit). Only the
+    inserted rule sets ``group_drops`` and ``group_occupancy`` of the result,
+    the latter giving, for each number of such groups that a delayed copy
+    found open, the copies that needed a group and those judged at once.
     """
-    core = Core(config, WINDOW_DEPTH if depth is None else depth, timing)
+    core = Core(config, WINDOW_DEPTH if depth is None else depth, timing, delayed_rule, delayed_groups)
     for index, item in enumerate(phases):
         following = phases[index + 1] if index + 1 < len(phases) else None
         if isinstance(item, LinkReset):
@@ -594,17 +806,20 @@ def run(config, phases, depth=None, timing=NOMINAL):
     return core.result()
 
 
-def timing_dependence(config, phases, depth=None):
+def timing_dependence(config, phases, depth=None, delayed_rule=MERGED_RULE,
+                      delayed_groups=DELAYED_GROUPS):
     """Describe every way in which the result depends on cycle timing.
 
     An empty list means that every schedule of ``timing_variants`` gives the
     nominal records and counters and no schedule reported a hazard.
     """
-    nominal = run(config, phases, depth)
+    nominal = run(config, phases, depth, delayed_rule=delayed_rule, delayed_groups=delayed_groups)
     problems = [f"nominal: {text}" for text in nominal.warnings]
     for timing in timing_variants()[1:]:
-        result = run(config, phases, depth, timing)
+        result = run(config, phases, depth, timing, delayed_rule, delayed_groups)
         problems += [f"{timing}: {text}" for text in result.warnings]
+        if result.group_drops != nominal.group_drops:
+            problems.append(f"{timing}: group_drops differ")
         if result.counters != nominal.counters:
             changed = [name for name in COUNTER_NAMES
                        if result.counters[name] != nominal.counters[name]]

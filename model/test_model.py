@@ -214,5 +214,235 @@ class LinkResetTest(unittest.TestCase):
             run(self.config, [LinkReset(backed_up=True), [Single(0, 1)]])
 
 
+# ----------------------------------------------------------------------------
+# Delayed window of release 2.0
+# ----------------------------------------------------------------------------
+
+INSERTED = model.INSERTED_RULE
+
+
+def inserted(config, phases, groups=None):
+    return run(config, phases, delayed_rule=INSERTED, delayed_groups=groups)
+
+
+def arrive(config, stream, timing=model.NOMINAL, groups=None):
+    """Run singles in the given arrival order, which may break module order within a tick."""
+    core = model.Core(config, model.WINDOW_DEPTH, timing, delayed_rule=INSERTED, delayed_groups=groups)
+    arrival = 0
+    for single in stream:
+        arrival += timing.prompt_interval
+        core.take(arrival)
+        core.enter(single)
+    core.idle()
+    return core.result()
+
+
+def delayed_fields(result):
+    """(first ts, first module, second module, dt, members, multiple) of each delayed record."""
+    fields = [decode_record(record) for record in result.delayed]
+    return [(f["first_ts"], f["first_module"], f["second_module"], f["dt"], f["members"], f["multiple"])
+            for f in fields]
+
+
+class InsertedRuleTest(unittest.TestCase):
+    def assert_timing_free(self, config, phases, groups=None):
+        self.assertEqual(model.timing_dependence(config, phases, delayed_rule=INSERTED,
+                                                 delayed_groups=groups), [])
+
+    def test_merged_rule_stays_default(self):
+        config = Config(window_width=5, delay_offset=50, ring_min=1, policy=1)
+        singles = [Single(9, 50), Single(5, 57), Single(5, 107), Single(20, 109)]
+        result = run(config, [singles])
+        self.assertIsNone(result.group_drops)
+        self.assertEqual(tuple(result.counters), model.COUNTER_NAMES)
+
+    def test_burst_after_gap(self):
+        # Copies 100 to 132 all fall due on prompt 135, and only copy 132
+        # lies within the window of it
+        config = Config(window_width=4, delay_offset=100, ring_min=4)
+        before = [Single(2 * k % 32, 2 * k) for k in range(17)]
+        release = [Single(16, 135)]
+        for policy in (0, 1, 2):
+            config = replace(config, policy=policy)
+            for phases in ([before + release], [before, release]):
+                result = inserted(config, phases, groups=1)
+                self.assertEqual(delayed_fields(result), [(132, 0, 16, 3, 2, False)])
+                self.assertEqual(result.group_drops, 0)
+                self.assertEqual(result.group_occupancy, {0: (1, 16)})
+                self.assert_timing_free(config, phases, groups=1)
+
+    def test_restart_behind_pairing_single(self):
+        # Copy 1100 pairs with prompt 1102, and the restart single comes
+        # one or two singles later. Copy 1202 is discarded at the restart, so
+        # it never meets prompt 1202 of the new time base.
+        config = Config(window_width=4, delay_offset=100, ring_min=4, policy=1, restart_ticks=1000)
+        leading = [Single(0, 1000), Single(16, 1102)]
+        trailing = [Single(8, 10), Single(20, 1202)]
+        for between in ([], [Single(24, 1200)]):
+            for latency in (1, 4):
+                stream = leading + between + trailing
+                timing = replace(model.NOMINAL, latency=latency)
+                outcomes = {}
+                for rule in model.DELAYED_RULES:
+                    core = model.Core(config, model.WINDOW_DEPTH, timing, delayed_rule=rule, delayed_groups=None)
+                    for cycle, single in enumerate(stream, start=1):
+                        core.take(cycle)
+                        core.enter(single)
+                    core.idle()
+                    outcomes[rule] = core.result()
+                result = outcomes[INSERTED]
+                self.assertEqual(delayed_fields(result), [(1100, 0, 16, 2, 2, False)])
+                self.assertEqual(result.counters["restarts"], 1)
+                self.assertEqual(result.warnings, [])
+                merged = outcomes[model.MERGED_RULE]
+                if not between:
+                    self.assertEqual(merged.delayed, [])
+                    self.assertNotEqual(merged.warnings, [])
+
+    def test_two_copies_released_by_one_single(self):
+        config = Config(window_width=5, delay_offset=100, ring_min=4)
+        singles = [Single(0, 0, energy=100), Single(8, 2, energy=200), Single(16, 104, energy=300)]
+        for policy in (0, 1, 2):
+            config = replace(config, policy=policy)
+            result = inserted(config, [singles])
+            self.assertEqual(delayed_fields(result), [(100, 0, 16, 4, 2, False), (102, 8, 16, 2, 2, False)])
+            self.assertEqual(pairs_of(result.prompt), [(0, 8)])
+            self.assert_timing_free(config, [singles])
+        self.assertEqual(run(replace(config, policy=0), [singles]).delayed, [])
+
+        # With one place the second copy is left out
+        result = inserted(config, [singles], groups=1)
+        self.assertEqual(delayed_fields(result), [(100, 0, 16, 4, 2, False)])
+        self.assertEqual(result.group_drops, 1)
+
+    def test_limit_counts_groups_that_can_gain(self):
+        # Copy 100's group ends at prompt 102 and cannot gain prompt 108, so
+        # copy 105 still finds a place
+        config = Config(window_width=4, delay_offset=100, ring_min=4, policy=1)
+        singles = [Single(0, 0), Single(8, 5), Single(16, 102), Single(24, 108)]
+        result = inserted(config, [singles], groups=1)
+        self.assertEqual(delayed_fields(result), [(100, 0, 16, 2, 2, False), (105, 8, 24, 3, 3, True)])
+        self.assertEqual(result.group_drops, 0)
+        self.assert_timing_free(config, [singles], groups=1)
+
+    def test_full_prompt_group_is_not_a_delayed_overflow(self):
+        depth = model.WINDOW_DEPTH
+        config = Config(window_width=8, delay_offset=100, policy=1)
+        singles = [Single(4 * k % 32, k) for k in range(depth)] + [Single(20, 500)]
+        result = inserted(config, [singles])
+        self.assertEqual(result.counters["window_overflows"], 1)
+        self.assertEqual(result.counters["delayed_overflows"], 0)
+        self.assertEqual(result.delayed, [])
+        self.assertEqual(run(config, [singles]).counters["delayed_overflows"], 2)
+
+    def test_zero_energy_pair_is_a_record(self):
+        # Every pair sums to 0, so the first valid pair in (i, j) order wins
+        config = Config(window_width=5, delay_offset=100, ring_min=4, policy=2)
+        singles = [Single(0, 0), Single(16, 101), Single(18, 103)]
+        result = inserted(config, [singles])
+        self.assertEqual(delayed_fields(result), [(100, 0, 16, 1, 3, True)])
+
+        # A valid prompt pair ahead of the copy takes the tie
+        earlier = [Single(0, 0), Single(24, 99), Single(16, 101), Single(18, 103)]
+        result = inserted(config, [earlier])
+        self.assertEqual(result.delayed, [])
+        self.assertEqual(pairs_of(result.prompt), [(24, 16)])
+
+    def assert_arrival_timing_free(self, config, stream, groups=None):
+        results = [arrive(config, stream, timing, groups) for timing in model.timing_variants()]
+        nominal = results[0]
+        for result in results[1:]:
+            self.assertEqual((result.prompt, result.delayed, result.counters, result.group_drops),
+                             (nominal.prompt, nominal.delayed, nominal.counters, nominal.group_drops))
+        return nominal
+
+    def test_same_tick_singles_in_either_order(self):
+        # Copy 100 of module 2 sorts before prompt singles 100 of modules 10
+        # and 25, and copy 100 of module 30 after both
+        config = Config(window_width=4, delay_offset=100, ring_min=0)
+        tick = [Single(10, 100, energy=50), Single(25, 100, energy=500)]
+        for later in ([], [Single(7, 110)]):
+            outcomes = {}
+            for policy in (1, 2):
+                config = replace(config, policy=policy)
+                for order in (tick, tick[::-1]):
+                    stream = [Single(2, 0, energy=100), Single(30, 0)] + order + later
+                    result = self.assert_arrival_timing_free(config, stream)
+                    outcomes.setdefault(policy, []).append(sorted(delayed_fields(result)))
+            self.assertEqual(outcomes[1], 2 * [[(100, 2, 10, 0, 3, True), (100, 2, 25, 0, 3, True)]])
+            self.assertEqual(outcomes[2], 2 * [[(100, 2, 25, 0, 3, True)]])
+
+    def test_copies_in_buffer_order_against_either_order(self):
+        # Originals 0 accepted module 20 first, so copy 20 enters before
+        # copy 2. Copy 20 is placed after one prompt copy 100 and copy 2
+        # before both, whichever arrived first.
+        config = Config(window_width=8, delay_offset=100, ring_min=0, policy=1)
+        originals = [Single(20, 0), Single(2, 0)]
+        expected = {
+            10: [(100, 20, 25, 0, 3, True), (100, 2, 10, 0, 3, True), (100, 2, 25, 0, 3, True)],
+            25: [(100, 20, 10, 0, 3, True), (100, 2, 25, 0, 3, True), (100, 2, 10, 0, 3, True)],
+        }
+        for first, second in ((10, 25), (25, 10)):
+            for later in ([Single(7, 120)], []):
+                stream = originals + [Single(first, 100), Single(second, 100)] + later
+                result = self.assert_arrival_timing_free(config, stream)
+                self.assertEqual(delayed_fields(result), expected[first])
+                self.assertEqual(pairs_of(result.prompt), [(20, 2), (first, second)])
+
+                # Copy 2 finds the group of copy 20 in the one place
+                result = self.assert_arrival_timing_free(config, stream, groups=1)
+                self.assertEqual(delayed_fields(result), expected[first][:1])
+                self.assertEqual(result.group_drops, 1)
+
+    def test_copy_released_at_idle(self):
+        # Copy 100 of module 20 sorts after prompt 100 and no prompt copy
+        # follows it, so it takes a place
+        config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
+        stream = [Single(20, 0), Single(9, 100)]
+        result = self.assert_arrival_timing_free(config, stream)
+        self.assertEqual(result.delayed, [])
+        self.assertEqual(result.group_occupancy, {0: (1, 0)})
+        self.assertEqual(self.assert_arrival_timing_free(config, stream, groups=0).group_drops, 1)
+
+        # Module 3 sorts before it and pairs with it
+        result = self.assert_arrival_timing_free(config, [Single(3, 0), Single(9, 100)])
+        self.assertEqual(delayed_fields(result), [(100, 3, 9, 0, 2, False)])
+
+    def test_copy_judged_against_present_prompt_copy(self):
+        # Single 1010 releases copy 1000. Its own copy is left out when the
+        # delayed window takes nothing for 50 cycles, so copy 1000 finds no
+        # prompt copy after it and takes a place.
+        config = Config(window_width=4, delay_offset=1000, ring_min=0, policy=1)
+        stream = [Single(4, 0)] + [Single(k, 500 + 10 * k) for k in range(15)] + [Single(8, 1010)]
+        nominal = arrive(config, stream, groups=0)
+        self.assertEqual((nominal.counters["copy_drops"], nominal.group_drops), (0, 0))
+        self.assertEqual(nominal.group_occupancy, {0: (0, 1)})
+        held = arrive(config, stream, replace(model.NOMINAL, latency=50), groups=0)
+        self.assertEqual((held.counters["copy_drops"], held.group_drops), (1, 1))
+        self.assertEqual(held.group_occupancy, {0: (1, 0)})
+
+    def test_copy_bridges_two_runs(self):
+        # Runs 100, 102 and 109, 110 of the prompt window, copy 105 between
+        config = Config(window_width=4, delay_offset=100, ring_min=4, policy=1)
+        singles = [Single(4, 5), Single(12, 100), Single(20, 102), Single(28, 109), Single(0, 110)]
+        result = inserted(config, [singles])
+        self.assertEqual(pairs_of(result.prompt), [(12, 20), (28, 0)])
+        self.assertEqual(delayed_fields(result), [(105, 4, 28, 4, 5, True)])
+        self.assert_timing_free(config, [singles])
+
+    def test_copy_fills_group_at_its_place(self):
+        # Copy 107 is the last member of prompt copies 100 to 106
+        depth = model.WINDOW_DEPTH
+        config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
+        prompts = [Single(4 * k % 32, 100 + k) for k in range(depth - 1)]
+        singles = [Single(30, 7)] + prompts + [Single(2, 100 + depth)]
+        for groups in (None, 0):
+            result = inserted(config, [singles], groups=groups)
+            self.assertEqual(result.delayed, [])
+            self.assertEqual(result.counters["delayed_overflows"], 1)
+            self.assertEqual(result.counters["window_overflows"], 1)
+            self.assertEqual(result.group_drops, 0)
+
+
 if __name__ == "__main__":
     unittest.main()
