@@ -216,7 +216,8 @@ R2-1 to R2-6 from the second.
        copies before and prompt singles after is not done, so the delayed
        window's group sizes do not follow the prompt window's statistics.
      - Directed case with both orders in one delayed group
-     - Pairs fixed and checked in every case. Grouping statistics open
+     - Pairs fixed and checked in every case. Grouping of release 2.0
+       specified and modelled, statistics run passes (R16). RTL open
 
 Row TB-1 comes from the testbench, and its fix was worked through in the
 same way before it was made.
@@ -248,8 +249,10 @@ same way before it was made.
 
 A third review took the proposed grouping of the delayed window (row R2-6,
 second half), given only the requirements and the change. It stopped after
-five serious faults. The change is described with its model and statistics
-run in ``eco/r2_6``, and it is not made, because of row R3-2.
+five serious faults. The change was kept as a proposal (R14), and it was not
+made as an ECO, because of row R3-2. Release 2.0 takes the rule up as a
+change of the top's RTL. Each row's status below is against the release 2.0
+rule of the interface specification (section 10) and its model.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +274,9 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
        judge a copy released together with a single beyond its window at
        release, and derive the occupancy table from the stated rule.
      - Directed burst case at each policy, idle spell followed by a burst
-     - Open, change not made
+     - Rule fixed (a copy judged at its entry takes no place). Model tests of
+       a burst in one phase and after idle, occupancy from the stated rule
+       (R16). RTL open
    * - R3-2
      - High
      - Sixteen open delayed groups cost 17,000 to 22,000 cells and take the
@@ -284,7 +289,8 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
        size that can be built.
      - Sign-off of the ECO under the locked limits, statistics run at the
        chosen size
-     - Open, change not made
+     - Superseded by row R4-5. The cost of the chosen architecture is an
+       estimate over the bar until its first synthesis
    * - R3-3
      - Medium
      - A restart one cycle behind a prompt single that pairs with a released
@@ -296,7 +302,8 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
        discarded, as at idle.
      - Directed case with the restart one and two cycles behind, with and
        without a record-path hold
-     - Open, change not made
+     - Rule fixed. Model test with the restart one and two singles behind. RTL
+       case open
    * - R3-4
      - Medium
      - The concurrent-requests row says that two copies released by one
@@ -306,7 +313,7 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
      - Each copy forms its own delayed group, which joins the open group of
        prompt copies or opens one.
      - Directed case at policies 0, 1 and 2
-     - Open, change not made
+     - Rule fixed. Model tests at policies 0, 1 and 2. RTL open
    * - R3-5
      - Medium
      - Eight prompt singles in eight ticks give delayed_overflows 1 by the
@@ -314,7 +321,7 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
        group of prompt copies also reaches WINDOW_DEPTH.
      - Count only groups of delayed copies closed at WINDOW_DEPTH.
      - Directed case, counter check in the statistics run
-     - Open, change not made
+     - Rule fixed. Model test of eight singles in eight ticks. RTL open
    * - R3-6
      - Low
      - One prompt copy closes five delayed multiples at once, and the fifth
@@ -322,14 +329,16 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
        window's holds and the close order at idle and restart are not stated.
      - State the bound that holds, the hold cases and the close order.
      - Directed case with coinc_ready high and toggled
-     - Open, change not made
+     - Rule fixed (close order, places held until records queue, holds
+       listed). RTL case with coinc_ready toggled open
    * - R3-7
      - Low
      - Under policy 2 with every energy 0, the 13-bit best sums cannot tell a
        valid pair of sum 0 from no pair.
      - A valid bit for each best sum.
      - Directed cases with and without the earlier pair
-     - Open, change not made
+     - Rule fixed. Model tests with energies 0, with and without the earlier
+       pair. RTL open
    * - R3-8
      - Low
      - Prompt singles of one timestamp are not accepted in (timestamp,
@@ -338,7 +347,7 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
      - Release a copy once any accepted prompt single is not before it, and
        place it before the first such prompt copy in FIFO order.
      - Directed case in both arrival orders
-     - Open, change not made
+     - Superseded by row R4-1, whose rank rule replaces the fix
    * - R3-9
      - Low
      - The statistics run's bound names neither the summed difference nor the
@@ -347,10 +356,118 @@ run in ``eco/r2_6``, and it is not made, because of row R3-2.
      - Give the block length, a least record count a line and the meaning of
        a sigma of 0.
      - The statistics run, seen to fail with a deliberate bias
-     - Open, change not made
+     - Met. The statistics run states block length, least count and bound, and
+       fails the release 1.2 rule (make statistics-bad)
 
 The review found no fault at the wrap of the FIFO pointers, in the port
 budgets once the edge registers are placed, in the partition's area at 52%, or
 in the even split of the IR-drop limit. Switching from scan shift to
 functional operation is safe when a reset follows, as the Normanton-CSU
 interface specification states (section 8).
+
+A fourth review took the delayed grouping of release 2.0, given only the
+requirements and the changed specification (interface specification,
+section 10, and Normanton-CSU specification, section 8). It worked bursts
+after idle and after a gap, restarts and link resets one and two singles
+behind a pairing single, equal timestamps in both arrival orders, the
+``WINDOW_DEPTH`` close, the held record path and the cost, and stopped after
+five serious faults. The fixes are in both specifications. Rows whose status
+names the RTL wait for the release 2.0 RTL, which is not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R4-1
+     - High
+     - Originals of one tick accepted module 20 first, then module 2. At the
+       delayed tick the prompt singles of modules 10 and 25 arrive in either
+       order. Release by any accepted single not before a copy wants db
+       ahead of da, which the delay buffer holds behind da, so the text gave
+       3 or 2 records. Placing a copy before the first later prompt copy in
+       FIFO order also leaves 7/6 same-tick copies after it on average,
+       against 1 for a prompt single, which biases policy 1.
+     - Release every copy of a tick once a later timestamp is accepted, at
+       idle and at a restart. Place a copy after exactly the r same-tick
+       prompt copies in FIFO order that stand before it by module and
+       address.
+     - Model tests in both arrival orders, statistics run
+     - Rule fixed, model tests pass (R16). RTL open
+   * - R4-2
+     - High
+     - Four groups of five members close together under policy 1 with
+       ``coinc_ready`` low, giving 12 records for a queue of four. The text
+       gave neither their storage, nor a hold, nor whether a later copy that
+       finds the places full is a drop.
+     - A group keeps its place until its last record has entered the record
+       queue. Places held by closed groups hold the delayed window's input,
+       so ``group_drops`` never depends on ``coinc_ready``.
+     - RTL case with ``coinc_ready`` low and toggled
+     - Rule fixed. The model has no record path. RTL case open
+   * - R4-3
+     - Medium
+     - At the full rate the delayed merge receives two copies a cycle and
+       takes two, so a burst of released copies was read as a backlog that
+       never drains, overflowing the prompt-copy FIFO.
+     - The backlog is the largest fall of the count of singles within
+       ``delay_offset`` and is bounded. The statistics run counts every copy
+       left out at the full rate and judges the total against 0.1%.
+     - Statistics run at the full rate
+     - Answered by the derivation (specification, section 8.2) and R16
+   * - R4-4
+     - Medium
+     - The line at 33.75 M/s and a width of 32 ran a ``delay_offset`` of 128,
+       below ``WINDOW_DEPTH`` x ``window_width``, so a copy's own single could
+       join its group.
+     - ``delay_offset`` = 8 x ``window_width`` on every line.
+     - Statistics run
+     - Fixed (R16)
+   * - R4-5
+     - Medium
+     - The room under the size bar is 2,108 cells, and the chosen
+       architecture costs 600 to 1,200 cells a group, over the bar at every
+       size. The strip has room for about 5,920 cells at 62%.
+     - State that every candidate exceeds the bar by the estimate, keep the
+       cheapest, and judge the size at its first synthesis.
+     - First synthesis of the release 2.0 RTL
+     - Open
+   * - R4-6
+     - Low
+     - With ``idle_cycles`` at 0 a copy released after the root turned idle
+       pairs with the next prompt single where a prompt single at its place
+       would have joined the group before the idle.
+     - Condition added: the root turns idle only across gaps of more than
+       ``window_width``.
+     - Statistics run, whose blocks hold no idle
+     - Condition stated
+   * - R4-7
+     - Low
+     - A copy whose releasing single lost its copy to a full prompt-copy
+       FIFO had no next prompt copy to be judged against.
+     - Judge against the next prompt copy present, and take a place with
+       none.
+     - Model test of the group limit
+     - Rule fixed (R16). RTL open
+   * - R4-8
+     - Low
+     - Section 4.5 still made a pair valid only with a delayed first member,
+       which gives (d, p2) under policy 2 where the new rule gives no record.
+     - Section 10 replaces section 4.5 from its third paragraph on.
+     - Specification text
+     - Fixed
+   * - R4-9
+     - Low
+     - Sixteen groups at 1,000 to 1,300 cells make 16,000 to 20,800, not
+       17,000 to 22,000.
+     - The figure includes the record forming, now said.
+     - Specification text
+     - Fixed
+
+The review also noted that a restart must wait until the delayed window has
+taken every released copy. That hold is now listed with the others.

@@ -901,3 +901,129 @@ Where the order is free, the verifier must accept every order named.
        idle
    * - ``mod_valid`` high while ``mod_ready`` is 0 in a reset
      - No beat moves. The sender holds the beat until ``mod_ready`` rises
+
+Delayed grouping of release 2.0
+===============================
+
+Release 2.0 replaces section 4.5 from its third paragraph on (the merge,
+the grouping, the pair rule and the counts of the delayed window) with the
+rule of this section, so that on uncorrelated singles each policy gives as
+many delayed records as prompt records in expectation (Normanton-CSU
+specification, section 8). The RTL of release 1.2 keeps section 4.5. The
+delay buffer, the prompt-copy FIFO and the record layout stay as they are.
+
+Order and release
+-----------------
+
+Delayed and prompt copies are ordered by timestamp, then by module number,
+then by address. On equal timestamp, module and address the delayed copy goes
+first. Prompt singles of one timestamp may be accepted in any module order, so
+the copies of a tick are placed by rank, not by arrival:
+
+* Every delayed copy of tick T is released once a prompt single with a later
+  timestamp is accepted, at idle, and at a restart.
+* A delayed copy d of tick T enters the delayed window after exactly r of the
+  prompt copies of tick T, taken in FIFO order, where r is the number of
+  those prompt copies that stand before d by module and address.
+* Delayed copies of one tick enter in the order of the delay buffer, and
+  each forms its group from its own place, also where a copy that entered
+  before it stands further on. Their records follow the order of entry.
+
+A single's place among the singles of its tick is then drawn as for a prompt
+single, whatever the arrival order.
+
+Groups
+------
+
+The delayed window groups the prompt copies as the prompt window groups the
+prompt singles (section 4.3), and forms one group for each delayed copy d. It
+is the group that the prompt window would form if d alone were a prompt single
+at its place:
+
+1. If the open group of prompt copies is not empty and ``ts' - newest.ts`` <=
+   ``window_width``, d joins it and its members come first. Otherwise d opens
+   a group.
+2. Each later prompt copy joins d's group while its timestamp less that of
+   the newest member is at most ``window_width``. Other delayed copies never
+   join it.
+3. d's group closes at the first prompt copy beyond that gap, as a multiple
+   when it reaches ``WINDOW_DEPTH`` members, at idle and at a restart. A copy
+   that is itself the ``WINDOW_DEPTH``-th member closes its group at once
+   without a record of its own.
+
+Groups of different delayed copies overlap and share prompt copies. A copy
+that stands within ``window_width`` of the end of one run of prompt copies
+and of the start of the next joins both runs into its group, as a prompt
+single would.
+
+Closes at idle and restart
+--------------------------
+
+The delayed window turns idle when the root is idle, the prompt-copy FIFO is
+empty and every released copy has entered. Every open delayed group and the
+group of prompt copies then close. A copy released later finds no open group
+of prompt copies.
+
+At a restart the delayed window first takes every accepted prompt copy and
+every released delayed copy, then closes every group, and only then are the
+copies not yet released discarded (not counted). A link reset acts through
+its restart.
+
+Records and counters
+--------------------
+
+A closed group of two or more members is resolved by the policy of section
+4.4, exactly as the prompt window resolves one, and the delayed window sends
+only the records whose first member is d. The second member is therefore
+always a prompt copy. A delayed record carries ``ts'`` as its first
+timestamp, its ``dt`` is ``ts_j - ts'``, ``multiple`` is set for more than two
+members, and ``members`` gives the size of d's group at its close. The
+records of groups that close together leave in the order of their delayed
+copies. The five-cycle bound of section 4.6 applies to the prompt window
+only.
+
+The counters change as listed below. The others keep section 6.4.
+
+=====================  =====================================================
+Counter                Counts
+=====================  =====================================================
+``delayed_records``    Records sent by the delayed window
+``delayed_overflows``  Groups of delayed copies closed at ``WINDOW_DEPTH``,
+                       the copy's own close at once included
+``group_drops``        Delayed copies left out because ``DELAYED_GROUPS``
+                       groups that can still gain a member were open
+=====================  =====================================================
+
+``group_drops`` is a new read-only counter at 0x06C, reset value 0. A prompt
+copy left out of the prompt-copy FIFO is missing from every delayed group.
+
+Group places and holds
+----------------------
+
+The delayed window keeps ``DELAYED_GROUPS`` places for groups, nine
+(Normanton-CSU specification, section 8.3). A group takes
+a place at its copy's entry and keeps it until its last record has entered
+the record queue. A copy needs no place when its group can gain no member,
+which is judged at its entry: when the next prompt copy in the FIFO lies
+more than ``window_width`` after it, or when it closes its group at once. With
+no prompt copy in the FIFO the copy takes a place.
+
+A copy that finds every place taken is handled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Places
+     - Outcome
+   * - ``DELAYED_GROUPS`` groups open that can still gain a member
+     - The copy is left out and counted in ``group_drops``
+   * - Some places held by closed groups whose records wait
+     - The delayed window holds its input until a place is free, so the
+       record path never decides a drop
+
+The delayed window's input also holds while a restart waits for it: the
+restart single stays at the window stage until the delayed window has taken
+every accepted prompt copy and released copy and closed its groups. The hold
+of section 4.6 on the prompt-copy FIFO then applies to these holds as it does
+to the record path.

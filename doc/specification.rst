@@ -926,3 +926,233 @@ manufacturability rules report with the reserved-track view. CI runs the
 design, bench, coverage and mutant checks, the flow through global placement
 of the partition with an equivalence check, and the early sign-off of each
 level.
+
+Delayed window of release 2.0
+=============================
+
+The delayed window of release 1.2 groups the time-ordered merge of delayed
+and prompt copies, a stream of twice the prompt stream's density, so its
+record counts on uncorrelated singles do not follow the prompt window's
+(design review, row R2-6, and run record R14). Release 2.0 forms one group
+for each delayed copy, as the interface specification states in its section
+"Delayed grouping of release 2.0". This section gives the reason for that
+rule, the operating range over which it is judged, the size of the delayed
+window and the architecture chosen for it. The RTL of release 2.0 is not yet
+written.
+
+Rule and derivation
+-------------------
+
+On uncorrelated singles the prompt stream is a Poisson stream of lambda
+singles a tick, with module, energy and address drawn independently for each
+single. Let f(s) be the number of prompt records whose first member is s.
+Each prompt record has exactly one first member, so the prompt window gives
+lambda T E[f(s)] records in T ticks, where s is a single added at a fixed
+place, since a Poisson stream seen from one of its singles is the same stream
+with that single added. A delayed copy d sees the prompt stream with d added,
+and its records are those that f would count for a prompt single at d's place
+with d's fields. The delayed window therefore gives the same expectation,
+policy by policy, with ``ring_min``, the energies and the ``WINDOW_DEPTH``
+closes included.
+
+The argument needs the conditions listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Condition
+     - Reason
+   * - Order by timestamp, module and address, placed by rank within a
+       tick
+     - Timestamps are whole ticks. A delayed copy placed first on equal
+       timestamps pairs with every prompt single of its tick, where a prompt
+       single pairs with about half of them, which adds about
+       1/(2 ``window_width`` + 1) of the records under policy 1 (R14). A copy
+       placed before the first prompt copy of its tick, in arrival order,
+       that is not before it still leaves more same-tick copies after it
+       than a prompt single has (design review, row R4-1)
+   * - ``delay_offset`` at least ``WINDOW_DEPTH`` x ``window_width``
+     - A group spans at most (``WINDOW_DEPTH`` - 1) x ``window_width`` ticks,
+       so the single whose copy d is never joins d's group
+   * - Other delayed copies kept out of d's group
+     - They are not part of the prompt stream
+   * - No copy left out
+     - A prompt copy left out moves the closes of every delayed group around
+       it, and a delayed copy left out takes its records with it
+   * - Idle only after a gap of more than ``window_width``
+     - A copy released after the root turned idle finds no open group of
+       prompt copies, where a prompt single at its place would have joined
+       the group before the idle. ``idle_cycles`` must be long enough that
+       the root turns idle only across such gaps
+
+Operating range
+---------------
+
+The figures assume a timestamp tick of 1 ns. At the full singles rate of
+135 M singles/s the prompt window takes one single a core cycle and the
+stream holds 0.135 singles a tick. The operating range is a mean of at most
+1.08 accepted singles within one window width, which is a window of up to
+8 ticks (8 ns) at the full rate, as listed below.
+
+=====================  ===============  ===============  ======================
+Singles rate           Window width     Window width     Singles a window
+=====================  ===============  ===============  ======================
+135 M/s (full)         4 ticks          4 ns             0.54
+135 M/s (full)         8 ticks          8 ns             1.08 (upper edge)
+33.75 M/s              8 ticks          8 ns             0.27
+33.75 M/s              32 ticks         32 ns            1.08 (upper edge)
+=====================  ===============  ===============  ======================
+
+Beyond the range the delayed window keeps its rule, but copies are left out
+more often, and the statistics run prints those lines without judging them.
+
+At the full rate the delayed merge receives one prompt copy a cycle and, on
+average, one released copy, and takes up to two a cycle, so it has no spare
+rate. Its backlog is still bounded. By cycle n the prompt window has taken n
+singles and n - X(n) copies have been released, where X(n) is the number of
+singles within ``delay_offset`` ticks behind the newest one, a stationary
+count of mean lambda x ``delay_offset``. The backlog is the largest fall of X
+since any earlier cycle, max(X(m) - X(n)) over m <= n, which does not grow
+with the run as a random walk would. The prompt-copy FIFO of 16 copies and
+the delay buffer's head queue of 8 must cover it, so the full rate needs a
+short ``delay_offset``. The statistics run uses ``delay_offset`` = 8 x
+``window_width`` (64 ticks at a width of 8, 8.6 singles at the full rate), and
+no prompt copy was left out on its judged lines (R16).
+
+Delayed window size
+-------------------
+
+A delayed group needs a place in the delayed window only while it can gain a
+member. A copy whose next prompt copy lies more than ``window_width`` after it
+is judged at its entry, so a burst of copies released across a gap in the
+prompt stream takes no place (design review, row R3-1). The share of delayed
+copies that find N such groups open at the range's upper edge, at one single
+a core cycle and with no limit, is listed below (R16).
+
+======  ==========================  ==========================
+N       Width 8 (range's edge)      Width 20 (beyond range)
+======  ==========================  ==========================
+2       2.12e-01                    5.40e-01
+3       1.08e-01                    4.09e-01
+4       5.15e-02                    2.99e-01
+5       2.36e-02                    2.11e-01
+6       1.03e-02                    1.43e-01
+7       4.19e-03                    9.40e-02
+8       1.61e-03                    5.95e-02
+9       5.83e-04                    3.65e-02
+10      2.08e-04                    2.16e-02
+11      6.56e-05                    1.25e-02
+12      2.34e-05                    6.98e-03
+Most    13                          22
+======  ==========================  ==========================
+
+Each column counts 640,000 delayed copies in 32 blocks, with
+``delay_offset`` at 8 x ``window_width``. With 8 places 1.58e-03 of the copies
+are left out, and with 9 places 5.75e-04.
+
+``DELAYED_GROUPS`` is the least N for which at most 0.1% of the delayed copies
+are left out there, 9. A copy left out is counted in
+``group_drops``.
+
+Architecture and cost
+---------------------
+
+The candidates are costed from the first synthesis (R01): four more entries
+in each window cost 9,711 cells and 1,288 registers, or 1,214 cells and 161
+registers an entry with its compares, pair rows and multiple-buffer slot. The
+delayed window and its resolver take 7,355 cells in the release build (4,290
+and 3,065, scan netlist of R15), and the top's own logic is 42,892 cells
+against the size check's bar of 45,000 at synthesis, which leaves 2,108.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Candidate
+     - Cost
+     - Range
+   * - Open delayed groups beside the present window (R14)
+     - An open group holds about 124 bits and compares both lanes with its
+       copy, taken at 1,000 to 1,300 cells. Sixteen groups add 16,000 to
+       20,800 cells, and 17,000 to 22,000 with their record forming, 60,000
+       to 65,000 in all
+     - Meets it with 16 groups
+   * - One evaluator that judges each copy at its place, once its group is
+       complete, against the group of prompt copies before it and the next
+       seven prompt copies at the head of the prompt-copy FIFO
+     - No group limit. Each copy needs 14 pair tests, and policy 2 needs the
+       21 pairs among the next seven copies. The merged stream brings two
+       copies a cycle at the full rate, so two evaluators are needed: about
+       49 pair tests with their sums, against 16 in the present delayed
+       window, taken at 9,000 to 13,000 cells beyond it, 52,000 to 56,000
+     - Meets it, nothing left out by a group limit
+   * - Delayed groups that share the group of prompt copies' entries,
+       compares and pair rows
+     - Each group keeps only its copy, its size and place, its partner bits
+       and three best sums with valid bits (about 120 bits), and compares its
+       copy with both lanes. The entries' pair rows and the lanes' sums with
+       them serve every group. A group is taken at half an entry to a whole
+       one, 600 to 1,200 cells. Nine groups add 5,400 to 10,800 cells,
+       48,300 to 53,700 in all
+     - Meets it with ``DELAYED_GROUPS`` groups
+
+By these estimates every candidate exceeds the bar (design review, row
+R4-5). The third is the cheapest that meets the range, and it keeps the
+present delay buffer, prompt-copy FIFO and delayed merge, which take two
+copies a cycle. It is chosen. The strip has room for about 5,920 more cells
+at the 62% of its window (20.9 um2 a cell), which the third candidate meets
+only at the low end of its estimate. Its cells are estimates until the first
+synthesis of the release 2.0 RTL. If that synthesis exceeds the bar, the
+statistics come first, and ``cells`` stands open in ``signoff/pending`` with
+the synthesized figure and this derivation.
+
+Pipeline and timing
+-------------------
+
+The delayed window keeps the present cycle plan (section 2.3). In cycle 0
+each lane is compared with the entries and with every group's copy, and the
+groups' sizes, partner bits and best sums are registered. A group that
+closes hands its copy, partner bits and size to the resolver, which forms the
+copy's records from them and a snapshot of the entries, one a cycle.
+
+The worst setup paths of release 1.2 ran from the delayed merge's lane data
+through the close decision to the clock-gate enables of the delayed
+resolver's banks, about 6.1 ns of logic and wire over some 1.3 mm of strip.
+In release 2.0 every bank enable is taken from a register beside its clock
+gate, and the close decision that loads it is registered in cycle 0, so no
+lane data reaches a gate enable in the same cycle. Each new path must meet
+the core clock at placement, at the slow corner with scan, clock gates, OCV
+and uncertainty, within 5% of the period before routing starts.
+
+Statistics run
+--------------
+
+``model/delayed_statistics.py`` compares the delayed window's record count
+with the prompt window's on uncorrelated singles for each policy, with
+``ring_min`` 4, ``delay_offset`` at 8 x ``window_width``, random modules,
+energies, addresses and flags, and ``DELAYED_GROUPS`` places. Its judged
+lines are listed below. Two lines beyond the range (a width of 20 at the full
+rate, and 0.5 singles a tick) are printed and not judged.
+
+=================  ===============  ============  =================
+Rate               Prompt window    Width         Singles a window
+=================  ===============  ============  =================
+0.135 a tick       every cycle      8 ticks       1.08
+0.135 a tick       every cycle      4 ticks       0.54
+0.03375 a tick     every 4 cycles   8 ticks       0.27
+0.03375 a tick     every 4 cycles   32 ticks      1.08
+=================  ===============  ============  =================
+
+Each line runs B = 32 independent blocks of 20,000 singles (6,000 in the
+short run of continuous integration). In each block both windows' records are
+counted whose first timestamp lies from the first single's timestamp plus
+``delay_offset`` up to the last single's, so that both judge singles with
+full surroundings, and x_b is the delayed count less the prompt count. With s
+the standard deviation of x_b over the blocks (B - 1 in the denominator), a
+line passes when the summed difference is within 4 x sqrt(B) x s, which an
+unbiased rule misses by chance with a probability of 3.7e-4 a line. A line
+also fails with fewer than 2,000 prompt records, with s at 0 and a summed
+difference other than 0, or with more than 0.1% of the delayed copies left
+out (``delay_drops``, ``copy_drops`` and ``group_drops`` together). The run
+fails the rule of release 1.2 on every judged line (R16).

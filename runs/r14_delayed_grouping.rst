@@ -72,3 +72,6 @@ figures are estimates from R01, not from synthesis. The occupancy table of
 the change was counted with a model that retires groups earlier than the
 rule as written (R3-1). The statistics run does not cover idle closes,
 restarts or link resets.
+
+The patch and its make target were taken out when the rule, revised by a
+fourth review, went into the reference model (R16).

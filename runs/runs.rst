@@ -46,4 +46,5 @@ R15     csu_part   sign-off    df83ec6     +0.449    0.00      +0.063     0     
 R15     csu_top    sign-off    df83ec6     +0.091    0.00      +0.099     0         0            make signoff, clean clone, PASS
 R15     csu_part   release     298c566     +0.449    0.00      +0.063     0         0            release 1.2, PASS
 R15     csu_top    release     298c566     +0.091    0.00      +0.099     0         0            release 1.2, PASS
+R16     csu_top    model       76414c5     n/a       n/a       n/a        n/a       n/a          release 2.0 delayed rule, 12 of 12 lines pass
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
