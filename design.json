@@ -78,10 +78,8 @@
       "+test=cases +cases=random_c,multiples_policy2,ts_wrap,one_module_older,energy_gate,link_reset_backlog +gaps +seed=3",
       "+test=resets +seed=1 +ready_random +after_case=random_c",
       "+test=resets +seed=2 +gaps",
-      "+test=sweep_config",
-      "+test=sweep_link",
-      "+test=flow",
-      "+test=apb_reload"
+      "+test=sweep_config,sweep_link",
+      "+test=flow,apb_reload,tie_order"
     ]
   },
   "spec": "doc/specification.rst",
