@@ -68,6 +68,8 @@ DELAY_DEPTH = 256
 COPY_FIFO_DEPTH = 16
 TAKE_PER_CYCLE = 2
 DELAYED_GROUPS = 9
+STAGE_PROMPTS = 4
+STAGE_DELAYED = 3
 
 # Grouping rules of the delayed window
 MERGED_RULE = "merged"
@@ -86,6 +88,7 @@ COUNTER_NAMES = (
     "delayed_overflows",
     "delay_drops",
     "copy_drops",
+    "group_drops",
 )
 
 TYPE_DELAYED = 1 << 0
@@ -340,24 +343,24 @@ class InsertedWindow:
     delayed copy takes the group that it would form as a prompt single at its
     place, later prompt copies join it, and other delayed copies never do.
 
-    The delayed copies of one tick enter in delay buffer order. Each is
-    placed after the first r prompt copies of its tick in FIFO order, where r
-    of those prompt copies sort before it by module and address. The window
-    keeps the prompt-copy group as it stood before each prompt copy of the
-    newest tick, so a copy starts its group at its own place even when a
-    copy that entered before it sits further on. A copy counts against the
-    limit the groups open when it enters, which have taken every prompt copy
-    of its tick.
+    The window keeps the prompt copies of the newest tick, up to
+    STAGE_PROMPTS, until a later item shows that every delayed copy of that
+    tick has come. A delayed copy of the tick is placed after the r of them
+    that sort before it by module and address, up to STAGE_DELAYED copies a
+    tick. The tick then enters in place order, copies at one place in
+    arrival order. A delayed copy of a tick with more prompt copies, or
+    beyond STAGE_DELAYED, is left out and counted in ``group_drops``.
     """
 
     def __init__(self, config, depth, limit, lookahead=None):
         self.config = config
         self.depth = depth
         self.limit = limit
-        self.lookahead = lookahead
+        self.lookahead = lookahead if lookahead is not None else (lambda: None)
+        self.stage_prompts = []
+        self.stage_delayed = []
+        self.crowded = False
         self.prompt_group = []
-        self.tick_copies = []
-        self.tick_groups = []
         self.groups = []
         self.records = []
         self.overflows = 0
@@ -370,36 +373,71 @@ class InsertedWindow:
     def pair_valid(self, first, second):
         return pair_in_window(self.config, first, second)
 
+    # Arrival in merged order
     def push(self, member):
+        stage_tick = self.stage_prompts[0].ts if self.stage_prompts else None
         if member.delayed:
-            self.enter(member)
-        else:
-            self.join(member)
+            if member.ts == stage_tick:
+                self.stage_copy(member)
+                return
+            # No prompt copy of this tick: the copy stands after every item
+            self.flush(self.lookahead())
+            self.enter(member, self.lookahead())
+            return
+        if member.ts == stage_tick:
+            if len(self.stage_prompts) == STAGE_PROMPTS:
+                self.crowded = True
+                self.join(self.stage_prompts.pop(0))
+            self.stage_prompts.append(member)
+            return
+        self.flush(member)
+        self.stage_prompts = [member]
 
-    def enter(self, copy):
-        # Place among the prompt copies of the newest tick
-        prompt_group = self.prompt_group
-        later = []
-        if self.tick_copies and self.tick_copies[0].ts == copy.ts:
-            key = (copy.single.module, copy.single.addr)
-            rank = sum(1 for prompt in self.tick_copies if (prompt.single.module, prompt.single.addr) < key)
-            if rank < len(self.tick_copies):
-                prompt_group = self.tick_groups[rank]
-                later = self.tick_copies[rank:]
+    def stage_copy(self, copy):
+        if self.crowded or len(self.stage_delayed) == STAGE_DELAYED:
+            self.group_drops += 1
+            return
+        key = (copy.single.module, copy.single.addr)
+        rank = sum(1 for prompt in self.stage_prompts if (prompt.single.module, prompt.single.addr) < key)
+        self.stage_delayed.append((rank, copy))
 
-        # Judged against the next prompt copy present after its place
-        following = later[0] if later else None
-        if following is None and self.lookahead is not None:
-            following = self.lookahead()
+    def flush(self, following):
+        """Enter the staged tick in place order, following being the next prompt copy."""
+        prompts = self.stage_prompts
+        sequence = []
+        for place in range(len(prompts) + 1):
+            sequence += [copy for rank, copy in self.stage_delayed if rank == place]
+            if place < len(prompts):
+                sequence.append(prompts[place])
+        self.stage_prompts = []
+        self.stage_delayed = []
+        self.crowded = False
+        for index, member in enumerate(sequence):
+            if member.delayed:
+                later = next((item for item in sequence[index + 1:] if not item.delayed), following)
+                self.enter(member, later)
+            else:
+                self.join(member)
+
+    # Sequential rule
+    def enter(self, copy, following):
+        # A group that cannot gain the next prompt copy closes at it. No group
+        # closes in between, so it closes here with the same records.
+        if following is not None:
+            kept = []
+            for group in self.groups:
+                if self.within(following, group.members[-1]):
+                    kept.append(group)
+                else:
+                    self.finish(group)
+            self.groups = kept
+
         members = [copy]
-        if prompt_group and self.within(copy, prompt_group[-1]):
-            members = prompt_group + [copy]
+        if self.prompt_group and self.within(copy, self.prompt_group[-1]):
+            members = self.prompt_group + [copy]
         full = len(members) == self.depth
         needs_group = not full and (following is None or self.within(following, copy))
-        if following is None:
-            gaining = len(self.groups)
-        else:
-            gaining = sum(1 for group in self.groups if self.within(following, group.members[-1]))
+        gaining = len(self.groups)
         tally = self.occupancy.setdefault(gaining, [0, 0])
         tally[0 if needs_group else 1] += 1
 
@@ -413,12 +451,7 @@ class InsertedWindow:
         if self.limit is not None and gaining >= self.limit:
             self.group_drops += 1
             return
-
-        group = DelayedGroup(members)
-        for prompt in later:
-            if not self.gain(group, prompt):
-                return
-        self.groups.append(group)
+        self.groups.append(DelayedGroup(members))
 
     def gain(self, group, prompt):
         """Add a prompt copy to a group, and return whether it stays open."""
@@ -436,12 +469,6 @@ class InsertedWindow:
         # Groups that close together leave in the order of their copies
         self.groups = [group for group in self.groups if self.gain(group, prompt)]
 
-        if self.tick_copies and self.tick_copies[0].ts != prompt.ts:
-            self.tick_copies = []
-            self.tick_groups = []
-        self.tick_copies.append(prompt)
-        self.tick_groups.append(self.prompt_group)
-
         if self.prompt_group and not self.within(prompt, self.prompt_group[-1]):
             self.prompt_group = []
         self.prompt_group = self.prompt_group + [prompt]
@@ -458,12 +485,11 @@ class InsertedWindow:
                 self.records.append(make_record(members[i], members[j], count, count > 2, True))
 
     def close(self):
+        self.flush(None)
         for group in self.groups:
             self.finish(group)
         self.groups = []
         self.prompt_group = []
-        self.tick_copies = []
-        self.tick_groups = []
 
 
 # ----------------------------------------------------------------------------
@@ -581,7 +607,7 @@ class Result:
 
 
 class Core:
-    def __init__(self, config, depth, timing, delayed_rule=MERGED_RULE, delayed_groups=DELAYED_GROUPS):
+    def __init__(self, config, depth, timing, delayed_rule=INSERTED_RULE, delayed_groups=DELAYED_GROUPS):
         if delayed_rule not in DELAYED_RULES:
             raise ValueError(f"unknown delayed window rule {delayed_rule!r}")
         self.config = config
@@ -766,6 +792,8 @@ class Core:
         counters["multiples"] = self.prompt_window.multiples
         counters["window_overflows"] = self.prompt_window.overflows
         counters["delayed_overflows"] = self.delayed_window.overflows
+        if self.delayed_rule == INSERTED_RULE:
+            counters["group_drops"] = self.delayed_window.group_drops
         result = Result(
             prompt=list(self.prompt_window.records),
             delayed=list(self.delayed_window.records),
@@ -781,7 +809,7 @@ class Core:
         return result
 
 
-def run(config, phases, depth=None, timing=NOMINAL, delayed_rule=MERGED_RULE,
+def run(config, phases, depth=None, timing=NOMINAL, delayed_rule=INSERTED_RULE,
         delayed_groups=DELAYED_GROUPS):
     """Expected records and counters for phases sent after a core reset.
 
@@ -806,7 +834,7 @@ def run(config, phases, depth=None, timing=NOMINAL, delayed_rule=MERGED_RULE,
     return core.result()
 
 
-def timing_dependence(config, phases, depth=None, delayed_rule=MERGED_RULE,
+def timing_dependence(config, phases, depth=None, delayed_rule=INSERTED_RULE,
                       delayed_groups=DELAYED_GROUPS):
     """Describe every way in which the result depends on cycle timing.
 

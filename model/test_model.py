@@ -249,12 +249,16 @@ class InsertedRuleTest(unittest.TestCase):
         self.assertEqual(model.timing_dependence(config, phases, delayed_rule=INSERTED,
                                                  delayed_groups=groups), [])
 
-    def test_merged_rule_stays_default(self):
+    def test_inserted_rule_is_default(self):
         config = Config(window_width=5, delay_offset=50, ring_min=1, policy=1)
         singles = [Single(9, 50), Single(5, 57), Single(5, 107), Single(20, 109)]
         result = run(config, [singles])
-        self.assertIsNone(result.group_drops)
+        self.assertEqual(result.group_drops, 0)
         self.assertEqual(tuple(result.counters), model.COUNTER_NAMES)
+        self.assertEqual(result.counters["group_drops"], 0)
+        merged = run(config, [singles], delayed_rule=model.MERGED_RULE)
+        self.assertIsNone(merged.group_drops)
+        self.assertEqual(merged.counters["group_drops"], 0)
 
     def test_burst_after_gap(self):
         # Copies 100 to 132 all fall due on prompt 135, and only copy 132
@@ -308,7 +312,7 @@ class InsertedRuleTest(unittest.TestCase):
             self.assertEqual(delayed_fields(result), [(100, 0, 16, 4, 2, False), (102, 8, 16, 2, 2, False)])
             self.assertEqual(pairs_of(result.prompt), [(0, 8)])
             self.assert_timing_free(config, [singles])
-        self.assertEqual(run(replace(config, policy=0), [singles]).delayed, [])
+        self.assertEqual(run(replace(config, policy=0), [singles], delayed_rule=model.MERGED_RULE).delayed, [])
 
         # With one place the second copy is left out
         result = inserted(config, [singles], groups=1)
@@ -333,7 +337,7 @@ class InsertedRuleTest(unittest.TestCase):
         self.assertEqual(result.counters["window_overflows"], 1)
         self.assertEqual(result.counters["delayed_overflows"], 0)
         self.assertEqual(result.delayed, [])
-        self.assertEqual(run(config, [singles]).counters["delayed_overflows"], 2)
+        self.assertEqual(run(config, [singles], delayed_rule=model.MERGED_RULE).counters["delayed_overflows"], 2)
 
     def test_zero_energy_pair_is_a_record(self):
         # Every pair sums to 0, so the first valid pair in (i, j) order wins
@@ -373,14 +377,15 @@ class InsertedRuleTest(unittest.TestCase):
             self.assertEqual(outcomes[2], 2 * [[(100, 2, 25, 0, 3, True)]])
 
     def test_copies_in_buffer_order_against_either_order(self):
-        # Originals 0 accepted module 20 first, so copy 20 enters before
+        # Originals 0 accepted module 20 first, so copy 20 arrives before
         # copy 2. Copy 20 is placed after one prompt copy 100 and copy 2
-        # before both, whichever arrived first.
+        # before both, whichever arrived first, and the tick enters in place
+        # order, copy 2 first.
         config = Config(window_width=8, delay_offset=100, ring_min=0, policy=1)
         originals = [Single(20, 0), Single(2, 0)]
         expected = {
-            10: [(100, 20, 25, 0, 3, True), (100, 2, 10, 0, 3, True), (100, 2, 25, 0, 3, True)],
-            25: [(100, 20, 10, 0, 3, True), (100, 2, 25, 0, 3, True), (100, 2, 10, 0, 3, True)],
+            10: [(100, 2, 10, 0, 3, True), (100, 2, 25, 0, 3, True), (100, 20, 25, 0, 3, True)],
+            25: [(100, 2, 25, 0, 3, True), (100, 2, 10, 0, 3, True), (100, 20, 10, 0, 3, True)],
         }
         for first, second in ((10, 25), (25, 10)):
             for later in ([Single(7, 120)], []):
@@ -389,9 +394,9 @@ class InsertedRuleTest(unittest.TestCase):
                 self.assertEqual(delayed_fields(result), expected[first])
                 self.assertEqual(pairs_of(result.prompt), [(20, 2), (first, second)])
 
-                # Copy 2 finds the group of copy 20 in the one place
+                # Copy 20 finds the group of copy 2 in the one place
                 result = self.assert_arrival_timing_free(config, stream, groups=1)
-                self.assertEqual(delayed_fields(result), expected[first][:1])
+                self.assertEqual(delayed_fields(result), expected[first][:2])
                 self.assertEqual(result.group_drops, 1)
 
     def test_copy_released_at_idle(self):
