@@ -18,6 +18,7 @@
     "rtl/csu_copy_fifo.sv",
     "rtl/csu_delay_merge.sv",
     "rtl/csu_delay_buffer.sv",
+    "rtl/csu_delayed_groups.sv",
     "rtl/csu_record_out.sv",
     "rtl/csu_apb_regs.sv",
     "rtl/csu_cfg_sync.sv",

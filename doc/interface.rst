@@ -619,7 +619,7 @@ The registers are listed below.
 =======  ======================  ======  ===============
 Address  Name                    Access  Reset value
 =======  ======================  ======  ===============
-0x000    ``ID``                  RO      0x4353_0001
+0x000    ``ID``                  RO      0x4353_0002
 0x004    ``WINDOW``              RW      0x0000_0008
 0x008    ``DELAY``               RW      0x0000_0100
 0x00C    ``ENERGY``              RW      0x0FFF_0000
@@ -665,7 +665,7 @@ The status and command fields are listed below.
 ============  =======  =======================  ===========================================
 Register      Bits     Field                    Function
 ============  =======  =======================  ===========================================
-``ID``        [31:0]   ``id``                   0x4353_0001
+``ID``        [31:0]   ``id``                   0x4353_0002
 ``STATUS``    [0]      ``core_reset``           Core in reset, as seen on ``pclk``
 ``STATUS``    [1]      ``config_pending``       Configuration transfer or reload pending
 ``STATUS``    [2]      ``snapshot_pending``     Snapshot pending
@@ -915,22 +915,29 @@ delay buffer, the prompt-copy FIFO and the record layout stay as they are.
 Order and release
 -----------------
 
-Delayed and prompt copies are ordered by timestamp, then by module number,
-then by address. On equal timestamp, module and address the delayed copy goes
-first. Prompt singles of one timestamp may be accepted in any module order, so
-the copies of a tick are placed by rank, not by arrival:
+Delayed and prompt copies are ordered by timestamp, and on equal timestamps
+every prompt copy of a tick comes before its delayed copies. Prompt singles
+of one timestamp may be accepted in any module order, so the copies of a tick
+are placed by rank, not by arrival:
 
 * Every delayed copy of tick T is released once a prompt single with a later
   timestamp is accepted, at idle, and at a restart.
-* A delayed copy d of tick T enters the delayed window after exactly r of the
-  prompt copies of tick T, taken in FIFO order, where r is the number of
-  those prompt copies that stand before d by module and address.
-* Delayed copies of one tick enter in the order of the delay buffer, and
-  each forms its group from its own place, also where a copy that entered
-  before it stands further on. Their records follow the order of entry.
+* The delayed window keeps the prompt copies of the newest tick, up to
+  ``STAGE_PROMPTS`` (4), until a later item, idle or a restart shows that
+  every delayed copy of the tick has come.
+* A delayed copy d of tick T is placed after exactly r of the prompt copies
+  of tick T, taken in FIFO order, where r is the number of those prompt
+  copies that stand before d by module and address, up to
+  ``STAGE_DELAYED`` (3) delayed copies a tick.
+* The tick then enters in place order. Delayed copies at one place enter in
+  the order of the delay buffer.
 
 A single's place among the singles of its tick is then drawn as for a prompt
-single, whatever the arrival order.
+single, whatever the arrival order. A delayed copy of a tick with more than
+``STAGE_PROMPTS`` prompt copies, and every delayed copy of a tick beyond the
+first ``STAGE_DELAYED``, is left out and counted in ``group_drops``. Such
+ticks lie far beyond the operating range (Normanton-CSU specification,
+section 8), and the statistics run counts their copies among those left out.
 
 Groups
 ------
@@ -978,8 +985,8 @@ only the records whose first member is d. The second member is therefore
 always a prompt copy. A delayed record carries ``ts'`` as its first
 timestamp, its ``dt`` is ``ts_j - ts'``, ``multiple`` is set for more than two
 members, and ``members`` gives the size of d's group at its close. The
-records of groups that close together leave in the order of their delayed
-copies. The five-cycle bound of section 4.6 applies to the prompt window
+records of groups that close together leave in the order in which their
+delayed copies entered. The five-cycle bound of section 4.6 applies to the prompt window
 only.
 
 The counters change as listed below. The others keep section 6.4.
@@ -991,7 +998,8 @@ Counter                Counts
 ``delayed_overflows``  Groups of delayed copies closed at ``WINDOW_DEPTH``,
                        the copy's own close at once included
 ``group_drops``        Delayed copies left out because ``DELAYED_GROUPS``
-                       groups that can still gain a member were open
+                       groups that can still gain a member were open, or
+                       beyond the limits of a tick (section 10.1)
 =====================  =====================================================
 
 ``group_drops`` is a new read-only counter at 0x06C, reset value 0. A prompt

@@ -42,7 +42,7 @@ module csu_apb_regs (
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h020;
   localparam logic [11:0] ADDR_COUNTER  = 12'h040;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4353_0001;
+  localparam logic [31:0] ID_VALUE      = 32'h4353_0002;
 
   localparam csu_pkg::csu_cfg_t CFG_RESET = '{
     window_width  : 15'd8,

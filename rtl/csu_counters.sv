@@ -11,6 +11,7 @@ module csu_counters (
   input  logic                                scan_en,
 
   input  logic [csu_pkg::NUM_COUNTERS-1:0]    counter_inc,
+  input  logic [3:0]                          overflow_add,
 
   input  logic                                snapshot_write,
   output logic                                snapshot_busy,
@@ -64,6 +65,11 @@ module csu_counters (
         if (counter_inc[i]) begin
           count[i] <= count[i] + 32'd1;
         end
+      end
+
+      // Several delayed groups can reach WINDOW_DEPTH in one cycle
+      if (overflow_add != 4'd0) begin
+        count[csu_pkg::CNT_DELAYED_OVERFLOWS] <= count[csu_pkg::CNT_DELAYED_OVERFLOWS] + 32'(overflow_add);
       end
     end
   end

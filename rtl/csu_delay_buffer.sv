@@ -12,6 +12,7 @@ module csu_delay_buffer
   input  logic [15:0]  delay_offset,
   input  logic [31:0]  newest_ts,
   input  logic         newest_valid,
+  input  logic         release_equal,
 
   input  logic         in_valid,
   input  logic [63:0]  in_data,
@@ -171,7 +172,7 @@ module csu_delay_buffer
     head[1] = queue_data[queue_head + 3'd1];
     for (int n = 0; n < 2; n++) begin
       due[n]           = newest_ts - head[n][63:32];
-      head_released[n] = newest_valid && !due[n][31];
+      head_released[n] = newest_valid && !due[n][31] && ((due[n] != '0) || release_equal);
     end
   end
 

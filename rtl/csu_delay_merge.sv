@@ -35,11 +35,12 @@ module csu_delay_merge (
   assign prompt_head[0]  = prompt_data[63:0];
   assign prompt_head[1]  = prompt_data[127:64];
 
-  // A delayed copy goes first on equal timestamps
-  function automatic logic not_later(input logic [31:0] a_ts, input logic [31:0] b_ts);
+  // A prompt copy goes first on equal timestamps, so the delayed window
+  // sees every prompt copy of a tick before its delayed copies
+  function automatic logic earlier(input logic [31:0] a_ts, input logic [31:0] b_ts);
     logic [31:0] diff;
     diff = a_ts - b_ts;
-    return diff[31] || (diff == '0);
+    return diff[31];
   endfunction
 
   // Tags lie between 8 behind and 256 ahead of the fill index, so the 9-bit
@@ -88,9 +89,9 @@ module csu_delay_merge (
     p1_blocked  = d0_unseen && written_before(delayed_fill, prompt_tag[17:9]);
     p0_ready    = prompt_count != 2'd0;
     p1_ready    = prompt_count == 2'd2;
-    d0_first_p0 = not_later(delayed_head[0][63:32], prompt_head[0][63:32]);
-    d1_first_p0 = not_later(delayed_head[1][63:32], prompt_head[0][63:32]);
-    d0_first_p1 = not_later(delayed_head[0][63:32], prompt_head[1][63:32]);
+    d0_first_p0 = earlier(delayed_head[0][63:32], prompt_head[0][63:32]);
+    d1_first_p0 = earlier(delayed_head[1][63:32], prompt_head[0][63:32]);
+    d0_first_p1 = earlier(delayed_head[0][63:32], prompt_head[1][63:32]);
 
     pick_a_valid   = 1'b0;
     pick_a_delayed = 1'b0;

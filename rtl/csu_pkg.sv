@@ -11,6 +11,9 @@ package csu_pkg;
   localparam int PTR_DELAY       = 16;
   localparam int COPY_FIFO_DEPTH = 16;
   localparam int DELAY_DEPTH     = 256;
+  localparam int DELAYED_GROUPS  = 9;
+  localparam int STAGE_PROMPTS   = 4;
+  localparam int STAGE_DELAYED   = 3;
 
   // Single fields
   localparam int TS_MSB     = 63;
@@ -38,7 +41,8 @@ package csu_pkg;
   localparam int CNT_DELAYED_OVERFLOWS = 8;
   localparam int CNT_DELAY_DROPS       = 9;
   localparam int CNT_COPY_DROPS        = 10;
-  localparam int NUM_COUNTERS          = 11;
+  localparam int CNT_GROUP_DROPS       = 11;
+  localparam int NUM_COUNTERS          = 12;
 
   // Core configuration, as carried from the APB registers
   typedef struct packed {

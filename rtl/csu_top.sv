@@ -38,6 +38,7 @@ module csu_top
   csu_cfg_t                 cfg;
   logic                     cfg_reload_pending;
   logic [NUM_COUNTERS-1:0]  counter_inc;
+  logic [3:0]               delayed_overflows;
 
   // ==========================================================================
   // Registers, configuration transfer and counters
@@ -96,6 +97,7 @@ module csu_top
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .counter_inc    (counter_inc),
+    .overflow_add   (delayed_overflows),
     .snapshot_write (snapshot_write),
     .snapshot_busy  (snapshot_busy),
     .snapshot_data  (snapshot_data)
@@ -354,27 +356,18 @@ module csu_top
   // Record path admission
   // ==========================================================================
 
-  // A window closes a group only when its record queue has room for the
-  // records of every close still in the pipeline and one more. The prompt
-  // queue holds two, so each prompt first record leaves in time. The delayed
-  // queue holds four, so its first records may wait behind earlier ones, which
-  // lets the delayed window take two singles a cycle under load.
+  // The prompt window closes a group only when its record queue has room for
+  // the records of every close still in the pipeline and one more, so each
+  // prompt first record leaves in time.
   logic [1:0] prompt_pending;
-  logic [1:0] delayed_pending;
   logic [1:0] prompt_queued;
-  logic [2:0] delayed_queued;
   logic       prompt_later;
-  logic       delayed_later;
   logic       prompt_busy;
-  logic       delayed_busy;
   logic       prompt_stalled;
   logic       prompt_close_allowed;
-  logic       delayed_close_allowed;
 
-  assign prompt_close_allowed  = !prompt_busy && !prompt_later && !prompt_stalled
-                               && ((3'(prompt_queued) + 3'(prompt_pending)) <= 3'd1);
-  assign delayed_close_allowed = !delayed_busy && !delayed_later
-                               && ((delayed_queued + 3'(delayed_pending)) <= 3'd3);
+  assign prompt_close_allowed = !prompt_busy && !prompt_later && !prompt_stalled
+                              && ((3'(prompt_queued) + 3'(prompt_pending)) <= 3'd1);
 
   // ==========================================================================
   // Prompt window
@@ -383,6 +376,8 @@ module csu_top
   localparam int DEPTH = WINDOW_DEPTH;
 
   logic copy_wait;
+  logic restart_wait;
+  logic closing;
 
   logic [31:0]            prompt_newest_ts;
   logic                   prompt_newest_valid;
@@ -418,7 +413,7 @@ module csu_top
     .ring_min        (cfg.ring_min),
     .energy_low      (cfg.energy_low),
     .energy_high     (cfg.energy_high),
-    .hold            (cfg_reload_pending || copy_wait),
+    .hold            (cfg_reload_pending || copy_wait || restart_wait),
     .close_allowed   (prompt_close_allowed),
     .close_request   (stream_idle),
     .in_valid        ({1'b0, stream_valid}),
@@ -516,6 +511,7 @@ module csu_top
     .delay_offset  (cfg.delay_offset),
     .newest_ts     (prompt_newest_ts),
     .newest_valid  (prompt_newest_valid),
+    .release_equal (closing),
     .in_valid      (prompt_entered),
     .in_data       (stream_data[63:0]),
     .drop          (delay_drop),
@@ -606,114 +602,40 @@ module csu_top
   // Delayed window
   // ==========================================================================
 
-  // A restart closes the delayed group before any later copy enters
-  logic restart_close;
-  logic delayed_open;
-
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      restart_close <= 1'b0;
-    end else if (restart) begin
-      restart_close <= 1'b1;
-    end else if (!delayed_open) begin
-      restart_close <= 1'b0;
-    end
-  end
-
-  logic                   delayed_overflow;
-  logic                   d_snap_close;
-  logic [4:0]             d_snap_count;
-  logic [DEPTH*64-1:0]    d_snap_data;
-  logic [DEPTH*DEPTH-1:0] d_snap_pairs;
-  logic [1:0]             d_member;
-  logic [1:0]             d_opened;
-  logic [127:0]           d_data;
-  logic [7:0]             d_slot;
-  logic [2*DEPTH-1:0]     d_row;
-  logic [1:0]             d_partner;
-  logic [7:0]             d_partner_slot;
-  logic [127:0]           d_partner_data;
-  logic                   d_close;
-  logic [1:0]             d_close_pos;
-  logic [4:0]             d_close_count;
-
-  csu_window #(
-    .DELAYED (1'b1)
-  ) u_delayed_window (
-    .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .window_width    (cfg.window_width),
-    .ring_min        (cfg.ring_min),
-    .energy_low      (cfg.energy_low),
-    .energy_high     (cfg.energy_high),
-    .hold            (cfg_reload_pending || restart_close),
-    .close_allowed   (delayed_close_allowed),
-    .close_request   (restart_close || (stream_idle && merge_quiet && copy_empty)),
-    .in_valid        (lane_valid),
-    .in_data         (lane_data),
-    .in_delayed      (lane_delayed),
-    .in_restart      (1'b0),
-    .in_take         (lane_take),
-    .may_close       (),
-    .group_open      (delayed_open),
-    .newest_ts       (),
-    .newest_valid    (),
-    .single_entered  (),
-    .energy_reject   (),
-    .restart_taken   (),
-    .overflow        (delayed_overflow),
-    .multiple_closed (),
-    .snap_close      (d_snap_close),
-    .snap_count      (d_snap_count),
-    .snap_data       (d_snap_data),
-    .snap_pairs      (d_snap_pairs),
-    .s1_member       (d_member),
-    .s1_opened       (d_opened),
-    .s1_data         (d_data),
-    .s1_slot         (d_slot),
-    .s1_row          (d_row),
-    .s1_partner      (d_partner),
-    .s1_partner_slot (d_partner_slot),
-    .s1_partner_data (d_partner_data),
-    .s1_close        (d_close),
-    .s1_close_pos    (d_close_pos),
-    .s1_close_count  (d_close_count)
-  );
-
+  // At idle and while a restart single waits at the window stage, copies of
+  // the newest tick are released too. The restart goes on once the delayed
+  // window has taken every copy, closed its groups and sent their records.
+  logic         restart_ahead;
+  logic         delayed_quiet;
+  logic         group_drop;
   logic         delayed_rec_valid;
   logic [127:0] delayed_rec_data;
-  logic         delayed_rec_first;
   logic         delayed_rec_ready;
 
-  csu_resolve #(
-    .DELAYED (1'b1)
-  ) u_delayed_resolve (
-    .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .policy          (cfg.policy),
-    .snap_close      (d_snap_close),
-    .snap_count      (d_snap_count),
-    .snap_data       (d_snap_data),
-    .snap_pairs      (d_snap_pairs),
-    .s1_member       (d_member),
-    .s1_opened       (d_opened),
-    .s1_data         (d_data),
-    .s1_slot         (d_slot),
-    .s1_row          (d_row),
-    .s1_partner      (d_partner),
-    .s1_partner_slot (d_partner_slot),
-    .s1_partner_data (d_partner_data),
-    .s1_close        (d_close),
-    .s1_close_pos    (d_close_pos),
-    .s1_close_count  (d_close_count),
-    .rec_valid       (delayed_rec_valid),
-    .rec_data        (delayed_rec_data),
-    .rec_first       (delayed_rec_first),
-    .rec_ready       (delayed_rec_ready),
-    .pending         (delayed_pending),
-    .busy            (delayed_busy)
+  assign restart_ahead = stream_valid && stream_data[64];
+  assign closing       = stream_idle || restart_ahead;
+  assign restart_wait  = restart_ahead && !(delayed_quiet && merge_quiet && copy_empty);
+
+  csu_delayed_groups u_delayed_groups (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .window_width   (cfg.window_width),
+    .ring_min       (cfg.ring_min),
+    .policy         (cfg.policy),
+    .hold           (cfg_reload_pending),
+    .close_request  (closing && merge_quiet && copy_empty),
+    .lane_valid     (lane_valid),
+    .lane_data      (lane_data),
+    .lane_delayed   (lane_delayed),
+    .lane_take      (lane_take),
+    .fifo_valid     (copy_count != 2'd0),
+    .fifo_ts        (copy_data[63:32]),
+    .rec_valid      (delayed_rec_valid),
+    .rec_data       (delayed_rec_data),
+    .rec_ready      (delayed_rec_ready),
+    .quiet          (delayed_quiet),
+    .overflow_count (delayed_overflows),
+    .group_drop     (group_drop)
   );
 
   // ==========================================================================
@@ -733,10 +655,10 @@ module csu_top
     .prompt_stalled   (prompt_stalled),
     .delayed_valid    (delayed_rec_valid),
     .delayed_data     (delayed_rec_data),
-    .delayed_first    (delayed_rec_first),
+    .delayed_first    (1'b0),
     .delayed_ready    (delayed_rec_ready),
-    .delayed_count    (delayed_queued),
-    .delayed_later    (delayed_later),
+    .delayed_count    (),
+    .delayed_later    (),
     .delayed_priority (copy_filling),
     .coinc_data       (coinc_data),
     .coinc_valid      (coinc_valid),
@@ -757,9 +679,9 @@ module csu_top
     counter_inc[CNT_DELAYED_RECORDS]   = delayed_rec_valid && delayed_rec_ready;
     counter_inc[CNT_MULTIPLES]         = prompt_multiple;
     counter_inc[CNT_WINDOW_OVERFLOWS]  = prompt_overflow;
-    counter_inc[CNT_DELAYED_OVERFLOWS] = delayed_overflow;
     counter_inc[CNT_DELAY_DROPS]       = delay_drop;
     counter_inc[CNT_COPY_DROPS]        = copy_drop;
+    counter_inc[CNT_GROUP_DROPS]       = group_drop;
   end
 
   // Scan chains are stitched after synthesis
