@@ -12,6 +12,7 @@ module csu_counters (
 
   input  logic [csu_pkg::NUM_COUNTERS-1:0]    counter_inc,
   input  logic [3:0]                          overflow_add,
+  input  logic [1:0]                          drop_add,
 
   input  logic                                snapshot_write,
   output logic                                snapshot_busy,
@@ -67,9 +68,12 @@ module csu_counters (
         end
       end
 
-      // Several delayed groups can reach WINDOW_DEPTH in one cycle
+      // Several delayed groups can close or be left out in one cycle
       if (overflow_add != 4'd0) begin
         count[csu_pkg::CNT_DELAYED_OVERFLOWS] <= count[csu_pkg::CNT_DELAYED_OVERFLOWS] + 32'(overflow_add);
+      end
+      if (drop_add != 2'd0) begin
+        count[csu_pkg::CNT_GROUP_DROPS] <= count[csu_pkg::CNT_GROUP_DROPS] + 32'(drop_add);
       end
     end
   end

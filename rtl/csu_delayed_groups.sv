@@ -28,25 +28,26 @@ module csu_delayed_groups
   input  logic         rec_ready,
 
   output logic         quiet,
+  output logic         behind,
   output logic [3:0]   overflow_count,
-  output logic         group_drop
+  output logic [1:0]   drop_count
 );
 
   localparam int DEPTH   = WINDOW_DEPTH;
   localparam int PLACES  = DELAYED_GROUPS + 1;
   localparam int ROW     = DEPTH - 1;
   localparam int HISTORY = 16;
+  localparam int QUEUE   = 8;
 
-  localparam logic [1:0] FREE = 2'd0;
-  localparam logic [1:0] OPEN = 2'd1;
-  localparam logic [1:0] WAIT = 2'd2;
+  localparam logic [1:0] OPEN   = 2'd1;
+  localparam logic [1:0] CLOSED = 2'd2;
 
   // ==========================================================================
   // Tests
   // ==========================================================================
 
   // Signed difference within the window. Members of one group lie less than
-  // 2^18 ticks apart, so their tests use 20 bits.
+  // 2^18 ticks apart, so their pair tests use 20 bits.
   function automatic logic within32(input logic [31:0] later, input logic [31:0] earlier,
                                     input logic [14:0] width);
     logic [31:0] diff;
@@ -83,9 +84,24 @@ module csu_delayed_groups
     return {single[MODULE_MSB:MODULE_LSB], single[31:20]};
   endfunction
 
+  function automatic logic [3:0] place_step(input logic [3:0] index);
+    return (index == 4'(PLACES - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
   // ==========================================================================
   // State
   // ==========================================================================
+
+  // Items in place order. Entries of the newest tick that has prompt copies
+  // are marked, and delayed copies of that tick are placed among them.
+  logic [63:0]      queue_data    [QUEUE];
+  logic [QUEUE-1:0] queue_delayed;
+  logic [QUEUE-1:0] queue_tick;
+  logic [3:0]       queue_count;
+  logic [31:0]      tick_ts;
+  logic [2:0]       tick_prompts;
+  logic [1:0]       tick_copies;
+  logic             tick_closed;
 
   // Prompt copies taken, newest first
   logic [63:0]      history [HISTORY];
@@ -96,302 +112,276 @@ module csu_delayed_groups
   logic             run_best_valid;
   logic [12:0]      run_best_sum;
 
-  // Prompt copies of the newest tick and the delayed copies placed among them
-  logic [63:0]      stage_prompt  [STAGE_PROMPTS];
-  logic [2:0]       stage_count;
-  logic [63:0]      stage_copy    [STAGE_DELAYED];
-  logic [2:0]       stage_rank    [STAGE_DELAYED];
-  logic [1:0]       stage_copies;
-  logic             stage_crowded;
-  logic             flushing;
-  logic [2:0]       flush_index;
-  logic [STAGE_DELAYED-1:0] flush_done;
-
-  // Group places
-  logic [1:0]       state     [PLACES];
-  logic [63:0]      copy      [PLACES];
-  logic [2:0]       prior    [PLACES];
-  logic [2:0]       later     [PLACES];
-  logic [5:0]       first     [PLACES];
-  logic [ROW-1:0]   pairs     [PLACES];
-  logic             best_valid[PLACES];
-  logic [12:0]      best_sum  [PLACES];
-  logic [2:0]       best_index[PLACES];
+  // Group places, taken and freed in entry order
+  logic [1:0]       state      [PLACES];
+  logic [63:0]      copy       [PLACES];
+  logic [2:0]       prior      [PLACES];
+  logic [2:0]       later      [PLACES];
+  logic [5:0]       first      [PLACES];
+  logic [ROW-1:0]   pairs      [PLACES];
+  logic             best_valid [PLACES];
+  logic [12:0]      best_sum   [PLACES];
+  logic [2:0]       best_index [PLACES];
   logic             rival_valid[PLACES];
-  logic [12:0]      rival_sum [PLACES];
-  logic             rival_tag [PLACES];
-  logic [4:0]       entry     [PLACES];
-  logic [5:0]       closed_at [PLACES];
-  logic [ROW-1:0]   send      [PLACES];
-  logic [3:0]       members   [PLACES];
-  logic [4:0]       entries;
+  logic [12:0]      rival_sum  [PLACES];
+  logic             rival_tag  [PLACES];
+  logic [ROW-1:0]   send       [PLACES];
+  logic [3:0]       members    [PLACES];
+  logic [3:0]       oldest;
+  logic [3:0]       newest;
+  logic [3:0]       used;
 
-  // ==========================================================================
-  // Lanes and stage
-  // ==========================================================================
-
-  logic [63:0] lane       [2];
-  logic [1:0]  lane_prompt;
-  logic [1:0]  lane_copy;
-  logic [31:0] stage_tick;
-  logic        staged;
-  logic        lane0_same;
-
-  assign lane[0]     = lane_data[63:0];
-  assign lane[1]     = lane_data[127:64];
-  assign lane_prompt = lane_valid & ~lane_delayed;
-  assign lane_copy   = lane_valid & lane_delayed;
-  assign staged      = stage_count != 3'd0;
-  assign stage_tick  = stage_prompt[0][63:32];
-  assign lane0_same  = staged && (lane[0][63:32] == stage_tick);
-
-  logic [PLACES-1:0] is_free;
   logic [PLACES-1:0] is_open;
-  logic [PLACES-1:0] is_wait;
-  logic              place_free;
-  logic              history_full;
 
   always_comb begin
-    for (int g = 0; g < PLACES; g++) begin
-      is_free[g] = state[g] == FREE;
-      is_open[g] = state[g] == OPEN;
-      is_wait[g] = state[g] == WAIT;
-    end
+    for (int g = 0; g < PLACES; g++) is_open[g] = state[g] == OPEN;
   end
 
-  // A copy waits while no place is free. A place is kept spare beyond the
-  // limit, so every place taken means a closed group whose records drain.
-  assign place_free = is_free != '0;
+  // ==========================================================================
+  // Intake
+  // ==========================================================================
 
-  // A prompt copy waits while a closed group still needs the oldest copy
+  logic [63:0] lane   [2];
+  logic [31:0] lane_ts[2];
+
+  assign lane[0]    = lane_data[63:0];
+  assign lane[1]    = lane_data[127:64];
+  assign lane_ts[0] = lane[0][63:32];
+  assign lane_ts[1] = lane[1][63:32];
+
+  // Lane 0, then lane 1 against the tick as lane 0 leaves it
+  logic        take_a;
+  logic        take_b;
+  logic        a_prompt;
+  logic        a_same;
+  logic        a_new_tick;
+  logic        a_place;
+  logic        a_drop;
+  logic        a_append;
+  logic        b_prompt;
+  logic        b_same;
+  logic        b_new_tick;
+  logic        b_place;
+  logic        b_drop;
+  logic        b_append;
+  logic        b_ok;
+  logic [31:0] mid_tick_ts;
+  logic [2:0]  mid_tick_prompts;
+  logic [1:0]  mid_tick_copies;
+  logic        mid_tick_closed;
+
   always_comb begin
-    history_full = 1'b0;
-    for (int g = 0; g < PLACES; g++) begin
-      if (is_wait[g] && (6'(taken - first[g]) >= 6'(HISTORY))) history_full = 1'b1;
-    end
+    logic [3:0] room;
+    room = 4'(QUEUE) - queue_count;
+
+    a_prompt   = !lane_delayed[0];
+    a_same     = (tick_prompts != 3'd0) && !tick_closed && (lane_ts[0] == tick_ts);
+    a_new_tick = a_prompt && !a_same;
+    a_place    = !a_prompt && a_same && (tick_prompts <= 3'(STAGE_PROMPTS))
+                 && (tick_copies != 2'(STAGE_DELAYED));
+    a_drop     = !a_prompt && a_same && !a_place;
+    a_append   = !a_place && !a_drop;
+    take_a     = lane_valid[0] && !hold && (a_drop || (room != 4'd0));
+
+    mid_tick_ts      = a_new_tick ? lane_ts[0] : tick_ts;
+    mid_tick_prompts = a_new_tick ? 3'd1
+                     : (a_prompt && (tick_prompts != 3'd7)) ? tick_prompts + 3'd1 : tick_prompts;
+    mid_tick_copies  = a_new_tick ? 2'd0 : a_place ? tick_copies + 2'd1 : tick_copies;
+    mid_tick_closed  = a_new_tick ? 1'b0 : (tick_closed || (!a_prompt && !a_same && (tick_prompts != 3'd0)));
+
+    b_prompt   = !lane_delayed[1];
+    b_same     = (mid_tick_prompts != 3'd0) && !mid_tick_closed && (lane_ts[1] == mid_tick_ts);
+    b_new_tick = b_prompt && !b_same;
+    b_place    = !b_prompt && b_same && (mid_tick_prompts <= 3'(STAGE_PROMPTS))
+                 && (mid_tick_copies != 2'(STAGE_DELAYED));
+    b_drop     = !b_prompt && b_same && !b_place;
+    b_append   = !b_place && !b_drop;
+
+    // A copy placed behind a placed copy waits a cycle
+    b_ok       = !(b_place && a_place);
+    take_b     = take_a && lane_valid[1] && b_ok
+                 && (b_drop || (room >= (a_append || a_place ? 4'd2 : 4'd1)));
   end
 
-  // Step of this cycle: an optional prompt copy, then an optional delayed copy
-  logic        step_prompt;
-  logic [63:0] step_prompt_data;
-  logic        step_copy;
-  logic [63:0] step_copy_data;
-  logic        next_valid;
-  logic [31:0] next_ts;
-  logic        after_valid;
-  logic [31:0] after_ts;
-  logic        copy_next_valid;
-  logic [31:0] copy_next_ts;
-  logic        flush_start;
-  logic        flush_end;
-  logic        stage_load;
-  logic [63:0] stage_load_data;
-  logic        stage_append;
-  logic        stage_shift;
-  logic        stage_place;
-  logic        stage_drop;
-  logic [2:0]  place_rank;
-  logic [2:0]  flush_index_next;
-  logic [STAGE_DELAYED-1:0] flush_done_next;
+  assign lane_take = {take_b, take_a};
+
+  // Places of the copies: after the r prompt copies of their tick that sort
+  // before them, counted in queue order
+  logic [3:0] a_spot;
+  logic [3:0] b_spot;
+
+  always_comb begin
+    logic [3:0] less;
+    logic [3:0] seen;
+    logic       found;
+
+    less = '0;
+    for (int k = 0; k < QUEUE; k++) begin
+      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k]
+          && (sort_key(queue_data[k]) < sort_key(lane[0]))) less = less + 4'd1;
+    end
+    a_spot = queue_count;
+    seen   = '0;
+    found  = 1'b0;
+    for (int k = 0; k < QUEUE; k++) begin
+      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k]) begin
+        if (!found && (seen == less)) begin
+          a_spot = 4'(k);
+          found  = 1'b1;
+        end
+        seen = seen + 4'd1;
+      end
+    end
+
+    // Lane 1 against the queue with lane 0 behind it
+    less = '0;
+    for (int k = 0; k < QUEUE; k++) begin
+      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k] && !a_new_tick
+          && (sort_key(queue_data[k]) < sort_key(lane[1]))) less = less + 4'd1;
+    end
+    if (a_prompt && (sort_key(lane[0]) < sort_key(lane[1]))) less = less + 4'd1;
+    b_spot = queue_count + 4'(a_append || a_place);
+    seen   = '0;
+    found  = 1'b0;
+    for (int k = 0; k < QUEUE; k++) begin
+      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k] && !a_new_tick) begin
+        if (!found && (seen == less)) begin
+          b_spot = 4'(k);
+          found  = 1'b1;
+        end
+        seen = seen + 4'd1;
+      end
+    end
+    if (a_prompt && !found && (seen == less)) b_spot = queue_count;
+
+    // Other items go to the end
+    if (!a_place) a_spot = queue_count;
+    if (!b_place) b_spot = queue_count + 4'(a_append || a_place);
+  end
+
+  // ==========================================================================
+  // Step: the first two queue entries, a prompt copy and a delayed copy in
+  // either order
+  // ==========================================================================
+
+  logic        head_later;
+  logic        second_later;
+  logic        lane_later;
+  logic        step_first;
+  logic        step_second;
+  logic        prompt_step;
+  logic        copy_step;
+  logic        copy_first;
+  logic [63:0] prompt;
+  logic [63:0] arrival;
+  logic        room_place;
+  logic        room_history;
+  logic        crowded;
   logic        close_all;
 
-  // Staged copies by place, arrival order among equal places
-  logic [STAGE_DELAYED-1:0] copy_at_index;
-  logic [STAGE_DELAYED-1:0] copy_after_index;
-  logic [1:0]  copy_at_pick;
-  logic [1:0]  copy_after_pick;
+  // A prompt copy of the newest tick waits until a later item shows that its
+  // tick is complete
+  assign lane_later  = lane_valid[0] && (lane_ts[0] != tick_ts);
+  assign crowded     = tick_prompts > 3'(STAGE_PROMPTS);
+  assign head_later  = !queue_tick[0] || tick_closed || lane_later || close_request || crowded;
+  assign second_later = !queue_tick[1] || tick_closed || lane_later || close_request || crowded;
+
+  assign room_place   = used != 4'(PLACES);
+  assign room_history = !((state[oldest] == CLOSED) && (6'(taken - first[oldest]) >= 6'(HISTORY - 1)));
+
+  logic        after_first_valid;
+  logic [31:0] after_first_ts;
+  logic        after_second_valid;
+  logic [31:0] after_second_ts;
+
+  // Two delayed copies in a row take one step when one of them can gain no
+  // member, so it needs neither a place nor a record
+  logic [1:0] lone;
+  logic [1:0] lone_full;
+  logic       copy_pair;
+  logic       side_full;
 
   always_comb begin
-    for (int c = 0; c < STAGE_DELAYED; c++) begin
-      copy_at_index[c]    = (c < int'(stage_copies)) && !flush_done[c] && (stage_rank[c] == flush_index);
-      copy_after_index[c] = (c < int'(stage_copies)) && !flush_done[c] && (stage_rank[c] == flush_index + 3'd1);
-    end
-    copy_at_pick    = copy_at_index[0] ? 2'd0 : copy_at_index[1] ? 2'd1 : 2'd2;
-    copy_after_pick = copy_after_index[0] ? 2'd0 : copy_after_index[1] ? 2'd1 : 2'd2;
-  end
-
-  // Place among the staged prompt copies of the copy in lane 0
-  always_comb begin
-    place_rank = '0;
-    for (int s = 0; s < STAGE_PROMPTS; s++) begin
-      if ((s < int'(stage_count)) && (sort_key(stage_prompt[s]) < sort_key(lane[0]))) begin
-        place_rank = place_rank + 3'd1;
-      end
-    end
-  end
-
-  logic        flush_active;
-  logic        flush_prompt_left;
-  logic        lane0_later;
-  logic        step_stall;
-
-  assign flush_active      = flushing || (staged && ((lane_valid[0] && !lane0_same) || close_request));
-  assign flush_prompt_left = flush_index < stage_count;
-  assign lane0_later       = lane_valid[0] && !lane0_same;
-
-  always_comb begin
-    step_prompt      = 1'b0;
-    step_prompt_data = stage_prompt[0];
-    step_copy        = 1'b0;
-    step_copy_data   = lane[0];
-    flush_start      = 1'b0;
-    flush_end        = 1'b0;
-    flush_index_next = flush_index;
-    flush_done_next  = flush_done;
-    stage_load       = 1'b0;
-    stage_load_data  = lane[0];
-    stage_append     = 1'b0;
-    stage_shift      = 1'b0;
-    stage_place      = 1'b0;
-    stage_drop       = 1'b0;
-    lane_take        = 2'b00;
-    close_all        = 1'b0;
-
-    if (hold) begin
-      // Configuration reload pending
-    end else if (flush_active) begin
-      flush_start = !flushing;
-      if (copy_at_index != '0) begin
-        step_copy                     = 1'b1;
-        step_copy_data                = stage_copy[copy_at_pick];
-        flush_done_next[copy_at_pick] = 1'b1;
-      end else if (flush_prompt_left) begin
-        step_prompt      = 1'b1;
-        step_prompt_data = stage_prompt[flush_index];
-        flush_index_next = flush_index + 3'd1;
-        if (copy_after_index != '0) begin
-          step_copy                       = 1'b1;
-          step_copy_data                  = stage_copy[copy_after_pick];
-          flush_done_next[copy_after_pick] = 1'b1;
-        end else if ((flush_index + 3'd1 == stage_count) && lane0_later && lane_delayed[0]) begin
-          // A later copy with no prompt copy of its tick follows at once
-          step_copy      = 1'b1;
-          step_copy_data = lane[0];
-          lane_take[0]   = 1'b1;
-        end
-      end
-
-      // Done once every staged item has entered
-      flush_end = !(flush_index_next < stage_count)
-               && ((flush_done_next | ~((STAGE_DELAYED)'((1 << stage_copies) - 1))) == '1);
-      if (flush_end && lane0_later) begin
-        if (lane_take[0] && lane_prompt[1]) begin
-          lane_take[1]    = 1'b1;
-          stage_load      = 1'b1;
-          stage_load_data = lane[1];
-        end else if (!lane_take[0] && lane_prompt[0]) begin
-          lane_take[0] = 1'b1;
-          stage_load   = 1'b1;
-        end
-      end
-    end else if (lane_prompt[0]) begin
-      lane_take[0] = 1'b1;
-      if (!staged) begin
-        stage_load = 1'b1;
-      end else if (stage_count == 3'(STAGE_PROMPTS)) begin
-        // A fifth prompt copy of one tick: the oldest enters now
-        step_prompt      = 1'b1;
-        step_prompt_data = stage_prompt[0];
-        stage_shift      = 1'b1;
-      end else begin
-        stage_append = 1'b1;
-      end
-    end else if (lane_copy[0]) begin
-      lane_take[0] = 1'b1;
-      if (staged) begin
-        stage_place = !stage_crowded && (stage_copies != 2'(STAGE_DELAYED));
-        stage_drop  = !stage_place;
-      end else begin
-        step_copy = 1'b1;
-        if (lane_prompt[1]) begin
-          lane_take[1]    = 1'b1;
-          stage_load      = 1'b1;
-          stage_load_data = lane[1];
-        end
-      end
-    end else if (close_request) begin
-      close_all = 1'b1;
-    end
-
-    // A step waits for a free place or for room in the history
-    step_stall = (step_copy && !place_free) || (step_prompt && history_full);
-    if (step_stall) begin
-      step_prompt     = 1'b0;
-      step_copy       = 1'b0;
-      flush_start     = 1'b0;
-      flush_end       = 1'b0;
-      stage_load      = 1'b0;
-      stage_append    = 1'b0;
-      stage_shift     = 1'b0;
-      lane_take       = 2'b00;
-      flush_index_next = flush_index;
-      flush_done_next  = flush_done;
+    for (int k = 0; k < 2; k++) begin
+      logic joins;
+      joins        = (run_size != 3'd0) && within32(queue_data[k][63:32], history[0][63:32], window_width);
+      lone_full[k] = joins && (run_size == 3'(DEPTH - 1));
+      lone[k]      = lone_full[k]
+                  || (after_second_valid && !within32(after_second_ts, queue_data[k][63:32], window_width));
     end
   end
 
-  // Next prompt copy at the step, and the one later the step's prompt copy
+  always_comb begin
+    step_first  = !hold && (queue_count != 4'd0)
+               && (queue_delayed[0] ? room_place : (head_later && room_history));
+    copy_pair   = step_first && (queue_count >= 4'd2) && queue_delayed[0] && queue_delayed[1]
+               && (lone[0] || lone[1]);
+    step_second = copy_pair
+               || (step_first && (queue_count >= 4'd2) && (queue_delayed[0] != queue_delayed[1])
+                   && (queue_delayed[1] ? room_place : (second_later && room_history)));
+    prompt_step = (step_first && !queue_delayed[0]) || (step_second && !queue_delayed[1]);
+    copy_step   = (step_first && queue_delayed[0]) || (step_second && queue_delayed[1]);
+    copy_first  = queue_delayed[0];
+    prompt      = queue_delayed[0] ? queue_data[1] : queue_data[0];
+    arrival     = (queue_delayed[0] && !(copy_pair && lone[0])) ? queue_data[0] : queue_data[1];
+    side_full   = copy_pair && (lone[0] ? lone_full[0] : lone_full[1]);
+    close_all   = !hold && close_request && (queue_count == 4'd0) && (lane_valid == 2'b00);
+  end
+
+  // Next prompt copies after queue entries 0 and 1
+
   always_comb begin
     logic        rest_valid;
     logic [31:0] rest_ts;
 
-    // Prompt copies beyond the stage, past the lanes taken this cycle
-    if (lane_prompt[0] && !lane_take[0]) begin
+    rest_valid = fifo_valid;
+    rest_ts    = fifo_ts;
+    if (lane_valid[1] && !lane_delayed[1]) begin
       rest_valid = 1'b1;
-      rest_ts    = lane[0][63:32];
-    end else if (lane_prompt[1] && !lane_take[1]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane[1][63:32];
-    end else if (lane_take[1]) begin
-      rest_valid = fifo_valid;
-      rest_ts    = fifo_ts;
-    end else if (lane_prompt[1]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane[1][63:32];
-    end else begin
-      rest_valid = fifo_valid;
-      rest_ts    = fifo_ts;
+      rest_ts    = lane_ts[1];
     end
-    if (stage_load) begin
+    if (lane_valid[0] && !lane_delayed[0]) begin
       rest_valid = 1'b1;
-      rest_ts    = stage_load_data[63:32];
+      rest_ts    = lane_ts[0];
     end
 
-    // First prompt copy not yet entered
-    if (step_prompt) begin
-      next_valid = 1'b1;
-      next_ts    = step_prompt_data[63:32];
-    end else if (flush_active && flush_prompt_left) begin
-      next_valid = 1'b1;
-      next_ts    = stage_prompt[flush_index][63:32];
-    end else if (staged && !flush_active) begin
-      next_valid = 1'b1;
-      next_ts    = stage_prompt[0][63:32];
-    end else begin
-      next_valid = rest_valid;
-      next_ts    = rest_ts;
+    after_second_valid = rest_valid;
+    after_second_ts    = rest_ts;
+    for (int k = QUEUE - 1; k >= 2; k--) begin
+      if ((4'(k) < queue_count) && !queue_delayed[k]) begin
+        after_second_valid = 1'b1;
+        after_second_ts    = queue_data[k][63:32];
+      end
     end
-
-    // Next prompt copy later the step's prompt copy
-    if (flush_active && (flush_index_next < stage_count)) begin
-      after_valid = 1'b1;
-      after_ts    = stage_prompt[flush_index_next][63:32];
-    end else if (stage_shift) begin
-      after_valid = 1'b1;
-      after_ts    = stage_prompt[1][63:32];
-    end else begin
-      after_valid = rest_valid;
-      after_ts    = rest_ts;
+    after_first_valid = after_second_valid;
+    after_first_ts    = after_second_ts;
+    if ((queue_count >= 4'd2) && !queue_delayed[1]) begin
+      after_first_valid = 1'b1;
+      after_first_ts    = queue_data[1][63:32];
     end
-
-    copy_next_valid = step_prompt ? after_valid : next_valid;
-    copy_next_ts    = step_prompt ? after_ts : next_ts;
   end
+
+  // The next prompt copy for the open groups, and the one after the step's
+  // delayed copy
+  logic        next_valid;
+  logic [31:0] next_ts;
+  logic        following_valid;
+  logic [31:0] following_ts;
+
+  // A copy waiting for a place still closes the groups that cannot gain the
+  // prompt copy after it, as those may hold every place
+  logic copy_waits;
+
+  assign copy_waits      = !hold && (queue_count != 4'd0) && queue_delayed[0] && !room_place;
+  assign next_valid      = prompt_step || after_first_valid;
+  assign next_ts         = prompt_step ? prompt[63:32] : after_first_ts;
+  assign following_valid = (copy_step && !copy_first) ? after_second_valid : next_valid;
+  assign following_ts    = (copy_step && !copy_first) ? after_second_ts : next_ts;
 
   // ==========================================================================
   // Prompt copy: pairs with the newest copies
   // ==========================================================================
 
-  logic [63:0]    prompt;
   logic           prompt_joins;
   logic [ROW-1:0] row_valid;
   logic [12:0]    row_sum   [ROW];
@@ -399,7 +389,6 @@ module csu_delayed_groups
   logic [12:0]    scan_sum  [ROW];
   logic [2:0]     scan_dist [ROW];
 
-  assign prompt       = step_prompt_data;
   assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], history[0][63:32], window_width);
 
   always_comb begin
@@ -425,25 +414,24 @@ module csu_delayed_groups
     end
   end
 
-  // Group of prompt copies later this cycle's prompt copy
+  // Group of prompt copies after the step's prompt copy
   logic [2:0]  run_size_next;
   logic        run_best_valid_next;
   logic [12:0] run_best_sum_next;
-  logic [31:0] newest_next;
+  logic [2:0]  run_at;
+
+  assign run_at = run_size - 3'd1;
 
   always_comb begin
     run_size_next       = run_size;
     run_best_valid_next = run_best_valid;
     run_best_sum_next   = run_best_sum;
-    newest_next         = history[0][63:32];
-    if (step_prompt) begin
-      newest_next = prompt[63:32];
+    if (prompt_step) begin
       if (prompt_joins) begin
         run_size_next = run_size + 3'd1;
-        if (scan_valid[run_size - 3'd1]
-            && (!run_best_valid || (scan_sum[run_size - 3'd1] > run_best_sum))) begin
+        if (scan_valid[run_at] && (!run_best_valid || (scan_sum[run_at] > run_best_sum))) begin
           run_best_valid_next = 1'b1;
-          run_best_sum_next   = scan_sum[run_size - 3'd1];
+          run_best_sum_next   = scan_sum[run_at];
         end
         if (run_size == 3'(DEPTH - 1)) begin
           run_size_next       = 3'd0;
@@ -461,16 +449,75 @@ module csu_delayed_groups
   end
 
   // ==========================================================================
+  // Delayed copy: its group at its place
+  // ==========================================================================
+
+  // A copy after the step's prompt copy sees that copy as the newest
+  logic           copy_late;
+  logic [2:0]     base_size;
+  logic           base_best_valid;
+  logic [12:0]    base_best_sum;
+  logic [31:0]    base_newest;
+  logic [63:0]    near [ROW];
+  logic           copy_joins;
+  logic [2:0]     copy_prior;
+  logic           copy_full;
+  logic           copy_reach;
+  logic           copy_needs;
+  logic           entry_valid;
+  logic [12:0]    entry_sum;
+
+  assign copy_late       = copy_step && !copy_first && prompt_step;
+  assign base_size       = copy_late ? run_size_next : run_size;
+  assign base_best_valid = copy_late ? run_best_valid_next : run_best_valid;
+  assign base_best_sum   = copy_late ? run_best_sum_next : run_best_sum;
+  assign base_newest     = copy_late ? prompt[63:32] : history[0][63:32];
+
+  always_comb begin
+    near[0] = copy_late ? prompt : history[0];
+    for (int t = 1; t < ROW; t++) near[t] = copy_late ? history[t-1] : history[t];
+  end
+
+  assign copy_joins = (base_size != 3'd0) && within32(arrival[63:32], base_newest, window_width);
+  assign copy_prior = copy_joins ? base_size : 3'd0;
+  assign copy_full  = copy_prior == 3'(DEPTH - 1);
+  assign copy_reach = within32(following_ts, arrival[63:32], window_width);
+  assign copy_needs = !copy_full && (!following_valid || copy_reach);
+
+  // Pairs of the prompt copies before it with the delayed copy
+  always_comb begin
+    entry_valid = base_best_valid && copy_joins;
+    entry_sum   = base_best_sum;
+    for (int t = 0; t < ROW; t++) begin
+      logic [12:0] sum_t;
+      sum_t = energy_sum(arrival, near[t]);
+      if ((3'(t) < copy_prior) && pair_ok(arrival, near[t], window_width, ring_min)
+          && (!entry_valid || (sum_t > entry_sum))) begin
+        entry_valid = 1'b1;
+        entry_sum   = sum_t;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Open groups: gain, close and record choice
   // ==========================================================================
+
+  function automatic logic [ROW-1:0] records_of(input logic [1:0] pol, input logic [3:0] size,
+                                               input logic [2:0] ahead, input logic [ROW-1:0] valid,
+                                               input logic wins, input logic [2:0] index);
+    if ((pol == 2'd1) || ((size == 4'd2) && (ahead == 3'd0))) return valid;
+    if ((pol == 2'd2) && (size > 4'd2) && wins) return ROW'(1) << index;
+    return '0;
+  endfunction
 
   logic              next_after_newest;
   logic [PLACES-1:0] gains;
   logic [PLACES-1:0] closes;
   logic [PLACES-1:0] fills;
-  logic [PLACES-1:0] keeps;
-  logic [ROW-1:0]    pairs_next     [PLACES];
+  logic [PLACES-1:0] ends;
   logic [2:0]        later_next     [PLACES];
+  logic [ROW-1:0]    pairs_next     [PLACES];
   logic              best_valid_next[PLACES];
   logic [12:0]       best_sum_next  [PLACES];
   logic [2:0]        best_index_next[PLACES];
@@ -489,9 +536,8 @@ module csu_delayed_groups
       logic [12:0] sum_new;
       logic [2:0]  prompts;
       logic [2:0]  scan_at;
-      logic        wins;
       logic        tag_new;
-      logic [3:0]  size;
+      logic        wins;
 
       // The newest member is the newest prompt copy once one has joined
       reach    = within32(next_ts, copy[g][63:32], window_width);
@@ -500,12 +546,15 @@ module csu_delayed_groups
       sum_new  = energy_sum(prompt, copy[g]);
       prompts  = prior[g] + later[g];
       scan_at  = prompts - 3'd1;
+      tag_new  = scan_dist[scan_at] >= later[g];
 
-      gains[g]            = is_open[g] && step_prompt && gain_ok;
-      closes[g]           = is_open[g] && next_valid && !gain_ok;
-      fills[g]            = gains[g] && (4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2));
-      pairs_next[g]       = pairs[g];
+      gains[g]  = is_open[g] && prompt_step && gain_ok;
+      closes[g] = is_open[g] && (prompt_step || copy_step || copy_waits) && next_valid && !gain_ok;
+      fills[g]  = gains[g] && (4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2));
+      ends[g]   = closes[g] || fills[g] || (is_open[g] && close_all);
+
       later_next[g]       = later[g];
+      pairs_next[g]       = pairs[g];
       best_valid_next[g]  = best_valid[g];
       best_sum_next[g]    = best_sum[g];
       best_index_next[g]  = best_index[g];
@@ -514,18 +563,16 @@ module csu_delayed_groups
       rival_tag_next[g]   = rival_tag[g];
 
       if (gains[g]) begin
-        later_next[g]             = later[g] + 3'd1;
-        pairs_next[g][later[g]]   = pair_new;
+        later_next[g]           = later[g] + 3'd1;
+        pairs_next[g][later[g]] = pair_new;
         if (pair_new && (!best_valid[g] || (sum_new > best_sum[g]))) begin
           best_valid_next[g] = 1'b1;
           best_sum_next[g]   = sum_new;
           best_index_next[g] = later[g];
         end
 
-        // Pairs of the new copy with the group's prompt copies, tagged when
-        // the first member stands prior the delayed copy, which then wins
-        // an equal sum
-        tag_new = scan_dist[scan_at] >= later[g];
+        // Pairs of the new copy with the group's prompt copies. A pair whose
+        // first member stands before the delayed copy wins an equal sum.
         if ((prompts != 3'd0) && scan_valid[scan_at]
             && (!rival_valid[g] || (scan_sum[scan_at] > rival_sum[g])
                 || ((scan_sum[scan_at] == rival_sum[g]) && tag_new && !rival_tag[g]))) begin
@@ -535,136 +582,92 @@ module csu_delayed_groups
         end
       end
 
-      // Records at the close: the pairs that the policy keeps whose first
-      // member is the delayed copy
-      size = 4'(prior[g]) + 4'(later_next[g]) + 4'd1;
       wins = best_valid_next[g]
           && (!rival_valid_next[g] || (best_sum_next[g] > rival_sum_next[g])
               || ((best_sum_next[g] == rival_sum_next[g]) && !rival_tag_next[g]));
-      if ((policy == 2'd1) || ((size == 4'd2) && (prior[g] == 3'd0))) begin
-        send_next[g] = pairs_next[g];
-      end else if ((policy == 2'd2) && (size > 4'd2) && wins) begin
-        send_next[g] = ROW'(1) << best_index_next[g];
-      end else begin
-        send_next[g] = '0;
-      end
-
-      keeps[g] = is_open[g] && !closes[g] && !fills[g] && !close_all;
+      send_next[g] = records_of(policy, 4'(prior[g]) + 4'(later_next[g]) + 4'd1, prior[g],
+                                pairs_next[g], wins, best_index_next[g]);
     end
   end
 
-  // ==========================================================================
-  // Delayed copy: its group at the end of the sequence
-  // ==========================================================================
+  // Groups that can gain the copy's next prompt copy. After the step's
+  // prompt copy every open group ends with it.
+  logic [3:0] gaining;
+  logic       copy_drop;
+  logic       copy_place;
 
-  logic [63:0]    arrival;
-  logic [63:0]    near    [ROW];
-  logic           copy_joins;
-  logic [2:0]     copy_prior;
-  logic           copy_full;
-  logic           copy_needs;
-  logic [3:0]     gaining;
-  logic           copy_drop;
-  logic           copy_place;
-  logic           entry_valid;
-  logic [12:0]    entry_sum;
-  logic [PLACES-1:0] open_next;
-
-  assign arrival = step_copy_data;
-
-  // Prompt copies just prior the delayed copy, newest first
   always_comb begin
-    near[0] = step_prompt ? prompt : history[0];
-    for (int t = 1; t < ROW; t++) near[t] = step_prompt ? history[t-1] : history[t];
-  end
-
-  assign copy_joins  = (run_size_next != 3'd0) && within32(arrival[63:32], newest_next, window_width);
-  assign copy_prior = copy_joins ? run_size_next : 3'd0;
-  assign copy_full   = copy_prior == 3'(DEPTH - 1);
-  assign copy_needs  = !copy_full && (!copy_next_valid || within32(copy_next_ts, arrival[63:32], window_width));
-
-  // Groups that can gain the next prompt copy. After a prompt copy this
-  // cycle every open group ends with it.
-  always_comb begin
-    for (int g = 0; g < PLACES; g++) begin
-      open_next[g] = step_prompt ? (gains[g] && !fills[g]) : (is_open[g] && !closes[g]);
-    end
     gaining = '0;
-    for (int g = 0; g < PLACES; g++) gaining = gaining + 4'(open_next[g]);
-    if (step_prompt && copy_next_valid && !within32(copy_next_ts, prompt[63:32], window_width)) begin
+    for (int g = 0; g < PLACES; g++) begin
+      gaining = gaining + 4'(copy_late ? (gains[g] && !fills[g]) : (is_open[g] && !closes[g]));
+    end
+    if (copy_late && following_valid && !within32(following_ts, prompt[63:32], window_width)) begin
       gaining = '0;
     end
   end
 
-  assign copy_drop  = step_copy && !copy_full && copy_needs && (gaining >= 4'(DELAYED_GROUPS));
-  assign copy_place = step_copy && copy_needs && !copy_drop;
+  assign copy_drop  = copy_step && copy_needs && (gaining >= 4'(DELAYED_GROUPS));
+  assign copy_place = copy_step && copy_needs && !copy_drop;
 
-  // Pairs of the prompt copies prior it with the delayed copy
+  // A copy placed before the step's prompt copy gains it at once, since it
+  // needed a group only because that copy lies within the window
+  logic           fresh_gains;
+  logic           fresh_pair;
+  logic [12:0]    fresh_sum;
+  logic           fresh_fill;
+  logic           fresh_rival_valid;
+  logic [12:0]    fresh_rival_sum;
+  logic [ROW-1:0] fresh_send;
+  logic [2:0]     fresh_at;
+
+  assign fresh_gains = copy_place && copy_first && prompt_step;
+  assign fresh_pair  = ring_ok(prompt[MODULE_MSB:MODULE_LSB], arrival[MODULE_MSB:MODULE_LSB], ring_min);
+  assign fresh_sum   = energy_sum(prompt, arrival);
+  assign fresh_fill  = fresh_gains && (copy_prior == 3'(DEPTH - 2));
+  assign fresh_at    = copy_prior - 3'd1;
+
   always_comb begin
-    entry_valid = run_best_valid_next && copy_joins;
-    entry_sum   = run_best_sum_next;
-    for (int t = 0; t < ROW; t++) begin
-      logic [12:0] sum_t;
-      sum_t = energy_sum(arrival, near[t]);
-      if ((3'(t) < copy_prior) && pair_ok(arrival, near[t], window_width, ring_min)
-          && (!entry_valid || (sum_t > entry_sum))) begin
-        entry_valid = 1'b1;
-        entry_sum   = sum_t;
-      end
+    logic wins;
+    fresh_rival_valid = entry_valid;
+    fresh_rival_sum   = entry_sum;
+    if ((copy_prior != 3'd0) && scan_valid[fresh_at]
+        && (!entry_valid || (scan_sum[fresh_at] > entry_sum))) begin
+      fresh_rival_valid = 1'b1;
+      fresh_rival_sum   = scan_sum[fresh_at];
     end
-  end
-
-  logic [PLACES-1:0] new_place;
-
-  always_comb begin
-    new_place = '0;
-    for (int g = PLACES - 1; g >= 0; g--) begin
-      if (is_free[g]) new_place = PLACES'(1) << g;
-    end
-    if (!copy_place) new_place = '0;
+    wins = fresh_pair && (!fresh_rival_valid || (fresh_sum > fresh_rival_sum));
+    fresh_send = records_of(policy, 4'(copy_prior) + 4'd2, copy_prior, ROW'(fresh_pair), wins, 3'd0);
   end
 
   // ==========================================================================
-  // Record forming
+  // Record forming, oldest group first
   // ==========================================================================
 
-  // Closed groups leave by close point, then by entry
-  logic [PLACES-1:0] sender;
-  logic [9:0]        sender_key;
-  logic [3:0]        sender_index;
-  logic              sending;
-  logic [2:0]        send_bit;
-  logic [ROW-1:0]    send_left;
-  logic [3:0]        history_at;
-  logic [63:0]       partner;
-  logic              record_move;
+  // Groups close in the order in which they took their places, so the
+  // oldest place sends first
+  logic [2:0]     send_bit;
+  logic [ROW-1:0] send_left;
+  logic [3:0]     history_at;
+  logic [63:0]    partner;
+  logic           sending;
+  logic           record_move;
+  logic           release_oldest;
 
   always_comb begin
-    sender_key   = '0;
-    sender_index = '0;
-    sending      = 1'b0;
-    for (int g = 0; g < PLACES; g++) begin
-      logic [9:0] key;
-      key = {5'(taken - closed_at[g]), 5'(entries - entry[g])};
-      if (is_wait[g] && (!sending || (key > sender_key))) begin
-        sending      = 1'b1;
-        sender_key   = key;
-        sender_index = 4'(g);
-      end
-    end
-    sender = sending ? (PLACES'(1) << sender_index) : '0;
-
     send_bit = '0;
     for (int t = ROW - 1; t >= 0; t--) begin
-      if (send[sender_index][t]) send_bit = 3'(t);
+      if (send[oldest][t]) send_bit = 3'(t);
     end
-    send_left            = send[sender_index];
-    send_left[send_bit]  = 1'b0;
-    history_at           = 4'(taken - first[sender_index] - 6'(send_bit) - 6'd1);
-    partner              = history[history_at];
+    send_left           = send[oldest];
+    send_left[send_bit] = 1'b0;
+    history_at          = 4'(taken - first[oldest] - 6'(send_bit) - 6'd1);
+    partner             = history[history_at];
   end
 
-  assign record_move = sending && (!rec_valid || rec_ready);
+  assign sending        = (used != 4'd0) && (state[oldest] == CLOSED) && (send[oldest] != '0);
+  assign record_move    = sending && (!rec_valid || rec_ready);
+  assign release_oldest = (used != 4'd0) && (state[oldest] == CLOSED)
+                       && ((send[oldest] == '0) || (record_move && (send_left == '0)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -678,9 +681,9 @@ module csu_delayed_groups
 
   always_ff @(posedge clk) begin
     if (record_move) begin
-      rec_data <= {copy[sender_index],
-                   4'd0, 5'(members[sender_index]), 5'd0, members[sender_index] > 4'd2, 1'b1,
-                   16'(partner[63:32] - copy[sender_index][63:32]),
+      rec_data <= {copy[oldest],
+                   4'd0, 1'b0, members[oldest], 5'd0, members[oldest] > 4'd2, 1'b1,
+                   16'(partner[63:32] - copy[oldest][63:32]),
                    partner[31:0]};
     end
   end
@@ -689,95 +692,132 @@ module csu_delayed_groups
   // Registers
   // ==========================================================================
 
+  logic [3:0] pops;
+
+  assign pops = 4'(step_first) + 4'(step_second);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_count    <= '0;
+      queue_delayed  <= '0;
+      queue_tick     <= '0;
+      tick_ts        <= '0;
+      tick_prompts   <= '0;
+      tick_copies    <= '0;
+      tick_closed    <= 1'b0;
       taken          <= '0;
       run_size       <= '0;
       run_best_valid <= 1'b0;
-      stage_count    <= '0;
-      stage_copies   <= '0;
-      stage_crowded  <= 1'b0;
-      flushing       <= 1'b0;
-      flush_index    <= '0;
-      flush_done     <= '0;
-      entries        <= '0;
-      for (int g = 0; g < PLACES; g++) state[g] <= FREE;
+      oldest         <= '0;
+      newest         <= '0;
+      used           <= '0;
+      for (int g = 0; g < PLACES; g++) state[g] <= 2'd0;
     end else begin
+      logic [QUEUE-1:0] delayed_v;
+      logic [QUEUE-1:0] tick_v;
+      logic [3:0]       count_v;
+
+      // Queue: entries leave at the head, new ones go to their places
+      delayed_v = queue_delayed >> pops;
+      tick_v    = queue_tick >> pops;
+      count_v   = queue_count - pops;
+      if (take_a && a_new_tick) tick_v = '0;
+      if (take_a && !a_drop) begin
+        for (int k = QUEUE - 1; k > 0; k--) begin
+          if (4'(k) > a_spot - pops) begin
+            delayed_v[k] = delayed_v[k-1];
+            tick_v[k]    = tick_v[k-1];
+          end
+        end
+        delayed_v[a_spot - pops] = !a_prompt;
+        tick_v[a_spot - pops]    = a_prompt || a_place;
+        count_v = count_v + 4'd1;
+      end
+      if (take_b && b_new_tick) tick_v = '0;
+      if (take_b && !b_drop) begin
+        for (int k = QUEUE - 1; k > 0; k--) begin
+          if (4'(k) > b_spot - pops) begin
+            delayed_v[k] = delayed_v[k-1];
+            tick_v[k]    = tick_v[k-1];
+          end
+        end
+        delayed_v[b_spot - pops] = !b_prompt;
+        tick_v[b_spot - pops]    = b_prompt || b_place;
+        count_v = count_v + 4'd1;
+      end
+      queue_delayed <= delayed_v;
+      queue_tick    <= tick_v;
+      queue_count   <= count_v;
+
+      // Newest tick with prompt copies
+      if (take_b) begin
+        tick_ts      <= b_new_tick ? lane_ts[1] : mid_tick_ts;
+        tick_prompts <= b_new_tick ? 3'd1
+                      : (b_prompt && (mid_tick_prompts != 3'd7)) ? mid_tick_prompts + 3'd1 : mid_tick_prompts;
+        tick_copies  <= b_new_tick ? 2'd0 : b_place ? mid_tick_copies + 2'd1 : mid_tick_copies;
+        tick_closed  <= b_new_tick ? 1'b0
+                      : (mid_tick_closed || (!b_prompt && !b_same && (mid_tick_prompts != 3'd0)));
+      end else if (take_a) begin
+        tick_ts      <= mid_tick_ts;
+        tick_prompts <= mid_tick_prompts;
+        tick_copies  <= mid_tick_copies;
+        tick_closed  <= mid_tick_closed;
+      end else if (close_all) begin
+        tick_prompts <= '0;
+        tick_copies  <= '0;
+        tick_closed  <= 1'b0;
+      end
+
+      // Prompt copies and their group
       run_size       <= run_size_next;
       run_best_valid <= run_best_valid_next;
-      if (step_prompt) taken <= taken + 6'd1;
-
-      // Stage
-      if (flush_start || flushing) begin
-        flushing    <= !flush_end;
-        flush_index <= flush_end ? 3'd0 : flush_index_next;
-        flush_done  <= flush_end ? '0 : flush_done_next;
-      end
-      if (flush_end) begin
-        stage_count   <= 3'd0;
-        stage_copies  <= '0;
-        stage_crowded <= 1'b0;
-      end
-      if (stage_load) begin
-        stage_count   <= 3'd1;
-        stage_copies  <= '0;
-        stage_crowded <= 1'b0;
-      end else if (stage_append) begin
-        stage_count <= stage_count + 3'd1;
-      end else if (stage_shift) begin
-        stage_crowded <= 1'b1;
-      end else if (stage_place) begin
-        stage_copies <= stage_copies + 2'd1;
-      end
+      if (prompt_step) taken <= taken + 6'd1;
 
       // Places
-      if (copy_place) entries <= entries + 5'd1;
       for (int g = 0; g < PLACES; g++) begin
-        if (is_open[g] && !keeps[g]) begin
-          state[g] <= (send_next[g] != '0) ? WAIT : FREE;
-        end else if (sender[g] && record_move && (send_left == '0)) begin
-          state[g] <= FREE;
-        end else if (new_place[g]) begin
-          state[g] <= OPEN;
+        if (ends[g]) begin
+          state[g] <= CLOSED;
+        end else if (release_oldest && (4'(g) == oldest)) begin
+          state[g] <= 2'd0;
         end
       end
+      if (copy_place) begin
+        state[newest] <= fresh_fill ? CLOSED : OPEN;
+        newest        <= place_step(newest);
+      end
+      if (release_oldest) oldest <= place_step(oldest);
+      used <= used + 4'(copy_place) - 4'(release_oldest);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_prompt) begin
+    logic [63:0] data_v [QUEUE];
+
+    for (int k = 0; k < QUEUE; k++) data_v[k] = ((k + pops) < QUEUE) ? queue_data[k + pops] : queue_data[k];
+    if (take_a && !a_drop) begin
+      for (int k = QUEUE - 1; k > 0; k--) begin
+        if (4'(k) > a_spot - pops) data_v[k] = data_v[k-1];
+      end
+      data_v[a_spot - pops] = lane[0];
+    end
+    if (take_b && !b_drop) begin
+      for (int k = QUEUE - 1; k > 0; k--) begin
+        if (4'(k) > b_spot - pops) data_v[k] = data_v[k-1];
+      end
+      data_v[b_spot - pops] = lane[1];
+    end
+    for (int k = 0; k < QUEUE; k++) queue_data[k] <= data_v[k];
+
+    if (prompt_step) begin
       history[0] <= prompt;
       for (int t = 1; t < HISTORY; t++) history[t] <= history[t-1];
     end
-    if (step_prompt && prompt_joins) begin
+    if (prompt_step && prompt_joins) begin
       run_best_sum <= run_best_sum_next;
-    end
-    if (stage_load) begin
-      stage_prompt[0] <= stage_load_data;
-    end else if (stage_append) begin
-      stage_prompt[stage_count[1:0]] <= lane[0];
-    end else if (stage_shift) begin
-      for (int s = 0; s < STAGE_PROMPTS - 1; s++) stage_prompt[s] <= stage_prompt[s+1];
-      stage_prompt[STAGE_PROMPTS-1] <= lane[0];
-    end
-    if (stage_place) begin
-      stage_copy[stage_copies] <= lane[0];
-      stage_rank[stage_copies] <= place_rank;
     end
 
     for (int g = 0; g < PLACES; g++) begin
-      if (new_place[g]) begin
-        copy[g]        <= arrival;
-        prior[g]      <= copy_prior;
-        later[g]       <= '0;
-        first[g]       <= taken + 6'(step_prompt);
-        pairs[g]       <= '0;
-        best_valid[g]  <= 1'b0;
-        rival_valid[g] <= entry_valid;
-        rival_sum[g]   <= entry_sum;
-        rival_tag[g]   <= 1'b1;
-        entry[g]       <= entries;
-      end else if (gains[g]) begin
+      if (gains[g]) begin
         later[g]       <= later_next[g];
         pairs[g]       <= pairs_next[g];
         best_valid[g]  <= best_valid_next[g];
@@ -787,12 +827,29 @@ module csu_delayed_groups
         rival_sum[g]   <= rival_sum_next[g];
         rival_tag[g]   <= rival_tag_next[g];
       end
-      if (is_open[g] && !keeps[g]) begin
-        send[g]      <= send_next[g];
-        members[g]   <= 4'(prior[g]) + 4'(later_next[g]) + 4'd1;
-        closed_at[g] <= taken;
-      end else if (sender[g] && record_move) begin
+      if (ends[g]) begin
+        send[g]    <= send_next[g];
+        members[g] <= 4'(prior[g]) + 4'(later_next[g]) + 4'd1;
+      end else if (record_move && (4'(g) == oldest)) begin
         send[g] <= send_left;
+      end
+    end
+
+    if (copy_place) begin
+      copy[newest]        <= arrival;
+      prior[newest]       <= copy_prior;
+      first[newest]       <= taken + 6'(copy_late);
+      later[newest]       <= 3'(fresh_gains);
+      pairs[newest]       <= ROW'(fresh_gains && fresh_pair);
+      best_valid[newest]  <= fresh_gains && fresh_pair;
+      best_sum[newest]    <= fresh_sum;
+      best_index[newest]  <= '0;
+      rival_valid[newest] <= fresh_gains ? fresh_rival_valid : entry_valid;
+      rival_sum[newest]   <= fresh_gains ? fresh_rival_sum : entry_sum;
+      rival_tag[newest]   <= 1'b1;
+      if (fresh_fill) begin
+        send[newest]    <= fresh_send;
+        members[newest] <= 4'(DEPTH);
       end
     end
   end
@@ -802,11 +859,30 @@ module csu_delayed_groups
   // ==========================================================================
 
   always_comb begin
-    overflow_count = 4'(copy_full && step_copy);
+    overflow_count = 4'(copy_step && copy_full) + 4'(fresh_fill) + 4'(side_full);
     for (int g = 0; g < PLACES; g++) overflow_count = overflow_count + 4'(fills[g]);
   end
 
-  assign group_drop = copy_drop || stage_drop;
-  assign quiet      = !staged && (is_free == '1) && !rec_valid;
+  assign drop_count = 2'(take_a && a_drop) + 2'(take_b && b_drop) + 2'(copy_drop);
+  assign quiet      = (queue_count == 4'd0) && (used == 4'd0) && !rec_valid;
+  assign behind     = queue_count >= 4'(QUEUE / 2);
+
+`ifdef CSU_DEBUG
+  always @(posedge clk) begin
+    if (rst_n && ((lane_valid != 0) || (queue_count != 0) || (used != 0)))
+      $display("%0t dg lanes v%b d%b ts %h %h take %b | q%0d d%b t%b q0 %h q1 %h | tick %h p%0d c%0d cl%b | step %b%b pops %0d | used %0d old %0d new %0d st0 %0d | place %b drop %0d",
+        $time, lane_valid, lane_delayed, lane_ts[0], lane_ts[1], lane_take, queue_count, queue_delayed, queue_tick,
+        queue_data[0][63:32], queue_data[1][63:32], tick_ts, tick_prompts, tick_copies, tick_closed,
+        step_first, step_second, pops, used, oldest, newest, state[oldest], copy_place, drop_count);
+  end
+  always @(posedge clk) begin
+    if (rst_n && copy_step)
+      $display("%0t dgc arrival %h prior %0d base %0d late %b first %b prompt_step %b prompt %h run %0d hist0 %h joins %b needs %b foll %b %h gaining %0d place %b",
+        $time, arrival[63:32], copy_prior, base_size, copy_late, copy_first, prompt_step, prompt[63:32], run_size,
+        history[0][63:32], copy_joins, copy_needs, following_valid, following_ts, gaining, copy_place);
+    if (rst_n && prompt_step)
+      $display("%0t dgp prompt %h joins %b run %0d -> %0d", $time, prompt[63:32], prompt_joins, run_size, run_size_next);
+  end
+`endif
 
 endmodule

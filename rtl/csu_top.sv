@@ -98,6 +98,7 @@ module csu_top
     .scan_en        (scan_en),
     .counter_inc    (counter_inc),
     .overflow_add   (delayed_overflows),
+    .drop_add       (group_drops),
     .snapshot_write (snapshot_write),
     .snapshot_busy  (snapshot_busy),
     .snapshot_data  (snapshot_data)
@@ -377,6 +378,7 @@ module csu_top
 
   logic copy_wait;
   logic restart_wait;
+  logic delayed_behind;
   logic closing;
 
   logic [31:0]            prompt_newest_ts;
@@ -563,14 +565,16 @@ module csu_top
   logic         merge_quiet;
 
   // The prompt window waits once the copy FIFO is nearly full while the
-  // delayed window leaves a lane untaken for its record path, and goes on
+  // delayed window leaves a lane untaken or is behind with items not yet
+  // entered, and goes on
   // when the FIFO is below half full. A copy is then left out only while the
   // delayed window works through released copies at the delay buffer's
   // read rate.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       copy_wait <= 1'b0;
-    end else if ((copy_level >= 5'(COPY_FIFO_DEPTH - 2)) && ((lane_valid & ~lane_take) != 2'b00)) begin
+    end else if ((copy_level >= 5'(COPY_FIFO_DEPTH - 2))
+                 && (((lane_valid & ~lane_take) != 2'b00) || delayed_behind)) begin
       copy_wait <= 1'b1;
     end else if (copy_level < 5'(COPY_FIFO_DEPTH / 2)) begin
       copy_wait <= 1'b0;
@@ -607,7 +611,8 @@ module csu_top
   // window has taken every copy, closed its groups and sent their records.
   logic         restart_ahead;
   logic         delayed_quiet;
-  logic         group_drop;
+  logic [1:0]   group_drops;
+  logic         delayed_close;
   logic         delayed_rec_valid;
   logic [127:0] delayed_rec_data;
   logic         delayed_rec_ready;
@@ -616,6 +621,15 @@ module csu_top
   assign closing       = stream_idle || restart_ahead;
   assign restart_wait  = restart_ahead && !(delayed_quiet && merge_quiet && copy_empty);
 
+  // The close waits a cycle, so it starts from registers
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      delayed_close <= 1'b0;
+    end else begin
+      delayed_close <= closing && merge_quiet && copy_empty;
+    end
+  end
+
   csu_delayed_groups u_delayed_groups (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
@@ -623,7 +637,7 @@ module csu_top
     .ring_min       (cfg.ring_min),
     .policy         (cfg.policy),
     .hold           (cfg_reload_pending),
-    .close_request  (closing && merge_quiet && copy_empty),
+    .close_request  (delayed_close),
     .lane_valid     (lane_valid),
     .lane_data      (lane_data),
     .lane_delayed   (lane_delayed),
@@ -634,8 +648,9 @@ module csu_top
     .rec_data       (delayed_rec_data),
     .rec_ready      (delayed_rec_ready),
     .quiet          (delayed_quiet),
+    .behind         (delayed_behind),
     .overflow_count (delayed_overflows),
-    .group_drop     (group_drop)
+    .drop_count     (group_drops)
   );
 
   // ==========================================================================
@@ -681,8 +696,13 @@ module csu_top
     counter_inc[CNT_WINDOW_OVERFLOWS]  = prompt_overflow;
     counter_inc[CNT_DELAY_DROPS]       = delay_drop;
     counter_inc[CNT_COPY_DROPS]        = copy_drop;
-    counter_inc[CNT_GROUP_DROPS]       = group_drop;
   end
+
+`ifdef CSU_DEBUG
+  always @(posedge core_clk) begin
+    if (copy_drop) $display("%0t top copy drop level %0d wait %b lanes %b take %b", $time, copy_level, copy_wait, lane_valid, lane_take);
+  end
+`endif
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
