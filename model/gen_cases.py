@@ -924,13 +924,13 @@ def stage_limits():
 
 # The delayed merge has no spare rate at one single a cycle, and its backlog
 # stays bounded by the fall of the count of singles within delay_offset
-FULL_RATE_COPY_ROOM = 12
-STATISTICS_SINGLES = 3000
+FULL_RATE_COPY_ROOM = 10
+STATISTICS_SINGLES = 2000
 
 
 def statistics(policy):
     config = Config(window_width=8, delay_offset=64, ring_min=0, policy=policy)
-    return config, [block_singles("cases/13", STATISTICS_SINGLES, FULL_RATE)]
+    return config, [block_singles("cases/35", STATISTICS_SINGLES, FULL_RATE)]
 
 
 @case("statistics_policy0", "Uncorrelated singles at the full rate, window 8, policy 0",

@@ -7,6 +7,7 @@ module csu_delayed_groups
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [14:0]  window_width,
   input  logic [4:0]   ring_min,
@@ -36,8 +37,9 @@ module csu_delayed_groups
   localparam int DEPTH   = WINDOW_DEPTH;
   localparam int PLACES  = DELAYED_GROUPS + 1;
   localparam int ROW     = DEPTH - 1;
-  localparam int HISTORY = 16;
+  localparam int HISTORY = 8;
   localparam int QUEUE   = 8;
+  localparam int COPIES  = 4;
 
   localparam logic [1:0] OPEN   = 2'd1;
   localparam logic [1:0] CLOSED = 2'd2;
@@ -92,12 +94,17 @@ module csu_delayed_groups
   // State
   // ==========================================================================
 
-  // Items in place order. Entries of the newest tick that has prompt copies
-  // are marked, and delayed copies of that tick are placed among them.
-  logic [63:0]      queue_data    [QUEUE];
-  logic [QUEUE-1:0] queue_delayed;
-  logic [QUEUE-1:0] queue_tick;
-  logic [3:0]       queue_count;
+  // Prompt copies waiting, marked while of the newest tick, and the delayed
+  // copies waiting in place order, each with the index of the prompt copy it
+  // goes before
+  logic [63:0]        prompt_data [QUEUE];
+  logic [QUEUE-1:0]   prompt_tick;
+  logic [3:0]         prompt_read;
+  logic [3:0]         prompt_write;
+  logic [63:0]        copy_data   [COPIES];
+  logic [3:0]         copy_before [COPIES];
+  logic [2:0]         copy_count;
+  logic [3:0]         tick_first;
   logic [31:0]      tick_ts;
   logic [2:0]       tick_prompts;
   logic [1:0]       tick_copies;
@@ -125,8 +132,6 @@ module csu_delayed_groups
   logic             rival_valid[PLACES];
   logic [12:0]      rival_sum  [PLACES];
   logic             rival_tag  [PLACES];
-  logic [ROW-1:0]   send       [PLACES];
-  logic [3:0]       members    [PLACES];
   logic [3:0]       oldest;
   logic [3:0]       newest;
   logic [3:0]       used;
@@ -143,13 +148,18 @@ module csu_delayed_groups
 
   logic [63:0] lane   [2];
   logic [31:0] lane_ts[2];
+  logic [3:0]  prompt_count;
+  logic [2:0]  prompt_slot;
 
-  assign lane[0]    = lane_data[63:0];
-  assign lane[1]    = lane_data[127:64];
-  assign lane_ts[0] = lane[0][63:32];
-  assign lane_ts[1] = lane[1][63:32];
+  assign lane[0]      = lane_data[63:0];
+  assign lane[1]      = lane_data[127:64];
+  assign lane_ts[0]   = lane[0][63:32];
+  assign lane_ts[1]   = lane[1][63:32];
+  assign prompt_count = prompt_write - prompt_read;
+  assign prompt_slot  = prompt_read[2:0];
 
-  // Lane 0, then lane 1 against the tick as lane 0 leaves it
+  // Lane 0, then lane 1 against the tick as lane 0 leaves it. A cycle takes
+  // one prompt copy at most, as a step enters no more.
   logic        take_a;
   logic        take_b;
   logic        a_prompt;
@@ -157,22 +167,24 @@ module csu_delayed_groups
   logic        a_new_tick;
   logic        a_place;
   logic        a_drop;
-  logic        a_append;
+  logic        a_keep;
   logic        b_prompt;
   logic        b_same;
   logic        b_new_tick;
   logic        b_place;
   logic        b_drop;
-  logic        b_append;
-  logic        b_ok;
+  logic        b_keep;
   logic [31:0] mid_tick_ts;
   logic [2:0]  mid_tick_prompts;
   logic [1:0]  mid_tick_copies;
   logic        mid_tick_closed;
+  logic [3:0]  mid_tick_first;
 
   always_comb begin
-    logic [3:0] room;
-    room = 4'(QUEUE) - queue_count;
+    logic [3:0] prompt_room;
+    logic [2:0] copy_room;
+    prompt_room = 4'(QUEUE) - prompt_count;
+    copy_room   = 3'(COPIES) - copy_count;
 
     a_prompt   = !lane_delayed[0];
     a_same     = (tick_prompts != 3'd0) && !tick_closed && (lane_ts[0] == tick_ts);
@@ -180,10 +192,12 @@ module csu_delayed_groups
     a_place    = !a_prompt && a_same && (tick_prompts <= 3'(STAGE_PROMPTS))
                  && (tick_copies != 2'(STAGE_DELAYED));
     a_drop     = !a_prompt && a_same && !a_place;
-    a_append   = !a_place && !a_drop;
-    take_a     = lane_valid[0] && !hold && (a_drop || (room != 4'd0));
+    a_keep     = !a_prompt && !a_drop;
+    take_a     = lane_valid[0] && !hold
+                 && (a_drop || (a_prompt ? (prompt_room != 4'd0) : (copy_room != 3'd0)));
 
     mid_tick_ts      = a_new_tick ? lane_ts[0] : tick_ts;
+    mid_tick_first   = a_new_tick ? prompt_write : tick_first;
     mid_tick_prompts = a_new_tick ? 3'd1
                      : (a_prompt && (tick_prompts != 3'd7)) ? tick_prompts + 3'd1 : tick_prompts;
     mid_tick_copies  = a_new_tick ? 2'd0 : a_place ? tick_copies + 2'd1 : tick_copies;
@@ -195,104 +209,101 @@ module csu_delayed_groups
     b_place    = !b_prompt && b_same && (mid_tick_prompts <= 3'(STAGE_PROMPTS))
                  && (mid_tick_copies != 2'(STAGE_DELAYED));
     b_drop     = !b_prompt && b_same && !b_place;
-    b_append   = !b_place && !b_drop;
-
-    // A copy placed behind a placed copy waits a cycle
-    b_ok       = !(b_place && a_place);
-    take_b     = take_a && lane_valid[1] && b_ok
-                 && (b_drop || (room >= (a_append || a_place ? 4'd2 : 4'd1)));
+    b_keep     = !b_prompt && !b_drop;
+    take_b     = take_a && lane_valid[1] && !(a_prompt && b_prompt) && !(a_place && b_place)
+                 && (b_drop || (b_prompt ? (prompt_room != 4'd0)
+                                         : (copy_room >= (a_keep ? 3'd2 : 3'd1))));
   end
 
   assign lane_take = {take_b, take_a};
 
-  // Places of the copies: after the r prompt copies of their tick that sort
-  // before them, counted in queue order
-  logic [3:0] a_spot;
-  logic [3:0] b_spot;
+  // Places of the copies: before the prompt copy of their tick with ordinal
+  // r, where r prompt copies of the tick sort before them
+  logic [3:0] a_at;
+  logic [3:0] b_at;
 
   always_comb begin
     logic [3:0] less;
-    logic [3:0] seen;
-    logic       found;
 
     less = '0;
     for (int k = 0; k < QUEUE; k++) begin
-      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k]
-          && (sort_key(queue_data[k]) < sort_key(lane[0]))) less = less + 4'd1;
+      if (prompt_tick[k] && (sort_key(prompt_data[k]) < sort_key(lane[0]))) less = less + 4'd1;
     end
-    a_spot = queue_count;
-    seen   = '0;
-    found  = 1'b0;
-    for (int k = 0; k < QUEUE; k++) begin
-      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k]) begin
-        if (!found && (seen == less)) begin
-          a_spot = 4'(k);
-          found  = 1'b1;
-        end
-        seen = seen + 4'd1;
-      end
-    end
+    a_at = a_place ? tick_first + less : prompt_write + 4'(a_prompt);
 
-    // Lane 1 against the queue with lane 0 behind it
     less = '0;
     for (int k = 0; k < QUEUE; k++) begin
-      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k] && !a_new_tick
-          && (sort_key(queue_data[k]) < sort_key(lane[1]))) less = less + 4'd1;
+      if (prompt_tick[k] && !a_new_tick && (sort_key(prompt_data[k]) < sort_key(lane[1]))) less = less + 4'd1;
     end
     if (a_prompt && (sort_key(lane[0]) < sort_key(lane[1]))) less = less + 4'd1;
-    b_spot = queue_count + 4'(a_append || a_place);
-    seen   = '0;
-    found  = 1'b0;
-    for (int k = 0; k < QUEUE; k++) begin
-      if ((4'(k) < queue_count) && queue_tick[k] && !queue_delayed[k] && !a_new_tick) begin
-        if (!found && (seen == less)) begin
-          b_spot = 4'(k);
-          found  = 1'b1;
-        end
-        seen = seen + 4'd1;
-      end
-    end
-    if (a_prompt && !found && (seen == less)) b_spot = queue_count;
-
-    // Other items go to the end
-    if (!a_place) a_spot = queue_count;
-    if (!b_place) b_spot = queue_count + 4'(a_append || a_place);
+    b_at = b_place ? mid_tick_first + less : prompt_write + 4'(a_prompt) + 4'(b_prompt);
   end
 
   // ==========================================================================
-  // Step: the first two queue entries, a prompt copy and a delayed copy in
-  // either order
+  // Step: a prompt copy and a delayed copy in either order, or two delayed
+  // copies of which one can gain no member
   // ==========================================================================
 
-  logic        head_later;
-  logic        second_later;
+  logic [63:0] prompt;
+  logic [63:0] second_prompt;
+  logic [3:0]  copy_rel [2];
+  logic        copy_lead;
+  logic        copy_next;
   logic        lane_later;
+  logic        prompt_ready;
+  logic        room_place;
+  logic        room_history;
+  logic        crowded;
   logic        step_first;
   logic        step_second;
   logic        prompt_step;
   logic        copy_step;
   logic        copy_first;
-  logic [63:0] prompt;
   logic [63:0] arrival;
-  logic        room_place;
-  logic        room_history;
-  logic        crowded;
   logic        close_all;
+
+  assign prompt        = prompt_data[prompt_slot];
+  assign second_prompt = prompt_data[prompt_slot + 3'd1];
+  assign copy_rel[0]   = copy_before[0] - prompt_read;
+  assign copy_rel[1]   = copy_before[1] - prompt_read;
+
+  // The first copy goes before the first prompt copy, or comes right after it
+  assign copy_lead = (copy_count != 3'd0) && (copy_rel[0] == 4'd0);
+  assign copy_next = (copy_count != 3'd0) && (copy_rel[0] == 4'd1);
 
   // A prompt copy of the newest tick waits until a later item shows that its
   // tick is complete
-  assign lane_later  = lane_valid[0] && (lane_ts[0] != tick_ts);
-  assign crowded     = tick_prompts > 3'(STAGE_PROMPTS);
-  assign head_later  = !queue_tick[0] || tick_closed || lane_later || close_request || crowded;
-  assign second_later = !queue_tick[1] || tick_closed || lane_later || close_request || crowded;
-
+  assign lane_later   = lane_valid[0] && (lane_ts[0] != tick_ts);
+  assign crowded      = tick_prompts > 3'(STAGE_PROMPTS);
+  assign prompt_ready = (prompt_count != 4'd0)
+                     && (!prompt_tick[prompt_slot] || tick_closed || lane_later || close_request || crowded);
   assign room_place   = used != 4'(PLACES);
   assign room_history = !((state[oldest] == CLOSED) && (6'(taken - first[oldest]) >= 6'(HISTORY - 1)));
 
+  // Next prompt copies after the first and after the second prompt copy
+  logic        rest_valid;
+  logic [31:0] rest_ts;
   logic        after_first_valid;
   logic [31:0] after_first_ts;
   logic        after_second_valid;
   logic [31:0] after_second_ts;
+
+  always_comb begin
+    rest_valid = fifo_valid;
+    rest_ts    = fifo_ts;
+    if (lane_valid[1] && !lane_delayed[1]) begin
+      rest_valid = 1'b1;
+      rest_ts    = lane_ts[1];
+    end
+    if (lane_valid[0] && !lane_delayed[0]) begin
+      rest_valid = 1'b1;
+      rest_ts    = lane_ts[0];
+    end
+    after_first_valid  = (prompt_count != 4'd0) || rest_valid;
+    after_first_ts     = (prompt_count != 4'd0) ? prompt[63:32] : rest_ts;
+    after_second_valid = (prompt_count >= 4'd2) || rest_valid;
+    after_second_ts    = (prompt_count >= 4'd2) ? second_prompt[63:32] : rest_ts;
+  end
 
   // Two delayed copies in a row take one step when one of them can gain no
   // member, so it needs neither a place nor a record
@@ -304,61 +315,28 @@ module csu_delayed_groups
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic joins;
-      joins        = (run_size != 3'd0) && within32(queue_data[k][63:32], history[0][63:32], window_width);
+      joins        = (run_size != 3'd0) && within32(copy_data[k][63:32], history[0][63:32], window_width);
       lone_full[k] = joins && (run_size == 3'(DEPTH - 1));
       lone[k]      = lone_full[k]
-                  || (after_second_valid && !within32(after_second_ts, queue_data[k][63:32], window_width));
+                  || (after_first_valid && !within32(after_first_ts, copy_data[k][63:32], window_width));
     end
   end
 
   always_comb begin
-    step_first  = !hold && (queue_count != 4'd0)
-               && (queue_delayed[0] ? room_place : (head_later && room_history));
-    copy_pair   = step_first && (queue_count >= 4'd2) && queue_delayed[0] && queue_delayed[1]
+    copy_first  = copy_lead;
+    step_first  = !hold && (copy_lead ? room_place : (prompt_ready && room_history));
+    copy_pair   = step_first && copy_lead && (copy_count >= 3'd2) && (copy_rel[1] == 4'd0)
                && (lone[0] || lone[1]);
     step_second = copy_pair
-               || (step_first && (queue_count >= 4'd2) && (queue_delayed[0] != queue_delayed[1])
-                   && (queue_delayed[1] ? room_place : (second_later && room_history)));
-    prompt_step = (step_first && !queue_delayed[0]) || (step_second && !queue_delayed[1]);
-    copy_step   = (step_first && queue_delayed[0]) || (step_second && queue_delayed[1]);
-    copy_first  = queue_delayed[0];
-    prompt      = queue_delayed[0] ? queue_data[1] : queue_data[0];
-    arrival     = (queue_delayed[0] && !(copy_pair && lone[0])) ? queue_data[0] : queue_data[1];
+               || (step_first && copy_lead && !((copy_count >= 3'd2) && (copy_rel[1] == 4'd0))
+                   && prompt_ready && room_history)
+               || (step_first && !copy_lead && copy_next && room_place);
+    prompt_step = (step_first && !copy_lead) || (step_second && copy_lead && !copy_pair);
+    copy_step   = (step_first && copy_lead) || (step_second && !copy_lead);
+    arrival     = (copy_pair && lone[0]) ? copy_data[1] : copy_data[0];
     side_full   = copy_pair && (lone[0] ? lone_full[0] : lone_full[1]);
-    close_all   = !hold && close_request && (queue_count == 4'd0) && (lane_valid == 2'b00);
-  end
-
-  // Next prompt copies after queue entries 0 and 1
-
-  always_comb begin
-    logic        rest_valid;
-    logic [31:0] rest_ts;
-
-    rest_valid = fifo_valid;
-    rest_ts    = fifo_ts;
-    if (lane_valid[1] && !lane_delayed[1]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane_ts[1];
-    end
-    if (lane_valid[0] && !lane_delayed[0]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane_ts[0];
-    end
-
-    after_second_valid = rest_valid;
-    after_second_ts    = rest_ts;
-    for (int k = QUEUE - 1; k >= 2; k--) begin
-      if ((4'(k) < queue_count) && !queue_delayed[k]) begin
-        after_second_valid = 1'b1;
-        after_second_ts    = queue_data[k][63:32];
-      end
-    end
-    after_first_valid = after_second_valid;
-    after_first_ts    = after_second_ts;
-    if ((queue_count >= 4'd2) && !queue_delayed[1]) begin
-      after_first_valid = 1'b1;
-      after_first_ts    = queue_data[1][63:32];
-    end
+    close_all   = !hold && close_request && (prompt_count == 4'd0) && (copy_count == 3'd0)
+               && (lane_valid == 2'b00);
   end
 
   // The next prompt copy for the open groups, and the one after the step's
@@ -372,9 +350,9 @@ module csu_delayed_groups
   // prompt copy after it, as those may hold every place
   logic copy_waits;
 
-  assign copy_waits      = !hold && (queue_count != 4'd0) && queue_delayed[0] && !room_place;
-  assign next_valid      = prompt_step || after_first_valid;
-  assign next_ts         = prompt_step ? prompt[63:32] : after_first_ts;
+  assign copy_waits      = !hold && copy_lead && !room_place;
+  assign next_valid      = after_first_valid;
+  assign next_ts         = after_first_ts;
   assign following_valid = (copy_step && !copy_first) ? after_second_valid : next_valid;
   assign following_ts    = (copy_step && !copy_first) ? after_second_ts : next_ts;
 
@@ -397,19 +375,20 @@ module csu_delayed_groups
       row_sum[t]   = energy_sum(prompt, history[t]);
     end
 
-    // Best pair up to each distance, the earlier member on equal sums
-    scan_valid[0] = row_valid[0];
-    scan_sum[0]   = row_sum[0];
-    scan_dist[0]  = 3'd0;
-    for (int t = 1; t < ROW; t++) begin
-      if (row_valid[t] && (!scan_valid[t-1] || (row_sum[t] >= scan_sum[t-1]))) begin
-        scan_valid[t] = 1'b1;
-        scan_sum[t]   = row_sum[t];
-        scan_dist[t]  = 3'(t);
-      end else begin
-        scan_valid[t] = scan_valid[t-1];
-        scan_sum[t]   = scan_sum[t-1];
-        scan_dist[t]  = scan_dist[t-1];
+    // Best pair up to each distance, the earlier member on equal sums, by a
+    // prefix tree
+    for (int t = 0; t < ROW; t++) begin
+      scan_valid[t] = row_valid[t];
+      scan_sum[t]   = row_sum[t];
+      scan_dist[t]  = 3'(t);
+    end
+    for (int span = 1; span < ROW; span = span * 2) begin
+      for (int t = ROW - 1; t >= span; t--) begin
+        if (!scan_valid[t] || (scan_valid[t-span] && (scan_sum[t-span] > scan_sum[t]))) begin
+          scan_valid[t] = scan_valid[t-span];
+          scan_sum[t]   = scan_sum[t-span];
+          scan_dist[t]  = scan_dist[t-span];
+        end
       end
     end
   end
@@ -484,19 +463,28 @@ module csu_delayed_groups
   assign copy_reach = within32(following_ts, arrival[63:32], window_width);
   assign copy_needs = !copy_full && (!following_valid || copy_reach);
 
-  // Pairs of the prompt copies before it with the delayed copy
+  // Pairs of the prompt copies before it with the delayed copy, the best by
+  // a tree
   always_comb begin
-    entry_valid = base_best_valid && copy_joins;
-    entry_sum   = base_best_sum;
+    logic        valid_t [8];
+    logic [12:0] sum_t   [8];
+
     for (int t = 0; t < ROW; t++) begin
-      logic [12:0] sum_t;
-      sum_t = energy_sum(arrival, near[t]);
-      if ((3'(t) < copy_prior) && pair_ok(arrival, near[t], window_width, ring_min)
-          && (!entry_valid || (sum_t > entry_sum))) begin
-        entry_valid = 1'b1;
-        entry_sum   = sum_t;
+      valid_t[t] = (3'(t) < copy_prior) && pair_ok(arrival, near[t], window_width, ring_min);
+      sum_t[t]   = energy_sum(arrival, near[t]);
+    end
+    valid_t[ROW] = base_best_valid && copy_joins;
+    sum_t[ROW]   = base_best_sum;
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int t = 0; t + span < 8; t = t + 2 * span) begin
+        if (!valid_t[t] || (valid_t[t+span] && (sum_t[t+span] > sum_t[t]))) begin
+          valid_t[t] = valid_t[t+span];
+          sum_t[t]   = sum_t[t+span];
+        end
       end
     end
+    entry_valid = valid_t[0];
+    entry_sum   = sum_t[0];
   end
 
   // ==========================================================================
@@ -524,7 +512,6 @@ module csu_delayed_groups
   logic              rival_valid_next[PLACES];
   logic [12:0]       rival_sum_next [PLACES];
   logic              rival_tag_next [PLACES];
-  logic [ROW-1:0]    send_next      [PLACES];
 
   assign next_after_newest = within32(next_ts, history[0][63:32], window_width);
 
@@ -537,7 +524,6 @@ module csu_delayed_groups
       logic [2:0]  prompts;
       logic [2:0]  scan_at;
       logic        tag_new;
-      logic        wins;
 
       // The newest member is the newest prompt copy once one has joined
       reach    = within32(next_ts, copy[g][63:32], window_width);
@@ -582,11 +568,6 @@ module csu_delayed_groups
         end
       end
 
-      wins = best_valid_next[g]
-          && (!rival_valid_next[g] || (best_sum_next[g] > rival_sum_next[g])
-              || ((best_sum_next[g] == rival_sum_next[g]) && !rival_tag_next[g]));
-      send_next[g] = records_of(policy, 4'(prior[g]) + 4'(later_next[g]) + 4'd1, prior[g],
-                                pairs_next[g], wins, best_index_next[g]);
     end
   end
 
@@ -617,7 +598,6 @@ module csu_delayed_groups
   logic           fresh_fill;
   logic           fresh_rival_valid;
   logic [12:0]    fresh_rival_sum;
-  logic [ROW-1:0] fresh_send;
   logic [2:0]     fresh_at;
 
   assign fresh_gains = copy_place && copy_first && prompt_step;
@@ -627,7 +607,6 @@ module csu_delayed_groups
   assign fresh_at    = copy_prior - 3'd1;
 
   always_comb begin
-    logic wins;
     fresh_rival_valid = entry_valid;
     fresh_rival_sum   = entry_sum;
     if ((copy_prior != 3'd0) && scan_valid[fresh_at]
@@ -635,8 +614,6 @@ module csu_delayed_groups
       fresh_rival_valid = 1'b1;
       fresh_rival_sum   = scan_sum[fresh_at];
     end
-    wins = fresh_pair && (!fresh_rival_valid || (fresh_sum > fresh_rival_sum));
-    fresh_send = records_of(policy, 4'(copy_prior) + 4'd2, copy_prior, ROW'(fresh_pair), wins, 3'd0);
   end
 
   // ==========================================================================
@@ -644,30 +621,58 @@ module csu_delayed_groups
   // ==========================================================================
 
   // Groups close in the order in which they took their places, so the
-  // oldest place sends first
+  // oldest place sends first. Its records are the pairs that the policy keeps
+  // whose first member is the delayed copy.
+  logic [3:0]     size;
+  logic           wins;
+  logic [ROW-1:0] chosen;
+  logic [ROW-1:0] sent;
+  logic [ROW-1:0] left;
   logic [2:0]     send_bit;
-  logic [ROW-1:0] send_left;
-  logic [3:0]     history_at;
+  logic [2:0]     history_at;
   logic [63:0]    partner;
+  logic           closed_oldest;
   logic           sending;
   logic           record_move;
   logic           release_oldest;
 
+  assign size = 4'(prior[oldest]) + 4'(later[oldest]) + 4'd1;
+  assign wins = best_valid[oldest]
+             && (!rival_valid[oldest] || (best_sum[oldest] > rival_sum[oldest])
+                 || ((best_sum[oldest] == rival_sum[oldest]) && !rival_tag[oldest]));
+
   always_comb begin
+    if ((policy == 2'd1) || ((size == 4'd2) && (prior[oldest] == 3'd0))) begin
+      chosen = pairs[oldest];
+    end else if ((policy == 2'd2) && (size > 4'd2) && wins) begin
+      chosen = ROW'(1) << best_index[oldest];
+    end else begin
+      chosen = '0;
+    end
+    left = chosen & ~sent;
+
     send_bit = '0;
     for (int t = ROW - 1; t >= 0; t--) begin
-      if (send[oldest][t]) send_bit = 3'(t);
+      if (left[t]) send_bit = 3'(t);
     end
-    send_left           = send[oldest];
-    send_left[send_bit] = 1'b0;
-    history_at          = 4'(taken - first[oldest] - 6'(send_bit) - 6'd1);
-    partner             = history[history_at];
+    history_at = 3'(taken - first[oldest] - 6'(send_bit) - 6'd1);
+    partner    = history[history_at];
   end
 
-  assign sending        = (used != 4'd0) && (state[oldest] == CLOSED) && (send[oldest] != '0);
+  assign closed_oldest  = (used != 4'd0) && (state[oldest] == CLOSED);
+  assign sending        = closed_oldest && (left != '0);
   assign record_move    = sending && (!rec_valid || rec_ready);
-  assign release_oldest = (used != 4'd0) && (state[oldest] == CLOSED)
-                       && ((send[oldest] == '0) || (record_move && (send_left == '0)));
+  assign release_oldest = closed_oldest && ((left == '0) || (record_move && ((left & (left - ROW'(1))) == '0)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end else if (release_oldest) begin
+      sent <= '0;
+    end else if (record_move) begin
+      sent <= sent | (ROW'(1) << send_bit);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -679,10 +684,19 @@ module csu_delayed_groups
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_move) begin
+  logic record_clk;
+
+  csu_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (record_move),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    begin
       rec_data <= {copy[oldest],
-                   4'd0, 1'b0, members[oldest], 5'd0, members[oldest] > 4'd2, 1'b1,
+                   4'd0, 1'b0, size, 5'd0, size > 4'd2, 1'b1,
                    16'(partner[63:32] - copy[oldest][63:32]),
                    partner[31:0]};
     end
@@ -692,15 +706,33 @@ module csu_delayed_groups
   // Registers
   // ==========================================================================
 
-  logic [3:0] pops;
+  // Copies leave the head of their list, and new ones go to their places
+  logic [2:0] copy_pops;
+  logic [2:0] a_spot;
+  logic [2:0] b_spot;
+  logic       prompt_write_now;
 
-  assign pops = 4'(step_first) + 4'(step_second);
+  assign copy_pops        = 3'(copy_step) + 3'(copy_pair);
+  assign prompt_write_now = (take_a && a_prompt) || (take_b && b_prompt);
+
+  always_comb begin
+    a_spot = '0;
+    b_spot = 3'(take_a && a_keep);
+    for (int e = 0; e < COPIES; e++) begin
+      if ((3'(e) < copy_count) && (4'(copy_before[e] - prompt_read) <= 4'(a_at - prompt_read))) a_spot = a_spot + 3'd1;
+      if ((3'(e) < copy_count) && (4'(copy_before[e] - prompt_read) <= 4'(b_at - prompt_read))) b_spot = b_spot + 3'd1;
+    end
+    a_spot = a_spot - copy_pops;
+    b_spot = b_spot - copy_pops;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count    <= '0;
-      queue_delayed  <= '0;
-      queue_tick     <= '0;
+      prompt_read    <= '0;
+      prompt_write   <= '0;
+      prompt_tick    <= '0;
+      copy_count     <= '0;
+      tick_first     <= '0;
       tick_ts        <= '0;
       tick_prompts   <= '0;
       tick_copies    <= '0;
@@ -713,41 +745,22 @@ module csu_delayed_groups
       used           <= '0;
       for (int g = 0; g < PLACES; g++) state[g] <= 2'd0;
     end else begin
-      logic [QUEUE-1:0] delayed_v;
       logic [QUEUE-1:0] tick_v;
-      logic [3:0]       count_v;
 
-      // Queue: entries leave at the head, new ones go to their places
-      delayed_v = queue_delayed >> pops;
-      tick_v    = queue_tick >> pops;
-      count_v   = queue_count - pops;
-      if (take_a && a_new_tick) tick_v = '0;
-      if (take_a && !a_drop) begin
-        for (int k = QUEUE - 1; k > 0; k--) begin
-          if (4'(k) > a_spot - pops) begin
-            delayed_v[k] = delayed_v[k-1];
-            tick_v[k]    = tick_v[k-1];
-          end
-        end
-        delayed_v[a_spot - pops] = !a_prompt;
-        tick_v[a_spot - pops]    = a_prompt || a_place;
-        count_v = count_v + 4'd1;
+      // Prompt copies in FIFO order
+      tick_v = prompt_tick;
+      if (prompt_step) tick_v[prompt_slot] = 1'b0;
+      if ((take_a && a_new_tick) || (take_b && b_new_tick)) tick_v = '0;
+      if (prompt_write_now) tick_v[prompt_write[2:0]] = 1'b1;
+      prompt_tick  <= tick_v;
+      prompt_read  <= prompt_read + 4'(prompt_step);
+      prompt_write <= prompt_write + 4'(prompt_write_now);
+      copy_count   <= copy_count - copy_pops + 3'(take_a && a_keep) + 3'(take_b && b_keep);
+      if (take_b && b_new_tick) begin
+        tick_first <= prompt_write + 4'(take_a && a_prompt);
+      end else if (take_a && a_new_tick) begin
+        tick_first <= prompt_write;
       end
-      if (take_b && b_new_tick) tick_v = '0;
-      if (take_b && !b_drop) begin
-        for (int k = QUEUE - 1; k > 0; k--) begin
-          if (4'(k) > b_spot - pops) begin
-            delayed_v[k] = delayed_v[k-1];
-            tick_v[k]    = tick_v[k-1];
-          end
-        end
-        delayed_v[b_spot - pops] = !b_prompt;
-        tick_v[b_spot - pops]    = b_prompt || b_place;
-        count_v = count_v + 4'd1;
-      end
-      queue_delayed <= delayed_v;
-      queue_tick    <= tick_v;
-      queue_count   <= count_v;
 
       // Newest tick with prompt copies
       if (take_b) begin
@@ -791,27 +804,38 @@ module csu_delayed_groups
   end
 
   always_ff @(posedge clk) begin
-    logic [63:0] data_v [QUEUE];
+    logic [63:0] data_v  [COPIES];
+    logic [3:0]  place_v [COPIES];
 
-    for (int k = 0; k < QUEUE; k++) data_v[k] = ((k + pops) < QUEUE) ? queue_data[k + pops] : queue_data[k];
-    if (take_a && !a_drop) begin
-      for (int k = QUEUE - 1; k > 0; k--) begin
-        if (4'(k) > a_spot - pops) data_v[k] = data_v[k-1];
-      end
-      data_v[a_spot - pops] = lane[0];
+    for (int e = 0; e < COPIES; e++) begin
+      data_v[e]  = ((e + int'(copy_pops)) < COPIES) ? copy_data[e + int'(copy_pops)] : copy_data[e];
+      place_v[e] = ((e + int'(copy_pops)) < COPIES) ? copy_before[e + int'(copy_pops)] : copy_before[e];
     end
-    if (take_b && !b_drop) begin
-      for (int k = QUEUE - 1; k > 0; k--) begin
-        if (4'(k) > b_spot - pops) data_v[k] = data_v[k-1];
+    if (take_a && a_keep) begin
+      for (int e = COPIES - 1; e > 0; e--) begin
+        if (3'(e) > a_spot) begin
+          data_v[e]  = data_v[e-1];
+          place_v[e] = place_v[e-1];
+        end
       end
-      data_v[b_spot - pops] = lane[1];
+      data_v[a_spot[1:0]]  = lane[0];
+      place_v[a_spot[1:0]] = a_at;
     end
-    for (int k = 0; k < QUEUE; k++) queue_data[k] <= data_v[k];
+    if (take_b && b_keep) begin
+      for (int e = COPIES - 1; e > 0; e--) begin
+        if (3'(e) > b_spot) begin
+          data_v[e]  = data_v[e-1];
+          place_v[e] = place_v[e-1];
+        end
+      end
+      data_v[b_spot[1:0]]  = lane[1];
+      place_v[b_spot[1:0]] = b_at;
+    end
+    for (int e = 0; e < COPIES; e++) begin
+      copy_data[e]  <= data_v[e];
+      copy_before[e] <= place_v[e];
+    end
 
-    if (prompt_step) begin
-      history[0] <= prompt;
-      for (int t = 1; t < HISTORY; t++) history[t] <= history[t-1];
-    end
     if (prompt_step && prompt_joins) begin
       run_best_sum <= run_best_sum_next;
     end
@@ -827,18 +851,9 @@ module csu_delayed_groups
         rival_sum[g]   <= rival_sum_next[g];
         rival_tag[g]   <= rival_tag_next[g];
       end
-      if (ends[g]) begin
-        send[g]    <= send_next[g];
-        members[g] <= 4'(prior[g]) + 4'(later_next[g]) + 4'd1;
-      end else if (record_move && (4'(g) == oldest)) begin
-        send[g] <= send_left;
-      end
     end
 
     if (copy_place) begin
-      copy[newest]        <= arrival;
-      prior[newest]       <= copy_prior;
-      first[newest]       <= taken + 6'(copy_late);
       later[newest]       <= 3'(fresh_gains);
       pairs[newest]       <= ROW'(fresh_gains && fresh_pair);
       best_valid[newest]  <= fresh_gains && fresh_pair;
@@ -847,10 +862,55 @@ module csu_delayed_groups
       rival_valid[newest] <= fresh_gains ? fresh_rival_valid : entry_valid;
       rival_sum[newest]   <= fresh_gains ? fresh_rival_sum : entry_sum;
       rival_tag[newest]   <= 1'b1;
-      if (fresh_fill) begin
-        send[newest]    <= fresh_send;
-        members[newest] <= 4'(DEPTH);
-      end
+    end
+  end
+
+  // Prompt copies shift in on their step. A place takes the step's delayed
+  // copy whenever it is the next place, so its data need no placement
+  // decision; an unplaced copy leaves the place free.
+  logic history_clk;
+
+  csu_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (prompt_step),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= prompt;
+    for (int t = 1; t < HISTORY; t++) history[t] <= history[t-1];
+  end
+
+  for (genvar k = 0; k < QUEUE; k++) begin : g_prompt
+    logic prompt_clk;
+
+    csu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (prompt_write_now && (prompt_write[2:0] == 3'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (prompt_clk)
+    );
+
+    always_ff @(posedge prompt_clk) begin
+      prompt_data[k] <= (take_a && a_prompt) ? lane[0] : lane[1];
+    end
+  end
+
+  for (genvar g = 0; g < PLACES; g++) begin : g_place
+    logic place_clk;
+
+    csu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (copy_step && (newest == 4'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      copy[g]  <= arrival;
+      prior[g] <= copy_prior;
+      first[g] <= taken + 6'(copy_late);
     end
   end
 
@@ -864,25 +924,7 @@ module csu_delayed_groups
   end
 
   assign drop_count = 2'(take_a && a_drop) + 2'(take_b && b_drop) + 2'(copy_drop);
-  assign quiet      = (queue_count == 4'd0) && (used == 4'd0) && !rec_valid;
-  assign behind     = queue_count >= 4'(QUEUE / 2);
-
-`ifdef CSU_DEBUG
-  always @(posedge clk) begin
-    if (rst_n && ((lane_valid != 0) || (queue_count != 0) || (used != 0)))
-      $display("%0t dg lanes v%b d%b ts %h %h take %b | q%0d d%b t%b q0 %h q1 %h | tick %h p%0d c%0d cl%b | step %b%b pops %0d | used %0d old %0d new %0d st0 %0d | place %b drop %0d",
-        $time, lane_valid, lane_delayed, lane_ts[0], lane_ts[1], lane_take, queue_count, queue_delayed, queue_tick,
-        queue_data[0][63:32], queue_data[1][63:32], tick_ts, tick_prompts, tick_copies, tick_closed,
-        step_first, step_second, pops, used, oldest, newest, state[oldest], copy_place, drop_count);
-  end
-  always @(posedge clk) begin
-    if (rst_n && copy_step)
-      $display("%0t dgc arrival %h prior %0d base %0d late %b first %b prompt_step %b prompt %h run %0d hist0 %h joins %b needs %b foll %b %h gaining %0d place %b",
-        $time, arrival[63:32], copy_prior, base_size, copy_late, copy_first, prompt_step, prompt[63:32], run_size,
-        history[0][63:32], copy_joins, copy_needs, following_valid, following_ts, gaining, copy_place);
-    if (rst_n && prompt_step)
-      $display("%0t dgp prompt %h joins %b run %0d -> %0d", $time, prompt[63:32], prompt_joins, run_size, run_size_next);
-  end
-`endif
+  assign quiet      = (prompt_count == 4'd0) && (copy_count == 3'd0) && (used == 4'd0) && !rec_valid;
+  assign behind     = (prompt_count + 4'(copy_count)) >= 4'(QUEUE / 2);
 
 endmodule

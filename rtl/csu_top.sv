@@ -633,6 +633,7 @@ module csu_top
   csu_delayed_groups u_delayed_groups (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .window_width   (cfg.window_width),
     .ring_min       (cfg.ring_min),
     .policy         (cfg.policy),
@@ -697,12 +698,6 @@ module csu_top
     counter_inc[CNT_DELAY_DROPS]       = delay_drop;
     counter_inc[CNT_COPY_DROPS]        = copy_drop;
   end
-
-`ifdef CSU_DEBUG
-  always @(posedge core_clk) begin
-    if (copy_drop) $display("%0t top copy drop level %0d wait %b lanes %b take %b", $time, copy_level, copy_wait, lane_valid, lane_take);
-  end
-`endif
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
