@@ -33,8 +33,7 @@ set strip_units {
   delay_buffer    u_delay_buffer
   copy_fifo       u_copy_fifo
   delay_merge     u_delay_merge
-  delayed_window  u_delayed_window
-  delayed_resolve u_delayed_resolve
+  delayed_groups  u_delayed_groups
   prompt_window   u_prompt_window
   prompt_resolve  u_prompt_resolve
   record_out      u_record_out
@@ -44,7 +43,7 @@ set strip_units {
 # side or exchange data in both directions every cycle.
 set strip_ranks {
   west merge_a strip_0 root window_stage {delay_buffer copy_fifo delay_merge}
-  {delayed_window delayed_resolve} {prompt_window prompt_resolve record_out}
+  delayed_groups {prompt_window prompt_resolve record_out}
 }
 
 # Units east of the window stage share one fence over their bands. The
@@ -52,7 +51,7 @@ set strip_ranks {
 # one fence a unit there more than doubled the wire at placement.
 set strip_shared_name main
 set strip_shared {
-  delay_buffer copy_fifo delay_merge delayed_window delayed_resolve
+  delay_buffer copy_fifo delay_merge delayed_groups
   prompt_window prompt_resolve record_out
 }
 
@@ -72,9 +71,9 @@ set strip_lengths {
   u_part3         merge_b         740
   root            window_stage    191
   window_stage    prompt_window   2413
-  window_stage    delayed_window  1617
+  window_stage    delayed_groups  1617
   prompt_resolve  record_out      280
-  delayed_resolve record_out      1025
+  delayed_groups  record_out      1025
 }
 set strip_length_margin {0.25 50.0}
 

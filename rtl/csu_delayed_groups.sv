@@ -101,9 +101,12 @@ module csu_delayed_groups
   logic [QUEUE-1:0]   prompt_tick;
   logic [3:0]         prompt_read;
   logic [3:0]         prompt_write;
-  logic [63:0]        copy_data   [COPIES];
+  logic [63:0]        copy_slot   [COPIES];
+  logic [COPIES-1:0]  copy_free;
+  logic [1:0]         copy_order  [COPIES];
   logic [3:0]         copy_before [COPIES];
   logic [2:0]         copy_count;
+  logic [63:0]        copy_data   [2];
   logic [3:0]         tick_first;
   logic [31:0]      tick_ts;
   logic [2:0]       tick_prompts;
@@ -263,6 +266,8 @@ module csu_delayed_groups
   logic        close_all;
 
   assign prompt        = prompt_data[prompt_slot];
+  assign copy_data[0]  = copy_slot[copy_order[0]];
+  assign copy_data[1]  = copy_slot[copy_order[1]];
   assign second_prompt = prompt_data[prompt_slot + 3'd1];
   assign copy_rel[0]   = copy_before[0] - prompt_read;
   assign copy_rel[1]   = copy_before[1] - prompt_read;
@@ -513,10 +518,17 @@ module csu_delayed_groups
   logic [12:0]       rival_sum_next [PLACES];
   logic              rival_tag_next [PLACES];
 
+  // Every open group's copy lies at or before the next prompt copy, so it
+  // reaches that copy when it lies at or after the copy's time less the
+  // width, a carry chain a group
+  logic [31:0] reach_from;
+
   assign next_after_newest = within32(next_ts, history[0][63:32], window_width);
+  assign reach_from        = next_ts - 32'(window_width);
 
   always_comb begin
     for (int g = 0; g < PLACES; g++) begin
+      logic [31:0] lead;
       logic        reach;
       logic        gain_ok;
       logic        pair_new;
@@ -526,7 +538,8 @@ module csu_delayed_groups
       logic        tag_new;
 
       // The newest member is the newest prompt copy once one has joined
-      reach    = within32(next_ts, copy[g][63:32], window_width);
+      lead     = copy[g][63:32] - reach_from;
+      reach    = !lead[31];
       gain_ok  = (later[g] != 3'd0) ? next_after_newest : reach;
       pair_new = reach && ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy[g][MODULE_MSB:MODULE_LSB], ring_min);
       sum_new  = energy_sum(prompt, copy[g]);
@@ -803,36 +816,68 @@ module csu_delayed_groups
     end
   end
 
+  // Copies stay in their slots, and a short list keeps their order
+  logic [1:0] a_slot;
+  logic [1:0] b_slot;
+
+  always_comb begin
+    logic [COPIES-1:0] rest;
+    a_slot = '0;
+    for (int e = COPIES - 1; e >= 0; e--) begin
+      if (copy_free[e]) a_slot = 2'(e);
+    end
+    rest = copy_free;
+    if (take_a && a_keep) rest[a_slot] = 1'b0;
+    b_slot = '0;
+    for (int e = COPIES - 1; e >= 0; e--) begin
+      if (rest[e]) b_slot = 2'(e);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_free <= '1;
+    end else begin
+      logic [COPIES-1:0] free_v;
+      free_v = copy_free;
+      if (take_a && a_keep) free_v[a_slot] = 1'b0;
+      if (take_b && b_keep) free_v[b_slot] = 1'b0;
+      if (copy_pops != 3'd0) free_v[copy_order[0]] = 1'b1;
+      if (copy_pops == 3'd2) free_v[copy_order[1]] = 1'b1;
+      copy_free <= free_v;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    logic [63:0] data_v  [COPIES];
-    logic [3:0]  place_v [COPIES];
+    logic [1:0] order_v [COPIES];
+    logic [3:0] place_v [COPIES];
 
     for (int e = 0; e < COPIES; e++) begin
-      data_v[e]  = ((e + int'(copy_pops)) < COPIES) ? copy_data[e + int'(copy_pops)] : copy_data[e];
+      order_v[e] = ((e + int'(copy_pops)) < COPIES) ? copy_order[e + int'(copy_pops)] : copy_order[e];
       place_v[e] = ((e + int'(copy_pops)) < COPIES) ? copy_before[e + int'(copy_pops)] : copy_before[e];
     end
     if (take_a && a_keep) begin
       for (int e = COPIES - 1; e > 0; e--) begin
         if (3'(e) > a_spot) begin
-          data_v[e]  = data_v[e-1];
+          order_v[e] = order_v[e-1];
           place_v[e] = place_v[e-1];
         end
       end
-      data_v[a_spot[1:0]]  = lane[0];
+      order_v[a_spot[1:0]] = a_slot;
       place_v[a_spot[1:0]] = a_at;
     end
     if (take_b && b_keep) begin
       for (int e = COPIES - 1; e > 0; e--) begin
         if (3'(e) > b_spot) begin
-          data_v[e]  = data_v[e-1];
+          order_v[e] = order_v[e-1];
           place_v[e] = place_v[e-1];
         end
       end
-      data_v[b_spot[1:0]]  = lane[1];
+      order_v[b_spot[1:0]] = b_slot;
       place_v[b_spot[1:0]] = b_at;
     end
     for (int e = 0; e < COPIES; e++) begin
-      copy_data[e]  <= data_v[e];
+      copy_order[e]  <= order_v[e];
       copy_before[e] <= place_v[e];
     end
 
@@ -894,6 +939,24 @@ module csu_delayed_groups
 
     always_ff @(posedge prompt_clk) begin
       prompt_data[k] <= (take_a && a_prompt) ? lane[0] : lane[1];
+    end
+  end
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    logic copy_clk;
+    logic from_a;
+
+    assign from_a = take_a && a_keep && (a_slot == 2'(k));
+
+    csu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (from_a || (take_b && b_keep && (b_slot == 2'(k)))),
+      .scan_en   (scan_en),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_slot[k] <= from_a ? lane[0] : lane[1];
     end
   end
 
