@@ -152,14 +152,12 @@ module csu_delayed_groups
   logic [63:0] lane   [2];
   logic [31:0] lane_ts[2];
   logic [3:0]  prompt_count;
-  logic [2:0]  prompt_slot;
 
   assign lane[0]      = lane_data[63:0];
   assign lane[1]      = lane_data[127:64];
   assign lane_ts[0]   = lane[0][63:32];
   assign lane_ts[1]   = lane[1][63:32];
   assign prompt_count = prompt_write - prompt_read;
-  assign prompt_slot  = prompt_read[2:0];
 
   // Lane 0, then lane 1 against the tick as lane 0 leaves it. A cycle takes
   // one prompt copy at most, as a step enters no more.
@@ -265,10 +263,10 @@ module csu_delayed_groups
   logic [63:0] arrival;
   logic        close_all;
 
-  assign prompt        = prompt_data[prompt_slot];
+  assign prompt        = prompt_data[0];
   assign copy_data[0]  = copy_slot[copy_order[0]];
   assign copy_data[1]  = copy_slot[copy_order[1]];
-  assign second_prompt = prompt_data[prompt_slot + 3'd1];
+  assign second_prompt = prompt_data[1];
   assign copy_rel[0]   = copy_before[0] - prompt_read;
   assign copy_rel[1]   = copy_before[1] - prompt_read;
 
@@ -281,7 +279,7 @@ module csu_delayed_groups
   assign lane_later   = lane_valid[0] && (lane_ts[0] != tick_ts);
   assign crowded      = tick_prompts > 3'(STAGE_PROMPTS);
   assign prompt_ready = (prompt_count != 4'd0)
-                     && (!prompt_tick[prompt_slot] || tick_closed || lane_later || close_request || crowded);
+                     && (!prompt_tick[0] || tick_closed || lane_later || close_request || crowded);
   assign room_place   = used != 4'(PLACES);
   assign room_history = !((state[oldest] == CLOSED) && (6'(taken - first[oldest]) >= 6'(HISTORY - 1)));
 
@@ -724,9 +722,11 @@ module csu_delayed_groups
   logic [2:0] a_spot;
   logic [2:0] b_spot;
   logic       prompt_write_now;
+  logic [2:0] prompt_spot;
 
   assign copy_pops        = 3'(copy_step) + 3'(copy_pair);
   assign prompt_write_now = (take_a && a_prompt) || (take_b && b_prompt);
+  assign prompt_spot      = 3'(prompt_count - 4'(prompt_step));
 
   always_comb begin
     a_spot = '0;
@@ -760,11 +760,10 @@ module csu_delayed_groups
     end else begin
       logic [QUEUE-1:0] tick_v;
 
-      // Prompt copies in FIFO order
-      tick_v = prompt_tick;
-      if (prompt_step) tick_v[prompt_slot] = 1'b0;
+      // Prompt copies in FIFO order, the oldest at entry 0
+      tick_v = prompt_step ? (prompt_tick >> 1) : prompt_tick;
       if ((take_a && a_new_tick) || (take_b && b_new_tick)) tick_v = '0;
-      if (prompt_write_now) tick_v[prompt_write[2:0]] = 1'b1;
+      if (prompt_write_now) tick_v[prompt_spot] = 1'b1;
       prompt_tick  <= tick_v;
       prompt_read  <= prompt_read + 4'(prompt_step);
       prompt_write <= prompt_write + 4'(prompt_write_now);
@@ -929,16 +928,23 @@ module csu_delayed_groups
 
   for (genvar k = 0; k < QUEUE; k++) begin : g_prompt
     logic prompt_clk;
+    logic load;
+
+    assign load = prompt_write_now && (prompt_spot == 3'(k));
 
     csu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (prompt_write_now && (prompt_write[2:0] == 3'(k))),
+      .enable    (prompt_step || load),
       .scan_en   (scan_en),
       .gated_clk (prompt_clk)
     );
 
     always_ff @(posedge prompt_clk) begin
-      prompt_data[k] <= (take_a && a_prompt) ? lane[0] : lane[1];
+      if (load) begin
+        prompt_data[k] <= (take_a && a_prompt) ? lane[0] : lane[1];
+      end else begin
+        prompt_data[k] <= prompt_data[(k + 1) % QUEUE];
+      end
     end
   end
 
