@@ -291,17 +291,24 @@ module csu_delayed_groups
   logic        after_second_valid;
   logic [31:0] after_second_ts;
 
+  // The next prompt copy beyond the queue, from the lanes left untaken and
+  // the head of the prompt-copy FIFO a cycle earlier. A newer one is at
+  // worst not yet seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rest_valid <= 1'b0;
+    end else begin
+      rest_valid <= (lane_valid[0] && !lane_delayed[0] && !take_a)
+                 || (lane_valid[1] && !lane_delayed[1] && !take_b) || fifo_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rest_ts <= (lane_valid[0] && !lane_delayed[0] && !take_a) ? lane_ts[0]
+             : (lane_valid[1] && !lane_delayed[1] && !take_b) ? lane_ts[1] : fifo_ts;
+  end
+
   always_comb begin
-    rest_valid = fifo_valid;
-    rest_ts    = fifo_ts;
-    if (lane_valid[1] && !lane_delayed[1]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane_ts[1];
-    end
-    if (lane_valid[0] && !lane_delayed[0]) begin
-      rest_valid = 1'b1;
-      rest_ts    = lane_ts[0];
-    end
     after_first_valid  = (prompt_count != 4'd0) || rest_valid;
     after_first_ts     = (prompt_count != 4'd0) ? prompt[63:32] : rest_ts;
     after_second_valid = (prompt_count >= 4'd2) || rest_valid;
@@ -372,27 +379,53 @@ module csu_delayed_groups
 
   assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], history[0][63:32], window_width);
 
+  // The pair row of the prompt copy that the next step will see, against
+  // the history it will see then, and its best pair up to each distance
+  // (the earlier member on equal sums), registered for the step
+  logic [63:0] row_prompt;
+  logic [63:0] row_history [ROW];
+  logic        scan_valid_next[ROW];
+  logic [12:0] scan_sum_next  [ROW];
+  logic [2:0]  scan_dist_next [ROW];
+
   always_comb begin
+    logic [63:0] arriving;
+    arriving = (take_a && a_prompt) ? lane[0] : lane[1];
+    if (prompt_step) begin
+      row_prompt = (prompt_count >= 4'd2) ? prompt_data[1] : arriving;
+    end else begin
+      row_prompt = (prompt_count != 4'd0) ? prompt_data[0] : arriving;
+    end
     for (int t = 0; t < ROW; t++) begin
-      row_valid[t] = pair_ok(prompt, history[t], window_width, ring_min);
-      row_sum[t]   = energy_sum(prompt, history[t]);
+      row_history[t] = prompt_step ? ((t == 0) ? prompt_data[0] : history[t-1]) : history[t];
     end
 
-    // Best pair up to each distance, the earlier member on equal sums, by a
-    // prefix tree
     for (int t = 0; t < ROW; t++) begin
-      scan_valid[t] = row_valid[t];
-      scan_sum[t]   = row_sum[t];
-      scan_dist[t]  = 3'(t);
+      row_valid[t] = pair_ok(row_prompt, row_history[t], window_width, ring_min);
+      row_sum[t]   = energy_sum(row_prompt, row_history[t]);
+    end
+    for (int t = 0; t < ROW; t++) begin
+      scan_valid_next[t] = row_valid[t];
+      scan_sum_next[t]   = row_sum[t];
+      scan_dist_next[t]  = 3'(t);
     end
     for (int span = 1; span < ROW; span = span * 2) begin
       for (int t = ROW - 1; t >= span; t--) begin
-        if (!scan_valid[t] || (scan_valid[t-span] && (scan_sum[t-span] > scan_sum[t]))) begin
-          scan_valid[t] = scan_valid[t-span];
-          scan_sum[t]   = scan_sum[t-span];
-          scan_dist[t]  = scan_dist[t-span];
+        if (!scan_valid_next[t]
+            || (scan_valid_next[t-span] && (scan_sum_next[t-span] > scan_sum_next[t]))) begin
+          scan_valid_next[t] = scan_valid_next[t-span];
+          scan_sum_next[t]   = scan_sum_next[t-span];
+          scan_dist_next[t]  = scan_dist_next[t-span];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < ROW; t++) begin
+      scan_valid[t] <= scan_valid_next[t];
+      scan_sum[t]   <= scan_sum_next[t];
+      scan_dist[t]  <= scan_dist_next[t];
     end
   end
 
