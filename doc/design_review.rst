@@ -217,7 +217,8 @@ R2-1 to R2-6 from the second.
        window's group sizes do not follow the prompt window's statistics.
      - Directed case with both orders in one delayed group
      - Pairs fixed and checked in every case. Grouping of release 2.0
-       specified and modelled, statistics run passes (R16). RTL open
+       specified and modelled, statistics run passes (R16). The release 2.0
+       RTL matches the model in every bench case (R17); its layout is open
 
 Row TB-1 comes from the testbench, and its fix was worked through in the
 same way before it was made.
@@ -276,7 +277,7 @@ rule of the interface specification (section 10) and its model.
      - Directed burst case at each policy, idle spell followed by a burst
      - Rule fixed (a copy judged at its entry takes no place). Model tests of
        a burst in one phase and after idle, occupancy from the stated rule
-       (R16). RTL open
+       (R16). RTL cases burst_policy0 to burst_policy2 pass (R17)
    * - R3-2
      - High
      - Sixteen open delayed groups cost 17,000 to 22,000 cells and take the
@@ -302,8 +303,10 @@ rule of the interface specification (section 10) and its model.
        discarded, as at idle.
      - Directed case with the restart one and two cycles behind, with and
        without a record-path hold
-     - Rule fixed. Model test with the restart one and two singles behind. RTL
-       case open
+     - Rule fixed. Model test with the restart one and two singles behind.
+       RTL cases restart_behind_pair and reset_behind_pair pass (R17), but a
+       case's restart comes at a phase's first single, so the cycle hazard
+       of the row is not reproduced in the RTL
    * - R3-4
      - Medium
      - The concurrent-requests row says that two copies released by one
@@ -313,7 +316,8 @@ rule of the interface specification (section 10) and its model.
      - Each copy forms its own delayed group, which joins the open group of
        prompt copies or opens one.
      - Directed case at policies 0, 1 and 2
-     - Rule fixed. Model tests at policies 0, 1 and 2. RTL open
+     - Rule fixed. Model tests at policies 0, 1 and 2. RTL cases
+       two_released_policy0 to two_released_policy2 pass (R17)
    * - R3-5
      - Medium
      - Eight prompt singles in eight ticks give delayed_overflows 1 by the
@@ -321,7 +325,8 @@ rule of the interface specification (section 10) and its model.
        group of prompt copies also reaches WINDOW_DEPTH.
      - Count only groups of delayed copies closed at WINDOW_DEPTH.
      - Directed case, counter check in the statistics run
-     - Rule fixed. Model test of eight singles in eight ticks. RTL open
+     - Rule fixed. Model test of eight singles in eight ticks. RTL case
+       full_prompt_group passes (R17)
    * - R3-6
      - Low
      - One prompt copy closes five delayed multiples at once, and the fifth
@@ -330,7 +335,8 @@ rule of the interface specification (section 10) and its model.
      - State the bound that holds, the hold cases and the close order.
      - Directed case with coinc_ready high and toggled
      - Rule fixed (close order, places held until records queue, holds
-       listed). RTL case with coinc_ready toggled open
+       listed). RTL case five_multiples passes with coinc_ready high and
+       toggled (R17)
    * - R3-7
      - Low
      - Under policy 2 with every energy 0, the 13-bit best sums cannot tell a
@@ -338,7 +344,7 @@ rule of the interface specification (section 10) and its model.
      - A valid bit for each best sum.
      - Directed cases with and without the earlier pair
      - Rule fixed. Model tests with energies 0, with and without the earlier
-       pair. RTL open
+       pair. RTL case zero_energy passes (R17)
    * - R3-8
      - Low
      - Prompt singles of one timestamp are not accepted in (timestamp,
@@ -371,8 +377,8 @@ section 10, and Normanton-CSU specification, section 8). It worked bursts
 after idle and after a gap, restarts and link resets one and two singles
 behind a pairing single, equal timestamps in both arrival orders, the
 ``WINDOW_DEPTH`` close, the held record path and the cost, and stopped after
-five serious faults. The fixes are in both specifications. Rows whose status
-names the RTL wait for the release 2.0 RTL, which is not yet written.
+five serious faults. The fixes are in both specifications. The release 2.0
+RTL and its cases are recorded in R17.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +404,10 @@ names the RTL wait for the release 2.0 RTL, which is not yet written.
        prompt copies in FIFO order that stand before it by module and
        address.
      - Model tests in both arrival orders, statistics run
-     - Rule fixed, model tests pass (R16). RTL open
+     - Rule fixed, model tests pass (R16). The tick now enters in place
+       order (R17). RTL cases same_tick_policy1 and same_tick_policy2 pass,
+       with the prompt singles of one tick in module order only, since a
+       case's phases merge in time order
    * - R4-2
      - High
      - Four groups of five members close together under policy 1 with
@@ -409,7 +418,9 @@ names the RTL wait for the release 2.0 RTL, which is not yet written.
        queue. Places held by closed groups hold the delayed window's input,
        so ``group_drops`` never depends on ``coinc_ready``.
      - RTL case with ``coinc_ready`` low and toggled
-     - Rule fixed. The model has no record path. RTL case open
+     - Rule fixed. The model has no record path. RTL case
+       four_groups_of_five passes with coinc_ready held low 2,000 cycles and
+       toggled (R17)
    * - R4-3
      - Medium
      - At the full rate the delayed merge receives two copies a cycle and
@@ -436,7 +447,8 @@ names the RTL wait for the release 2.0 RTL, which is not yet written.
      - State that every candidate exceeds the bar by the estimate, keep the
        cheapest, and judge the size at its first synthesis.
      - First synthesis of the release 2.0 RTL
-     - Open
+     - Open. The size check counts 57,098 cells against 45,000, and the
+       top's placement fails at the fixed outline (R17)
    * - R4-6
      - Low
      - With ``idle_cycles`` at 0 a copy released after the root turned idle
@@ -453,7 +465,9 @@ names the RTL wait for the release 2.0 RTL, which is not yet written.
      - Judge against the next prompt copy present, and take a place with
        none.
      - Model test of the group limit
-     - Rule fixed (R16). RTL open
+     - Rule fixed (R16). The RTL judges against the next prompt copy in its
+       queue, or in the lanes and FIFO as they stood a cycle earlier; the
+       group_limit case passes (R17)
    * - R4-8
      - Low
      - Section 4.5 still made a pair valid only with a delayed first member,

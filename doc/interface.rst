@@ -1034,4 +1034,5 @@ The delayed window's input also holds while a restart waits for it: the
 restart single stays at the window stage until the delayed window has taken
 every accepted prompt copy and released copy and closed its groups. The hold
 of section 4.6 on the prompt-copy FIFO then applies to these holds as it does
-to the record path.
+to the record path, and it also starts while the delayed window holds four or
+more items that have not yet entered.

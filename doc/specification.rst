@@ -1107,6 +1107,13 @@ synthesis of the release 2.0 RTL. If that synthesis exceeds the bar, the
 statistics come first, and ``cells`` stands open in ``signoff/pending`` with
 the synthesized figure and this derivation.
 
+The first synthesis of the release 2.0 RTL (run record R17) exceeds the
+estimate by about two times. The unit alone takes 27,291 cells and 2,754
+registers at the core clock, and the size check counts 57,098 of the top's
+own cells, so ``cells`` stands open in ``signoff/pending``. The strip's
+bands are then at 69.3% of their free room, and the top does not place at
+the fixed outline, which the architecture must meet before release.
+
 Pipeline and timing
 -------------------
 

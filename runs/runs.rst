@@ -47,4 +47,8 @@ R15     csu_top    sign-off    df83ec6     +0.091    0.00      +0.099     0     
 R15     csu_part   release     298c566     +0.449    0.00      +0.063     0         0            release 1.2, PASS
 R15     csu_top    release     298c566     +0.091    0.00      +0.099     0         0            release 1.2, PASS
 R16     csu_top    model       76414c5     n/a       n/a       n/a        n/a       n/a          release 2.0 delayed rule, 12 of 12 lines pass
+R17     csu_top    model       4536bfa     n/a       n/a       n/a        n/a       n/a          staged ticks in place order, 12 of 12 lines pass
+R17     csu_top    function    3b73e04     n/a       n/a       n/a        n/a       n/a          release 2.0 RTL, bench pass, mutants 24 of 30
+R17     csu_top    synthesis   2a5fe49     n/a       n/a       n/a        n/a       n/a          size 57,098 cells against 45,000
+R17     csu_top    placement   2a5fe49     -9.05     n/a       n/a        0.093     n/a          detailed placement failed at 88.1%
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
