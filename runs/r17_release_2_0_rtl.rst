@@ -13,8 +13,8 @@ The delayed window of release 2.0 was written as one new unit,
 ``csu_window`` and ``csu_resolve``. It forms one group for each delayed
 copy as the interface specification (section 10) gives it, and it is
 compared with the reference model record by record, counters included. The
-runs below were made on the branch ``release-2.0``. Release 1.2 stays the
-signed-off design on ``main``.
+runs below were made on the branch ``release-2.0``, except where ``main`` is
+named. Release 1.2 stays the signed-off design on ``main``.
 
 The rule gained one item while the RTL was written, and the model and the
 specification took it: the delayed window keeps the prompt copies of the
@@ -88,6 +88,11 @@ caught by the run that holds ``tie_order``:
            note: survivor 108 (control): rtl/csu_merge_node.sv:133: u_link_ready_sync.stage[1] stuck at 1 in 'end else if (flush) begin'
    16,all,caught,"test=flow,apb_reload,tie_order","rtl/csu_fifo_read.sv:115: g_pair[0].u_fifo_read.credit[9] inverted in 'credit[pick_low]'"
 
+The ``tie_order`` run also went into release 1.2's bench on ``main`` (commit
+367ff8a). There the partition's mutants group catches mutant 16 in the same
+way and 108 alone survives, and the top's bench, coverage and mutants
+groups pass as before (survivors 21 and 108).
+
 4. Cost
 -------
 
@@ -109,10 +114,12 @@ f137200     FIFO and list, clock gates, records formed at the send    29,930   2
 The top's synthesis of 2a5fe49 gives 60,175 cells with the partitions and
 macros, and the size check counts 57,098 of the top's own cells against its
 bar of 45,000 (release 1.2: 42,892). The estimate in the specification
-(section 8.4) was 48,300 to 53,700 in all, so the unit costs about twice
-its estimate. By the cell cones of the unit's netlist of 27,933 cells, the
-places' best sums and their updates take about 8,500 cells and the best
-pairs with the tag of their first member about 5,700.
+(section 8.4) was 48,300 to 53,700 in all, so the unit costs about twice its
+estimate. With the clock relaxed to 20 ns the unit of 3b73e04 still takes
+22,061 cells, so most of it is the architecture rather than the timing. By
+the cell cones of the unit's netlist of 27,933 cells, the places' best sums
+and their updates take about 8,500 cells and the best pairs with the tag of
+their first member about 5,700.
 
 5. First layout
 ---------------

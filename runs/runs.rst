@@ -51,4 +51,5 @@ R17     csu_top    model       4536bfa     n/a       n/a       n/a        n/a   
 R17     csu_top    function    3b73e04     n/a       n/a       n/a        n/a       n/a          release 2.0 RTL, bench pass, mutants 24 of 30
 R17     csu_top    synthesis   2a5fe49     n/a       n/a       n/a        n/a       n/a          size 57,098 cells against 45,000
 R17     csu_top    placement   2a5fe49     -9.05     n/a       n/a        0.093     n/a          detailed placement failed at 88.1%
+R17     csu_part   function    367ff8a     n/a       n/a       n/a        n/a       n/a          main, tie_order catches mutant 16
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
