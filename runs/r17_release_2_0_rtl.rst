@@ -166,3 +166,17 @@ cut by registering the next prompt copy. No layout of 3b73e04 was made.
 - Not run: gate-level simulation, equivalence, any layout stage past
   placement, power, the statistics run's RTL counterpart beyond the three
   cases, and sign-off of either level.
+
+7. Next step
+------------
+
+The places' best sums and their updates are most of the unit. The next
+version keeps in each place only its copy, its place among the prompt copies
+and a partner bit for each later prompt copy, about 80 bits and one reach
+comparison, and forms the records of a closed group in an evaluator that
+reads the group's members from a history of sixteen prompt copies, one
+member a cycle with all its pairs against the members before it. Only groups
+with a valid partner of the copy need the evaluator, about a quarter of them
+in the sustained workload, so two evaluators keep the rate. By the figures
+above this is taken at 10,000 to 12,000 cells for the unit, which the strip
+holds at its planned density.
