@@ -178,5 +178,5 @@ reads the group's members from a history of sixteen prompt copies, one
 member a cycle with all its pairs against the members before it. Only groups
 with a valid partner of the copy need the evaluator, about a quarter of them
 in the sustained workload, so two evaluators keep the rate. By the figures
-above this is taken at 10,000 to 12,000 cells for the unit, which the strip
-holds at its planned density.
+above this is taken at 10,000 to 12,000 cells for the unit, which puts the
+strip near its planned density, at about 64%.
