@@ -180,3 +180,12 @@ with a valid partner of the copy need the evaluator, about a quarter of them
 in the sustained workload, so two evaluators keep the rate. By the figures
 above this is taken at 10,000 to 12,000 cells for the unit, which puts the
 strip near its planned density, at about 64%.
+
+A first trial of this search with one evaluator, kept out of the branch
+(its RTL on 3b73e04 with the places' sums removed and a history of sixteen),
+synthesized to 21,161 cells and 3,012 registers, missing the clock by 0.92
+ns. It matched the model in every case run but one statistics case
+(policy 0), and the workload fell to 550 singles a kcycle, since every
+searched group held the oldest place for as many cycles as it has members.
+The next version therefore needs the search off the record path and the
+queues and history in fewer cells.
