@@ -918,6 +918,40 @@ def stage_limits():
     return config, [first, second, third]
 
 
+@case("wide_prefix_policy2", "Prefix copy 520 to 760 ticks before a delayed copy, policy 2")
+def wide_prefix_policy2():
+    config = Config(window_width=300, delay_offset=2000, ring_min=4, policy=2)
+    phase = []
+    for k, (far, near) in enumerate(((600, 10), (520, 2), (760, 80))):
+        copy = 10_000 * k + 2000
+
+        # The copy joins four prompt copies. The oldest lies far ticks before
+        # it, beyond the window, and with it would give the best sum, so the
+        # copy's pair with single copy + 5 is the best of its group.
+        phase += [Single(0, copy - 2000, energy=3000), Single(16, copy - far, energy=4000),
+                  Single(5, copy - far + 200, energy=100), Single(9, copy - far + 400, energy=100),
+                  Single(13, copy - near, energy=100), Single(20, copy + 5, energy=3500)]
+    return config, [phase]
+
+
+@case("six_prefix_policy2", "Best pair of a delayed group's prefix of six prompt copies, policy 2")
+def six_prefix_policy2():
+    config = Config(window_width=10, delay_offset=1000, ring_min=4, policy=2)
+    phase = []
+    for k, partner in enumerate((2, 4, 3)):
+        base = 10_000 * k
+
+        # Prompt copies base + 990 to base + 995. The sixth (module 13) and the
+        # one partner places before it give the best sum of the group, ahead
+        # of copy base + 1000 with single base + 1002. The fifth does not pair
+        # with the sixth.
+        prefix = [Single(24 + j, base + 990 + j, energy=100) for j in range(4)]
+        prefix += [Single(11, base + 994, energy=100), Single(13, base + 995, energy=3000)]
+        prefix[5 - partner] = Single(19, base + 995 - partner, energy=3000)
+        phase += [Single(0, base, energy=500)] + prefix + [Single(16, base + 1002, energy=4000)]
+    return config, [phase]
+
+
 # ----------------------------------------------------------------------------
 # Statistics at the full rate
 # ----------------------------------------------------------------------------
