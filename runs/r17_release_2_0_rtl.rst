@@ -77,7 +77,18 @@ The sign-off command's function groups at commit 3b73e04:
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
    figures: bench_singles_per_kcycle=1000
 
-The six survivors are listed in section 6. The partition's bench and
+Two cases added for survivors of that draw, ``wide_prefix_policy2`` and
+``six_prefix_policy2``, bring the group to a pass at commit 0f8dc35 (RTL
+unchanged from 3b73e04):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 129 s
+   PASS  coverage     4 of 4 items passed, 144 s
+   PASS  mutants      2 of 2 items passed, 384 s
+
+26 of 30 mutants are caught there (86.7%, 85% needed). The four left are
+listed in section 6. The partition's bench and
 mutants groups at the same commit pass, and partition mutant 16 is now
 caught by the run that holds ``tie_order``:
 
@@ -152,12 +163,21 @@ cut by registering the next prompt copy. No layout of 3b73e04 was made.
   must be mended.
 - Timing: the unit alone misses the core clock by 1.35 ns by the synthesis
   estimate, and placement showed -9.05 ns with the wires of the strip.
-- Mutants: six survivors, three in release 1.2's units (``csu_window``
-  line 170, ``csu_resolve`` line 163 never reset, ``csu_delay_buffer``
-  line 124) and three in the new unit (the next prompt copy beyond the queue
-  taken from an invalid lane, the best pair of a group of five or more prompt
-  copies, and bit 9 of the time test between a copy and the prompt copies
-  before it).
+- Mutants: four survivors at 0f8dc35. ``csu_window`` line 170 is release
+  1.2's top mutant 21, proved equivalent then. ``csu_resolve`` line 163
+  (``track_i`` never reset) is read only under ``track_valid``, which is
+  reset, and ``csu_delay_buffer`` line 124 (bit 0 of a sum below 8 stuck at
+  1) leaves the comparison with 8 unchanged; neither was proved. In the new
+  unit, the next prompt copy beyond the queue taken from an invalid lane
+  differs only two cycles after a prompt copy enters an empty FIFO whose slot
+  held a later timestamp from before a restart, while a copy waits for a
+  place with the queue empty, which no case from the model reaches.
+- With ``coinc_ready`` held across an idle spell, the places can stay full,
+  so a copy waits and the delayed window does not close its groups at the
+  idle. They then gain the next phase's prompt copies, which the model, with
+  no record path, does not predict. The delayed records then depend on
+  ``coinc_ready``, which the interface specification (section 10) means to
+  exclude.
 - At the full rate the RTL's prompt-copy FIFO can fill where the model's
   does not, as the model gives the delay buffer no read rate. The first
   statistics cases (3,000 singles of seed cases/13) lost 6 copies to a full

@@ -49,6 +49,7 @@ R15     csu_top    release     298c566     +0.091    0.00      +0.099     0     
 R16     csu_top    model       76414c5     n/a       n/a       n/a        n/a       n/a          release 2.0 delayed rule, 12 of 12 lines pass
 R17     csu_top    model       4536bfa     n/a       n/a       n/a        n/a       n/a          staged ticks in place order, 12 of 12 lines pass
 R17     csu_top    function    3b73e04     n/a       n/a       n/a        n/a       n/a          release 2.0 RTL, bench pass, mutants 24 of 30
+R17     csu_top    function    0f8dc35     n/a       n/a       n/a        n/a       n/a          two cases more, mutants 26 of 30, pass
 R17     csu_top    synthesis   2a5fe49     n/a       n/a       n/a        n/a       n/a          size 57,098 cells against 45,000
 R17     csu_top    placement   2a5fe49     -9.05     n/a       n/a        0.093     n/a          detailed placement failed at 88.1%
 R17     csu_part   function    367ff8a     n/a       n/a       n/a        n/a       n/a          main, tie_order catches mutant 16
