@@ -78,7 +78,7 @@
       "+test=cases +cases=full_prompt_group,five_multiples,zero_energy,same_tick_policy1,same_tick_policy2,four_groups_of_five,delayed_depth,bridging_copy,group_limit,stage_limits,statistics_policy0,statistics_policy1,statistics_policy2",
       "+test=cases +cases=random_a,multiples_policy1,two_copies_due,late_restart,full_window,full_depth_policy1,link_reset_random,five_multiples,restart_behind_pair,reset_behind_pair,four_groups_of_five +ready_random +seed=5",
       "+test=cases +cases=random_c,multiples_policy2,ts_wrap,one_module_older,energy_gate,link_reset_backlog +gaps +seed=3",
-      "+test=cases +cases=four_groups_of_five +ready_hold=2000",
+      "+test=cases +cases=four_groups_of_five,idle_ready_hold,idle_ready_hold_full +ready_hold=2000",
       "+test=resets +seed=1 +ready_random +after_case=random_c",
       "+test=resets +seed=2 +gaps",
       "+test=sweep_config,sweep_link",

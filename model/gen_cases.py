@@ -833,6 +833,48 @@ def four_groups_of_five():
     return config, [phase]
 
 
+def idle_hold_phases(seed, counts):
+    rng = random.Random(seed)
+    config = Config(window_width=8, delay_offset=0x8000, ring_min=8, policy=1)
+
+    # Groups (100, copy, last) for copies 101 on, one instance each 1000
+    # ticks. The originals come first, in a phase of their own, so that
+    # every copy waits in the delay buffer for its prompt singles.
+    originals = []
+    prompts = []
+    for k, count in enumerate(counts):
+        base = 1000 * k
+        originals += [Single(16 + j % 4, base + 101 + j, energy=rng.randint(100, 4000)) for j in range(count)]
+        prompts += [Single(0, 0x8000 + base + 100, energy=rng.randint(100, 4000)),
+                    Single(0, 0x8000 + base + 101 + count, energy=rng.randint(100, 4000))]
+    last = prompts[-1].ts
+
+    # Every prompt single comes from module 0, so that none pairs in the
+    # prompt window and the merge never waits for a module to turn idle.
+    # The next phase lies within window_width of the last instance's groups
+    # and must not join them.
+    following = [Single(0, last + 1, energy=rng.randint(100, 4000)),
+                 Single(0, last + 3, energy=rng.randint(100, 4000))]
+    return config, [originals, prompts, following]
+
+
+# With coinc_ready held low from the first delayed record on, the record
+# path takes seven records and the other closed groups keep their places.
+# The last instance's copies then fill the free places with open groups,
+# and two copies wait for a place when the root turns idle. The counts
+# must be chosen again if the depth of the record path changes.
+@case("idle_ready_hold", "Delayed groups open and copies waiting for a place at an idle")
+def idle_ready_hold():
+    return idle_hold_phases(45, (6, 6, 7))
+
+
+# Here more copies wait than the delayed window's store of copies holds,
+# so the delayed merge is still busy when the root turns idle
+@case("idle_ready_hold_full", "As idle_ready_hold, with the delayed merge backed up at the idle")
+def idle_ready_hold_full():
+    return idle_hold_phases(46, (5, 5, 5, 7))
+
+
 @case("delayed_depth", "Delayed groups closed at WINDOW_DEPTH, a copy as the last member")
 def delayed_depth():
     config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
@@ -1101,7 +1143,8 @@ def write_readme(rows):
         "merge passes singles of one timestamp in module order, so the prompt singles of a delayed tick in "
         "same_tick_policy1 and same_tick_policy2 arrive in that order only. Their originals are also taken "
         "in the other order, the higher module ending one phase and the lower starting the next. The case "
-        "four_groups_of_five is meant for a run with coinc_ready held low from its first delayed record on.",
+        "four_groups_of_five is meant for a run with coinc_ready held low from its first delayed record on, "
+        "as are idle_ready_hold and idle_ready_hold_full, whose next phases follow while the hold still runs.",
         74)
     text.append("")
     text += textwrap.wrap(
