@@ -30,6 +30,7 @@ module csu_delayed_groups
 
   output logic         quiet,
   output logic         behind,
+  output logic         closed,
   output logic [3:0]   overflow_count,
   output logic [1:0]   drop_count
 );
@@ -1026,6 +1027,7 @@ module csu_delayed_groups
   end
 
   assign drop_count = 2'(take_a && a_drop) + 2'(take_b && b_drop) + 2'(copy_drop);
+  assign closed     = close_all;
   assign quiet      = (prompt_count == 4'd0) && (copy_count == 3'd0) && (used == 4'd0) && !rec_valid;
   assign behind     = (prompt_count + 4'(copy_count)) >= 4'(QUEUE / 2);
 

@@ -378,6 +378,7 @@ module csu_top
 
   logic copy_wait;
   logic restart_wait;
+  logic idle_pending;
   logic delayed_behind;
   logic closing;
 
@@ -415,7 +416,7 @@ module csu_top
     .ring_min        (cfg.ring_min),
     .energy_low      (cfg.energy_low),
     .energy_high     (cfg.energy_high),
-    .hold            (cfg_reload_pending || copy_wait || restart_wait),
+    .hold            (cfg_reload_pending || copy_wait || restart_wait || idle_pending),
     .close_allowed   (prompt_close_allowed),
     .close_request   (stream_idle),
     .in_valid        ({1'b0, stream_valid}),
@@ -613,12 +614,27 @@ module csu_top
   logic         delayed_quiet;
   logic [1:0]   group_drops;
   logic         delayed_close;
+  logic         delayed_closed;
   logic         delayed_rec_valid;
   logic [127:0] delayed_rec_data;
   logic         delayed_rec_ready;
 
   assign restart_ahead = stream_valid && stream_data[64];
-  assign closing       = stream_idle || restart_ahead;
+  assign closing       = stream_idle || restart_ahead || idle_pending;
+
+  // An idle that finds the delayed window still taking items stays pending
+  // until the window has taken them and closed its groups, and the next
+  // single waits for that close. Copies that wait for a place while
+  // coinc_ready is low then never join the next phase's groups.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      idle_pending <= 1'b0;
+    end else if (delayed_closed) begin
+      idle_pending <= 1'b0;
+    end else if (stream_idle) begin
+      idle_pending <= 1'b1;
+    end
+  end
   assign restart_wait  = restart_ahead && !(delayed_quiet && merge_quiet && copy_empty);
 
   // The close waits a cycle, so it starts from registers
@@ -650,6 +666,7 @@ module csu_top
     .rec_ready      (delayed_rec_ready),
     .quiet          (delayed_quiet),
     .behind         (delayed_behind),
+    .closed         (delayed_closed),
     .overflow_count (delayed_overflows),
     .drop_count     (group_drops)
   );
