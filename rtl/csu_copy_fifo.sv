@@ -76,12 +76,47 @@ module csu_copy_fifo
   end
 
   // Heads
-  logic [ADDR_W-1:0] next_ptr;
+  // The two heads are registers, so the delayed merge starts from them.
+  // After a pop of p copies they take the copies p and p + 1 of the queue:
+  // the old heads, the two entries behind them, or the copy written now.
+  logic [72:0] head_q [2];
+  logic [72:0] behind [2];
+  logic [72:0] written;
+  logic [1:0]  popped;
 
-  assign next_ptr   = read_ptr[ADDR_W-1:0] + 1'b1;
+  assign popped = flush ? 2'd0 : pop_count;
+  assign written = {in_tag, in_data};
+
+  for (genvar k = 0; k < 2; k++) begin : g_behind
+    logic [ADDR_W-1:0] at;
+    assign at        = read_ptr[ADDR_W-1:0] + ADDR_W'(k + 2);
+    assign behind[k] = {entry_tag[at], entry_data[at]};
+  end
+
+  function automatic logic [72:0] queue_item(input logic [2:0] index);
+    case (index)
+      3'd0:    return head_q[0];
+      3'd1:    return head_q[1];
+      3'd2:    return behind[0];
+      default: return behind[1];
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] index;
+      index = 3'(popped) + 3'(k);
+      if (flush || ((ADDR_W+1)'(index) >= count)) begin
+        head_q[k] <= written;
+      end else begin
+        head_q[k] <= queue_item(index);
+      end
+    end
+  end
+
   assign head_count = (count > (ADDR_W+1)'(1)) ? 2'd2 : count[1:0];
-  assign head_data  = {entry_data[next_ptr], entry_data[read_ptr[ADDR_W-1:0]]};
-  assign head_tag   = {entry_tag[next_ptr], entry_tag[read_ptr[ADDR_W-1:0]]};
+  assign head_data  = {head_q[1][63:0], head_q[0][63:0]};
+  assign head_tag   = {head_q[1][72:64], head_q[0][72:64]};
   assign empty      = count == '0;
   assign level      = count;
 
