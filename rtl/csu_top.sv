@@ -38,6 +38,9 @@ module csu_top
   csu_cfg_t                 cfg;
   logic                     cfg_reload_pending;
   logic [NUM_COUNTERS-1:0]  counter_inc;
+  logic [NUM_COUNTERS-1:0]  counter_inc_q;
+  logic [3:0]               overflow_add_q;
+  logic [1:0]               drop_add_q;
   logic [3:0]               delayed_overflows;
 
   // ==========================================================================
@@ -96,9 +99,9 @@ module csu_top
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .counter_inc    (counter_inc),
-    .overflow_add   (delayed_overflows),
-    .drop_add       (group_drops),
+    .counter_inc    (counter_inc_q),
+    .overflow_add   (overflow_add_q),
+    .drop_add       (drop_add_q),
     .snapshot_write (snapshot_write),
     .snapshot_busy  (snapshot_busy),
     .snapshot_data  (snapshot_data)
@@ -714,6 +717,20 @@ module csu_top
     counter_inc[CNT_WINDOW_OVERFLOWS]  = prompt_overflow;
     counter_inc[CNT_DELAY_DROPS]       = delay_drop;
     counter_inc[CNT_COPY_DROPS]        = copy_drop;
+  end
+
+  // The counters stand at the west end of the strip and the record output
+  // at the east end, so the increments cross it from registers
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      counter_inc_q  <= '0;
+      overflow_add_q <= '0;
+      drop_add_q     <= '0;
+    end else begin
+      counter_inc_q  <= counter_inc;
+      overflow_add_q <= delayed_overflows;
+      drop_add_q     <= group_drops;
+    end
   end
 
   // Scan chains are stitched after synthesis
