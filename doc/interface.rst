@@ -971,6 +971,12 @@ empty and every released copy has entered. Every open delayed group and the
 group of prompt copies then close. A copy released later finds no open group
 of prompt copies.
 
+The root may turn idle while released copies still wait for the delayed
+window, for example for a place while records wait for ``coinc_ready``. The
+idle then stays pending, and the next single waits at the window stage until
+every such copy has entered and the groups have closed, so that the delayed
+groups never depend on ``coinc_ready``.
+
 At a restart the delayed window first takes every accepted prompt copy and
 every released delayed copy, then closes every group, and only then are the
 copies not yet released discarded (not counted). A link reset acts through
