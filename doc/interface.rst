@@ -1014,8 +1014,9 @@ copy left out of the prompt-copy FIFO is missing from every delayed group.
 Group places and holds
 ----------------------
 
-The delayed window keeps ``DELAYED_GROUPS`` places for groups, nine
-(Normanton-CSU specification, section 8.3). A group takes
+The delayed window keeps ten places for groups. At most ``DELAYED_GROUPS``
+(nine, Normanton-CSU specification, section 8.3) hold groups that can still
+gain a member, and the others hold closed groups whose records wait. A group takes
 a place at its copy's entry and keeps it until its last record has entered
 the record queue. A copy needs no place when its group can gain no member,
 which is judged at its entry: when the next prompt copy in the FIFO lies
@@ -1032,7 +1033,8 @@ A copy that finds every place taken is handled as listed below.
      - Outcome
    * - ``DELAYED_GROUPS`` groups open that can still gain a member
      - The copy is left out and counted in ``group_drops``
-   * - Some places held by closed groups whose records wait
+   * - Fewer such groups, and the other places held by closed groups whose
+       records wait
      - The delayed window holds its input until a place is free, so the
        record path never decides a drop
 
@@ -1040,5 +1042,5 @@ The delayed window's input also holds while a restart waits for it: the
 restart single stays at the window stage until the delayed window has taken
 every accepted prompt copy and released copy and closed its groups. The hold
 of section 4.6 on the prompt-copy FIFO then applies to these holds as it does
-to the record path, and it also starts while the delayed window holds four or
-more items that have not yet entered.
+to the record path, and it also starts while four or more items wait in the
+delayed window or are offered to it by the merge.

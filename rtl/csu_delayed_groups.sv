@@ -30,57 +30,49 @@ module csu_delayed_groups
 
   output logic         quiet,
   output logic         behind,
-  output logic         closed,
   output logic [3:0]   overflow_count,
-  output logic [1:0]   drop_count
+  output logic [1:0]   drop_count,
+  output logic         closed
 );
 
   localparam int DEPTH   = WINDOW_DEPTH;
   localparam int PLACES  = DELAYED_GROUPS + 1;
   localparam int ROW     = DEPTH - 1;
-  localparam int HISTORY = 8;
-  localparam int QUEUE   = 8;
-  localparam int COPIES  = 4;
+  localparam int SPAN    = DEPTH - 2;
+  localparam int HISTORY = 12;
+  localparam int AT      = $clog2(HISTORY);
+  localparam int QUEUE   = 5;
+  localparam int COPIES  = 3;
 
   localparam logic [1:0] OPEN   = 2'd1;
   localparam logic [1:0] CLOSED = 2'd2;
+  localparam logic [1:0] READY  = 2'd3;
 
   // ==========================================================================
   // Tests
   // ==========================================================================
 
-  // Signed difference within the window. Members of one group lie less than
-  // 2^18 ticks apart, so their pair tests use 20 bits.
+  // Times of one phase lie less than 2^31 ticks apart, so the window test
+  // needs only the sign of the slack
   function automatic logic within32(input logic [31:0] later, input logic [31:0] earlier,
                                     input logic [14:0] width);
-    logic [31:0] diff;
-    diff = later - earlier;
-    return diff[31] || ((diff[30:15] == '0) && (diff[14:0] <= width));
-  endfunction
-
-  function automatic logic within20(input logic [19:0] later, input logic [19:0] earlier,
-                                    input logic [14:0] width);
-    logic [19:0] diff;
-    diff = later - earlier;
-    return diff[19] || ((diff[18:15] == '0) && (diff[14:0] <= width));
+    logic [31:0] slack;
+    slack = earlier + 32'(width) - later;
+    return !slack[31];
   endfunction
 
   function automatic logic ring_ok(input logic [4:0] a, input logic [4:0] b, input logic [4:0] rmin);
     logic [4:0] diff;
-    logic [4:0] ring;
     diff = a - b;
-    ring = (diff > 5'd16) ? 5'(5'd0 - diff) : diff;
-    return ring >= rmin;
+    return (diff >= rmin) && ({1'b0, diff} <= 6'd32 - {1'b0, rmin});
   endfunction
 
-  function automatic logic pair_ok(input logic [63:0] later, input logic [63:0] earlier,
-                                   input logic [14:0] width, input logic [4:0] rmin);
-    return within20(later[51:32], earlier[51:32], width)
-        && ring_ok(later[MODULE_MSB:MODULE_LSB], earlier[MODULE_MSB:MODULE_LSB], rmin);
-  endfunction
-
-  function automatic logic [12:0] energy_sum(input logic [63:0] a, input logic [63:0] b);
-    return 13'(a[ENERGY_MSB:ENERGY_LSB]) + 13'(b[ENERGY_MSB:ENERGY_LSB]);
+  // Time test of two members of one group, as a bound that the earlier
+  // member must reach
+  function automatic logic reaches(input logic [19:0] earlier, input logic [19:0] floor);
+    logic [19:0] diff;
+    diff = earlier - floor;
+    return !diff[19];
   endfunction
 
   function automatic logic [16:0] sort_key(input logic [63:0] single);
@@ -109,38 +101,36 @@ module csu_delayed_groups
   logic [2:0]         copy_count;
   logic [63:0]        copy_data   [2];
   logic [3:0]         tick_first;
-  logic [31:0]      tick_ts;
-  logic [2:0]       tick_prompts;
-  logic [1:0]       tick_copies;
-  logic             tick_closed;
+  logic [31:0]        tick_ts;
+  logic [2:0]         tick_prompts;
+  logic [1:0]         tick_copies;
+  logic               tick_closed;
 
-  // Prompt copies taken, newest first
-  logic [63:0]      history [HISTORY];
-  logic [5:0]       taken;
+  // Prompt copies taken, newest first, each with its pairs with the copies
+  // before it, and the upper time bits of the newest
+  logic [51:0]        history [HISTORY];
+  logic [SPAN-1:0]    links   [HISTORY];
+  logic [31:20]       newest_high;
+  logic [31:0]        newest_ts;
+  logic [3:0]         taken;
 
   // Group of prompt copies, as the prompt window forms it
-  logic [2:0]       run_size;
-  logic             run_best_valid;
-  logic [12:0]      run_best_sum;
+  logic [2:0]         run_size;
 
   // Group places, taken and freed in entry order
-  logic [1:0]       state      [PLACES];
-  logic [63:0]      copy       [PLACES];
-  logic [2:0]       prior      [PLACES];
-  logic [2:0]       later      [PLACES];
-  logic [5:0]       first      [PLACES];
-  logic [ROW-1:0]   pairs      [PLACES];
-  logic             best_valid [PLACES];
-  logic [12:0]      best_sum   [PLACES];
-  logic [2:0]       best_index [PLACES];
-  logic             rival_valid[PLACES];
-  logic [12:0]      rival_sum  [PLACES];
-  logic             rival_tag  [PLACES];
-  logic [3:0]       oldest;
-  logic [3:0]       newest;
-  logic [3:0]       used;
+  logic [1:0]         state  [PLACES];
+  logic [63:0]        copy   [PLACES];
+  logic [2:0]         prior  [PLACES];
+  logic [2:0]         later  [PLACES];
+  logic [3:0]         start  [PLACES];
+  logic [ROW-1:0]     pairs  [PLACES];
+  logic [ROW-1:0]     chosen [PLACES];
+  logic [3:0]         oldest;
+  logic [3:0]         newest;
+  logic [3:0]         judge;
+  logic [3:0]         used;
 
-  logic [PLACES-1:0] is_open;
+  logic [PLACES-1:0]  is_open;
 
   always_comb begin
     for (int g = 0; g < PLACES; g++) is_open[g] = state[g] == OPEN;
@@ -282,7 +272,13 @@ module csu_delayed_groups
   assign prompt_ready = (prompt_count != 4'd0)
                      && (!prompt_tick[0] || tick_closed || lane_later || close_request || crowded);
   assign room_place   = used != 4'(PLACES);
-  assign room_history = !((state[oldest] == CLOSED) && (6'(taken - first[oldest]) >= 6'(HISTORY - 1)));
+
+  assign newest_ts = {newest_high, history[0][51:32]};
+
+  // The history keeps every member that a closed group still reads. A judged
+  // group reads only its later members, an unjudged one all of them.
+  assign room_history = !(state[oldest][1] && (4'(taken - start[oldest] - 4'(prior[oldest])) >= 4'(HISTORY)))
+                     && !((state[judge] == CLOSED) && (4'(taken - start[judge]) >= 4'(HISTORY)));
 
   // Next prompt copies after the first and after the second prompt copy
   logic        rest_valid;
@@ -326,7 +322,7 @@ module csu_delayed_groups
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic joins;
-      joins        = (run_size != 3'd0) && within32(copy_data[k][63:32], history[0][63:32], window_width);
+      joins        = (run_size != 3'd0) && within32(copy_data[k][63:32], newest_ts, window_width);
       lone_full[k] = joins && (run_size == 3'(DEPTH - 1));
       lone[k]      = lone_full[k]
                   || (after_first_valid && !within32(after_first_ts, copy_data[k][63:32], window_width));
@@ -368,100 +364,36 @@ module csu_delayed_groups
   assign following_ts    = (copy_step && !copy_first) ? after_second_ts : next_ts;
 
   // ==========================================================================
-  // Prompt copy: pairs with the newest copies
+  // Prompt copy: its group and its pairs with the copies before it
   // ==========================================================================
 
-  logic           prompt_joins;
-  logic [ROW-1:0] row_valid;
-  logic [12:0]    row_sum   [ROW];
-  logic           scan_valid[ROW];
-  logic [12:0]    scan_sum  [ROW];
-  logic [2:0]     scan_dist [ROW];
+  logic            prompt_joins;
+  logic [SPAN-1:0] prompt_links;
+  logic [2:0]      run_size_next;
 
-  assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], history[0][63:32], window_width);
-
-  // The pair row of the prompt copy that the next step will see, against
-  // the history it will see then, and its best pair up to each distance
-  // (the earlier member on equal sums), registered for the step
-  logic [63:0] row_prompt;
-  logic [63:0] row_history [ROW];
-  logic        scan_valid_next[ROW];
-  logic [12:0] scan_sum_next  [ROW];
-  logic [2:0]  scan_dist_next [ROW];
+  assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], newest_ts, window_width);
 
   always_comb begin
-    logic [63:0] arriving;
-    arriving = (take_a && a_prompt) ? lane[0] : lane[1];
-    if (prompt_step) begin
-      row_prompt = (prompt_count >= 4'd2) ? prompt_data[1] : arriving;
-    end else begin
-      row_prompt = (prompt_count != 4'd0) ? prompt_data[0] : arriving;
-    end
-    for (int t = 0; t < ROW; t++) begin
-      row_history[t] = prompt_step ? ((t == 0) ? prompt_data[0] : history[t-1]) : history[t];
-    end
-
-    for (int t = 0; t < ROW; t++) begin
-      row_valid[t] = pair_ok(row_prompt, row_history[t], window_width, ring_min);
-      row_sum[t]   = energy_sum(row_prompt, row_history[t]);
-    end
-    for (int t = 0; t < ROW; t++) begin
-      scan_valid_next[t] = row_valid[t];
-      scan_sum_next[t]   = row_sum[t];
-      scan_dist_next[t]  = 3'(t);
-    end
-    for (int span = 1; span < ROW; span = span * 2) begin
-      for (int t = ROW - 1; t >= span; t--) begin
-        if (!scan_valid_next[t]
-            || (scan_valid_next[t-span] && (scan_sum_next[t-span] > scan_sum_next[t]))) begin
-          scan_valid_next[t] = scan_valid_next[t-span];
-          scan_sum_next[t]   = scan_sum_next[t-span];
-          scan_dist_next[t]  = scan_dist_next[t-span];
-        end
-      end
+    logic [19:0] floor;
+    floor = prompt[51:32] - 20'(window_width);
+    for (int t = 0; t < SPAN; t++) begin
+      prompt_links[t] = reaches(history[t][51:32], floor)
+                     && ring_ok(prompt[MODULE_MSB:MODULE_LSB], history[t][MODULE_MSB:MODULE_LSB], ring_min);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < ROW; t++) begin
-      scan_valid[t] <= scan_valid_next[t];
-      scan_sum[t]   <= scan_sum_next[t];
-      scan_dist[t]  <= scan_dist_next[t];
-    end
-  end
-
-  // Group of prompt copies after the step's prompt copy
-  logic [2:0]  run_size_next;
-  logic        run_best_valid_next;
-  logic [12:0] run_best_sum_next;
-  logic [2:0]  run_at;
-
-  assign run_at = run_size - 3'd1;
-
   always_comb begin
-    run_size_next       = run_size;
-    run_best_valid_next = run_best_valid;
-    run_best_sum_next   = run_best_sum;
+    run_size_next = run_size;
     if (prompt_step) begin
-      if (prompt_joins) begin
-        run_size_next = run_size + 3'd1;
-        if (scan_valid[run_at] && (!run_best_valid || (scan_sum[run_at] > run_best_sum))) begin
-          run_best_valid_next = 1'b1;
-          run_best_sum_next   = scan_sum[run_at];
-        end
-        if (run_size == 3'(DEPTH - 1)) begin
-          run_size_next       = 3'd0;
-          run_best_valid_next = 1'b0;
-        end
+      if (!prompt_joins) begin
+        run_size_next = 3'd1;
+      end else if (run_size == 3'(DEPTH - 1)) begin
+        run_size_next = 3'd0;
       end else begin
-        run_size_next       = 3'd1;
-        run_best_valid_next = 1'b0;
+        run_size_next = run_size + 3'd1;
       end
     end
-    if (close_all) begin
-      run_size_next       = 3'd0;
-      run_best_valid_next = 1'b0;
-    end
+    if (close_all) run_size_next = 3'd0;
   end
 
   // ==========================================================================
@@ -469,150 +401,68 @@ module csu_delayed_groups
   // ==========================================================================
 
   // A copy after the step's prompt copy sees that copy as the newest
-  logic           copy_late;
-  logic [2:0]     base_size;
-  logic           base_best_valid;
-  logic [12:0]    base_best_sum;
-  logic [31:0]    base_newest;
-  logic [63:0]    near [ROW];
-  logic           copy_joins;
-  logic [2:0]     copy_prior;
-  logic           copy_full;
-  logic           copy_reach;
-  logic           copy_needs;
-  logic           entry_valid;
-  logic [12:0]    entry_sum;
+  logic        copy_late;
+  logic [2:0]  base_size;
+  logic [31:0] base_newest;
+  logic        copy_joins;
+  logic [2:0]  copy_prior;
+  logic        copy_full;
+  logic        copy_reach;
+  logic        copy_needs;
 
-  assign copy_late       = copy_step && !copy_first && prompt_step;
-  assign base_size       = copy_late ? run_size_next : run_size;
-  assign base_best_valid = copy_late ? run_best_valid_next : run_best_valid;
-  assign base_best_sum   = copy_late ? run_best_sum_next : run_best_sum;
-  assign base_newest     = copy_late ? prompt[63:32] : history[0][63:32];
+  assign copy_late   = copy_step && !copy_first && prompt_step;
+  assign base_size   = copy_late ? run_size_next : run_size;
+  assign base_newest = copy_late ? prompt[63:32] : newest_ts;
+  assign copy_joins  = (base_size != 3'd0) && within32(arrival[63:32], base_newest, window_width);
+  assign copy_prior  = copy_joins ? base_size : 3'd0;
+  assign copy_full   = copy_prior == 3'(DEPTH - 1);
+  assign copy_reach  = within32(following_ts, arrival[63:32], window_width);
+  assign copy_needs  = !copy_full && (!following_valid || copy_reach);
+
+  // Pairs of the prompt copies before it with the copy, the newest first
+  logic [ROW-1:0] entry_pairs;
 
   always_comb begin
-    near[0] = copy_late ? prompt : history[0];
-    for (int t = 1; t < ROW; t++) near[t] = copy_late ? history[t-1] : history[t];
-  end
-
-  assign copy_joins = (base_size != 3'd0) && within32(arrival[63:32], base_newest, window_width);
-  assign copy_prior = copy_joins ? base_size : 3'd0;
-  assign copy_full  = copy_prior == 3'(DEPTH - 1);
-  assign copy_reach = within32(following_ts, arrival[63:32], window_width);
-  assign copy_needs = !copy_full && (!following_valid || copy_reach);
-
-  // Pairs of the prompt copies before it with the delayed copy, the best by
-  // a tree
-  always_comb begin
-    logic        valid_t [8];
-    logic [12:0] sum_t   [8];
-
-    for (int t = 0; t < ROW; t++) begin
-      valid_t[t] = (3'(t) < copy_prior) && pair_ok(arrival, near[t], window_width, ring_min);
-      sum_t[t]   = energy_sum(arrival, near[t]);
+    logic [ROW:0]   seen_ok;
+    logic [ROW-1:0] near_ok;
+    logic [19:0]    floor;
+    floor = arrival[51:32] - 20'(window_width);
+    for (int t = 0; t <= ROW; t++) begin
+      logic [51:0] seen;
+      seen = (t == 0) ? prompt[51:0] : history[t-1];
+      seen_ok[t] = reaches(seen[51:32], floor)
+                && ring_ok(arrival[MODULE_MSB:MODULE_LSB], seen[MODULE_MSB:MODULE_LSB], ring_min);
     end
-    valid_t[ROW] = base_best_valid && copy_joins;
-    sum_t[ROW]   = base_best_sum;
-    for (int span = 1; span < 8; span = span * 2) begin
-      for (int t = 0; t + span < 8; t = t + 2 * span) begin
-        if (!valid_t[t] || (valid_t[t+span] && (sum_t[t+span] > sum_t[t]))) begin
-          valid_t[t] = valid_t[t+span];
-          sum_t[t]   = sum_t[t+span];
-        end
-      end
-    end
-    entry_valid = valid_t[0];
-    entry_sum   = sum_t[0];
+    for (int t = 0; t < ROW; t++) near_ok[t] = copy_late ? seen_ok[t] : seen_ok[t+1];
+    for (int t = 0; t < ROW; t++) entry_pairs[t] = near_ok[t] && (3'(t) < copy_prior);
   end
 
   // ==========================================================================
-  // Open groups: gain, close and record choice
+  // Open groups: gain and close
   // ==========================================================================
-
-  function automatic logic [ROW-1:0] records_of(input logic [1:0] pol, input logic [3:0] size,
-                                               input logic [2:0] ahead, input logic [ROW-1:0] valid,
-                                               input logic wins, input logic [2:0] index);
-    if ((pol == 2'd1) || ((size == 4'd2) && (ahead == 3'd0))) return valid;
-    if ((pol == 2'd2) && (size > 4'd2) && wins) return ROW'(1) << index;
-    return '0;
-  endfunction
 
   logic              next_after_newest;
   logic [PLACES-1:0] gains;
   logic [PLACES-1:0] closes;
   logic [PLACES-1:0] fills;
   logic [PLACES-1:0] ends;
-  logic [2:0]        later_next     [PLACES];
-  logic [ROW-1:0]    pairs_next     [PLACES];
-  logic              best_valid_next[PLACES];
-  logic [12:0]       best_sum_next  [PLACES];
-  logic [2:0]        best_index_next[PLACES];
-  logic              rival_valid_next[PLACES];
-  logic [12:0]       rival_sum_next [PLACES];
-  logic              rival_tag_next [PLACES];
+  logic [PLACES-1:0] pair_new;
 
-  // Every open group's copy lies at or before the next prompt copy, so it
-  // reaches that copy when it lies at or after the copy's time less the
-  // width, a carry chain a group
-  logic [31:0] reach_from;
-
-  assign next_after_newest = within32(next_ts, history[0][63:32], window_width);
-  assign reach_from        = next_ts - 32'(window_width);
+  assign next_after_newest = within32(next_ts, newest_ts, window_width);
 
   always_comb begin
     for (int g = 0; g < PLACES; g++) begin
-      logic [31:0] lead;
-      logic        reach;
-      logic        gain_ok;
-      logic        pair_new;
-      logic [12:0] sum_new;
-      logic [2:0]  prompts;
-      logic [2:0]  scan_at;
-      logic        tag_new;
+      logic reach;
+      logic gain_ok;
 
       // The newest member is the newest prompt copy once one has joined
-      lead     = copy[g][63:32] - reach_from;
-      reach    = !lead[31];
-      gain_ok  = (later[g] != 3'd0) ? next_after_newest : reach;
-      pair_new = reach && ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy[g][MODULE_MSB:MODULE_LSB], ring_min);
-      sum_new  = energy_sum(prompt, copy[g]);
-      prompts  = prior[g] + later[g];
-      scan_at  = prompts - 3'd1;
-      tag_new  = scan_dist[scan_at] >= later[g];
-
-      gains[g]  = is_open[g] && prompt_step && gain_ok;
-      closes[g] = is_open[g] && (prompt_step || copy_step || copy_waits) && next_valid && !gain_ok;
-      fills[g]  = gains[g] && (4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2));
-      ends[g]   = closes[g] || fills[g] || (is_open[g] && close_all);
-
-      later_next[g]       = later[g];
-      pairs_next[g]       = pairs[g];
-      best_valid_next[g]  = best_valid[g];
-      best_sum_next[g]    = best_sum[g];
-      best_index_next[g]  = best_index[g];
-      rival_valid_next[g] = rival_valid[g];
-      rival_sum_next[g]   = rival_sum[g];
-      rival_tag_next[g]   = rival_tag[g];
-
-      if (gains[g]) begin
-        later_next[g]           = later[g] + 3'd1;
-        pairs_next[g][later[g]] = pair_new;
-        if (pair_new && (!best_valid[g] || (sum_new > best_sum[g]))) begin
-          best_valid_next[g] = 1'b1;
-          best_sum_next[g]   = sum_new;
-          best_index_next[g] = later[g];
-        end
-
-        // Pairs of the new copy with the group's prompt copies. A pair whose
-        // first member stands before the delayed copy wins an equal sum.
-        if ((prompts != 3'd0) && scan_valid[scan_at]
-            && (!rival_valid[g] || (scan_sum[scan_at] > rival_sum[g])
-                || ((scan_sum[scan_at] == rival_sum[g]) && tag_new && !rival_tag[g]))) begin
-          rival_valid_next[g] = 1'b1;
-          rival_sum_next[g]   = scan_sum[scan_at];
-          rival_tag_next[g]   = tag_new;
-        end
-      end
-
+      reach       = within32(next_ts, copy[g][63:32], window_width);
+      gain_ok     = (later[g] != 3'd0) ? next_after_newest : reach;
+      pair_new[g] = reach && ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy[g][MODULE_MSB:MODULE_LSB], ring_min);
+      gains[g]    = is_open[g] && prompt_step && gain_ok;
+      closes[g]   = is_open[g] && (prompt_step || copy_step || copy_waits) && next_valid && !gain_ok;
+      fills[g]    = gains[g] && (4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2));
+      ends[g]     = closes[g] || fills[g] || (is_open[g] && close_all);
     end
   end
 
@@ -637,77 +487,216 @@ module csu_delayed_groups
 
   // A copy placed before the step's prompt copy gains it at once, since it
   // needed a group only because that copy lies within the window
-  logic           fresh_gains;
-  logic           fresh_pair;
-  logic [12:0]    fresh_sum;
-  logic           fresh_fill;
-  logic           fresh_rival_valid;
-  logic [12:0]    fresh_rival_sum;
-  logic [2:0]     fresh_at;
+  logic fresh_gains;
+  logic fresh_fill;
+  logic fresh_pair;
 
   assign fresh_gains = copy_place && copy_first && prompt_step;
-  assign fresh_pair  = ring_ok(prompt[MODULE_MSB:MODULE_LSB], arrival[MODULE_MSB:MODULE_LSB], ring_min);
-  assign fresh_sum   = energy_sum(prompt, arrival);
   assign fresh_fill  = fresh_gains && (copy_prior == 3'(DEPTH - 2));
-  assign fresh_at    = copy_prior - 3'd1;
+  assign fresh_pair  = ring_ok(prompt[MODULE_MSB:MODULE_LSB], arrival[MODULE_MSB:MODULE_LSB], ring_min);
+
+  // ==========================================================================
+  // Closed groups: record choice, in entry order
+  // ==========================================================================
+
+  // The judged group's newest member stands in the history at judge_lag, and
+  // entry t of the window lies t prompt copies before it. The copy comes
+  // after the entries t < later and before the rest of the group.
+  logic            judge_go;
+  logic [AT-1:0]   judge_lag;
+  logic [2:0]      judge_after_count;
+  logic [2:0]      judge_count;
+  logic [ROW-1:0]  judge_pairs;
+  logic [ROW-1:0]  judge_after;
+  logic [ROW-1:0]  judge_before;
+  logic [11:0]     member_energy [ROW];
+  logic [SPAN-1:0] member_links  [ROW];
+
+  assign judge_go          = state[judge] == CLOSED;
+  assign judge_after_count = later[judge];
+  assign judge_count       = prior[judge] + later[judge];
+  assign judge_lag         = AT'(taken - start[judge] - 4'(judge_count));
 
   always_comb begin
-    fresh_rival_valid = entry_valid;
-    fresh_rival_sum   = entry_sum;
-    if ((copy_prior != 3'd0) && scan_valid[fresh_at]
-        && (!entry_valid || (scan_sum[fresh_at] > entry_sum))) begin
-      fresh_rival_valid = 1'b1;
-      fresh_rival_sum   = scan_sum[fresh_at];
+    logic [11+SPAN:0] window [HISTORY];
+    logic [11+SPAN:0] moved  [HISTORY];
+
+    for (int h = 0; h < HISTORY; h++) begin
+      window[h] = {links[h], history[h][ENERGY_MSB:ENERGY_LSB]};
     end
+    for (int bit_at = AT - 1; bit_at >= 0; bit_at--) begin
+      for (int h = 0; h < HISTORY; h++) begin
+        moved[h] = (judge_lag[bit_at] && (h + (1 << bit_at) < HISTORY)) ? window[h + (1 << bit_at)] : window[h];
+      end
+      window = moved;
+    end
+    for (int t = 0; t < ROW; t++) begin
+      member_energy[t] = window[t][11:0];
+      member_links[t]  = window[t][11+SPAN:12];
+      judge_after[t]   = 3'(t) < judge_after_count;
+      judge_before[t]  = !judge_after[t] && (3'(t) < judge_count);
+      judge_pairs[t]   = pairs[judge][t] && (3'(t) < judge_count);
+    end
+  end
+
+  // Best pair of the copy with a later member, the earlier on equal energy
+  logic           judge_best_valid;
+  logic [2:0]     judge_best;
+  logic [11:0]    judge_best_energy;
+
+  always_comb begin
+    logic        valid_t  [8];
+    logic [11:0] energy_t [8];
+    logic [2:0]  index_t  [8];
+
+    for (int t = 0; t < ROW; t++) begin
+      valid_t[t]  = judge_pairs[t] && judge_after[t];
+      energy_t[t] = member_energy[t];
+      index_t[t]  = 3'(t);
+    end
+    valid_t[ROW]  = 1'b0;
+    energy_t[ROW] = '0;
+    index_t[ROW]  = '0;
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int t = 0; t + span < 8; t = t + 2 * span) begin
+        if (!valid_t[t] || (valid_t[t+span] && (energy_t[t+span] >= energy_t[t]))) begin
+          valid_t[t]  = valid_t[t+span];
+          energy_t[t] = energy_t[t+span];
+          index_t[t]  = index_t[t+span];
+        end
+      end
+    end
+    judge_best_valid  = valid_t[0];
+    judge_best_energy = energy_t[0];
+    judge_best        = index_t[0];
+  end
+
+  // Policy 1 and a group of two take the copy's pairs as they stand
+  logic           judge_direct;
+  logic [ROW-1:0] judge_chosen;
+
+  assign judge_direct = (policy == 2'd1) || ((judge_count == 3'd1) && (prior[judge] == 3'd0));
+  assign judge_chosen = judge_direct ? (judge_pairs & judge_after) : '0;
+
+  logic            assess_valid;
+  logic [3:0]      assess_place;
+  logic            assess_direct;
+  logic [ROW-1:0]  assess_chosen;
+  logic [ROW-1:0]  assess_before;
+  logic [2:0]      assess_after_count;
+  logic [2:0]      assess_count;
+  logic            assess_best_valid;
+  logic [2:0]      assess_best;
+  logic [11:0]     assess_best_energy;
+  logic [11:0]     assess_copy_energy;
+  logic [11:0]     assess_energy [ROW];
+  logic [SPAN-1:0] assess_links  [ROW];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assess_valid <= 1'b0;
+    end else begin
+      assess_valid <= judge_go;
+    end
+  end
+
+  logic assess_clk;
+
+  csu_clock_gate u_assess_gate (
+    .clk       (clk),
+    .enable    (judge_go),
+    .scan_en   (scan_en),
+    .gated_clk (assess_clk)
+  );
+
+  always_ff @(posedge assess_clk) begin
+    assess_place       <= judge;
+    assess_direct      <= judge_direct;
+    assess_chosen      <= judge_chosen;
+    assess_before      <= judge_pairs & judge_before;
+    assess_after_count <= judge_after_count;
+    assess_count       <= judge_count;
+    assess_best_valid  <= judge_best_valid;
+    assess_best        <= judge_best;
+    assess_best_energy <= judge_best_energy;
+    assess_copy_energy <= copy[judge][ENERGY_MSB:ENERGY_LSB];
+    assess_energy      <= member_energy;
+    assess_links       <= member_links;
+  end
+
+  // The copy's best pair wins unless another pair has a larger sum, or an
+  // equal one with its first member before the copy. Each pair of prompt
+  // members is compared with the best sum less its later member's energy.
+  logic           beaten;
+  logic [ROW-1:0] chosen_next;
+
+  always_comb begin
+    logic [12:0] bound;
+
+    bound  = 13'(assess_copy_energy) + 13'(assess_best_energy);
+    beaten = 1'b0;
+    for (int t = 0; t < ROW; t++) begin
+      if (assess_before[t] && (assess_energy[t] >= assess_best_energy)) beaten = 1'b1;
+    end
+    for (int later_at = 0; later_at < ROW - 1; later_at++) begin
+      logic [13:0] limit;
+      limit = 14'(bound) - 14'(assess_energy[later_at]);
+      for (int gap = 0; later_at + gap + 1 < ROW; gap++) begin
+        logic [13:0] diff;
+        logic        ahead;
+        ahead = 3'(later_at + gap + 1) >= assess_after_count;
+        diff  = 14'(assess_energy[later_at + gap + 1]) + ~limit + 14'(ahead);
+        if ((3'(later_at + gap + 1) < assess_count) && assess_links[later_at][gap] && !diff[13]) beaten = 1'b1;
+      end
+    end
+
+    if (assess_direct) begin
+      chosen_next = assess_chosen;
+    end else if ((policy == 2'd2) && (assess_count > 3'd1) && assess_best_valid && !beaten) begin
+      chosen_next = ROW'(1) << assess_best;
+    end else begin
+      chosen_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assess_valid) chosen[assess_place] <= chosen_next;
   end
 
   // ==========================================================================
   // Record forming, oldest group first
   // ==========================================================================
 
-  // Groups close in the order in which they took their places, so the
-  // oldest place sends first. Its records are the pairs that the policy keeps
-  // whose first member is the delayed copy.
   logic [3:0]     size;
-  logic           wins;
-  logic [ROW-1:0] chosen;
   logic [ROW-1:0] sent;
   logic [ROW-1:0] left;
   logic [2:0]     send_bit;
-  logic [2:0]     history_at;
-  logic [63:0]    partner;
-  logic           closed_oldest;
+  logic [AT-1:0]  history_at;
+  logic [51:0]    partner;
+  logic           ready_oldest;
+  logic           bypass;
   logic           sending;
   logic           record_move;
   logic           release_oldest;
 
-  assign size = 4'(prior[oldest]) + 4'(later[oldest]) + 4'd1;
-  assign wins = best_valid[oldest]
-             && (!rival_valid[oldest] || (best_sum[oldest] > rival_sum[oldest])
-                 || ((best_sum[oldest] == rival_sum[oldest]) && !rival_tag[oldest]));
+  // A group judged while it is the oldest leaves at once when it has no record
+  assign bypass = assess_valid && (assess_place == oldest) && (chosen_next == '0);
+  assign size   = 4'(prior[oldest]) + 4'(later[oldest]) + 4'd1;
 
   always_comb begin
-    if ((policy == 2'd1) || ((size == 4'd2) && (prior[oldest] == 3'd0))) begin
-      chosen = pairs[oldest];
-    end else if ((policy == 2'd2) && (size > 4'd2) && wins) begin
-      chosen = ROW'(1) << best_index[oldest];
-    end else begin
-      chosen = '0;
-    end
-    left = chosen & ~sent;
-
+    left = chosen[oldest] & ~sent;
     send_bit = '0;
-    for (int t = ROW - 1; t >= 0; t--) begin
+    for (int t = 0; t < ROW; t++) begin
       if (left[t]) send_bit = 3'(t);
     end
-    history_at = 3'(taken - first[oldest] - 6'(send_bit) - 6'd1);
+    history_at = AT'(taken - start[oldest] - 4'(prior[oldest]) - 4'(later[oldest]) + 4'(send_bit));
     partner    = history[history_at];
   end
 
-  assign closed_oldest  = (used != 4'd0) && (state[oldest] == CLOSED);
-  assign sending        = closed_oldest && (left != '0);
-  assign record_move    = sending && (!rec_valid || rec_ready);
-  assign release_oldest = closed_oldest && ((left == '0) || (record_move && ((left & (left - ROW'(1))) == '0)));
+  assign ready_oldest   = (used != 4'd0) && (state[oldest] == READY);
+  assign sending        = ready_oldest && (left != '0);
+  assign record_move    = sending && rec_ready;
+  assign release_oldest = bypass || (ready_oldest && ((left == '0) || (record_move && ((left & (left - ROW'(1))) == '0))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -719,33 +708,13 @@ module csu_delayed_groups
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_valid <= 1'b0;
-    end else if (record_move) begin
-      rec_valid <= 1'b1;
-    end else if (rec_ready) begin
-      rec_valid <= 1'b0;
-    end
-  end
-
-  logic record_clk;
-
-  csu_clock_gate u_record_gate (
-    .clk       (clk),
-    .enable    (record_move),
-    .scan_en   (scan_en),
-    .gated_clk (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
-    begin
-      rec_data <= {copy[oldest],
-                   4'd0, 1'b0, size, 5'd0, size > 4'd2, 1'b1,
-                   16'(partner[63:32] - copy[oldest][63:32]),
-                   partner[31:0]};
-    end
-  end
+  // The record stands on the port until it is taken, as the oldest place and
+  // its sent bits change only then
+  assign rec_valid = sending;
+  assign rec_data  = {copy[oldest],
+                      4'd0, 1'b0, size, 5'd0, size > 4'd2, 1'b1,
+                      16'(partner[47:32] - copy[oldest][47:32]),
+                      partner[31:0]};
 
   // ==========================================================================
   // Registers
@@ -786,8 +755,8 @@ module csu_delayed_groups
       tick_closed    <= 1'b0;
       taken          <= '0;
       run_size       <= '0;
-      run_best_valid <= 1'b0;
       oldest         <= '0;
+      judge          <= '0;
       newest         <= '0;
       used           <= '0;
       for (int g = 0; g < PLACES; g++) state[g] <= 2'd0;
@@ -829,8 +798,7 @@ module csu_delayed_groups
 
       // Prompt copies and their group
       run_size       <= run_size_next;
-      run_best_valid <= run_best_valid_next;
-      if (prompt_step) taken <= taken + 6'd1;
+      if (prompt_step) taken <= taken + 4'd1;
 
       // Places
       for (int g = 0; g < PLACES; g++) begin
@@ -838,6 +806,8 @@ module csu_delayed_groups
           state[g] <= CLOSED;
         end else if (release_oldest && (4'(g) == oldest)) begin
           state[g] <= 2'd0;
+        end else if (assess_valid && (4'(g) == assess_place)) begin
+          state[g] <= READY;
         end
       end
       if (copy_place) begin
@@ -845,10 +815,10 @@ module csu_delayed_groups
         newest        <= place_step(newest);
       end
       if (release_oldest) oldest <= place_step(oldest);
+      if (judge_go) judge <= place_step(judge);
       used <= used + 4'(copy_place) - 4'(release_oldest);
     end
   end
-
   // Copies stay in their slots, and a short list keeps their order
   logic [1:0] a_slot;
   logic [1:0] b_slot;
@@ -914,32 +884,15 @@ module csu_delayed_groups
       copy_before[e] <= place_v[e];
     end
 
-    if (prompt_step && prompt_joins) begin
-      run_best_sum <= run_best_sum_next;
-    end
-
     for (int g = 0; g < PLACES; g++) begin
       if (gains[g]) begin
-        later[g]       <= later_next[g];
-        pairs[g]       <= pairs_next[g];
-        best_valid[g]  <= best_valid_next[g];
-        best_sum[g]    <= best_sum_next[g];
-        best_index[g]  <= best_index_next[g];
-        rival_valid[g] <= rival_valid_next[g];
-        rival_sum[g]   <= rival_sum_next[g];
-        rival_tag[g]   <= rival_tag_next[g];
+        later[g] <= later[g] + 3'd1;
+        pairs[g] <= {pairs[g][ROW-2:0], pair_new[g]};
       end
     end
-
     if (copy_place) begin
-      later[newest]       <= 3'(fresh_gains);
-      pairs[newest]       <= ROW'(fresh_gains && fresh_pair);
-      best_valid[newest]  <= fresh_gains && fresh_pair;
-      best_sum[newest]    <= fresh_sum;
-      best_index[newest]  <= '0;
-      rival_valid[newest] <= fresh_gains ? fresh_rival_valid : entry_valid;
-      rival_sum[newest]   <= fresh_gains ? fresh_rival_sum : entry_sum;
-      rival_tag[newest]   <= 1'b1;
+      later[newest] <= 3'(fresh_gains);
+      pairs[newest] <= fresh_gains ? {entry_pairs[ROW-2:0], fresh_pair} : entry_pairs;
     end
   end
 
@@ -956,8 +909,13 @@ module csu_delayed_groups
   );
 
   always_ff @(posedge history_clk) begin
-    history[0] <= prompt;
-    for (int t = 1; t < HISTORY; t++) history[t] <= history[t-1];
+    history[0]  <= prompt[51:0];
+    links[0]    <= prompt_links;
+    newest_high <= prompt[63:52];
+    for (int t = 1; t < HISTORY; t++) begin
+      history[t] <= history[t-1];
+      links[t]   <= links[t-1];
+    end
   end
 
   for (genvar k = 0; k < QUEUE; k++) begin : g_prompt
@@ -1000,6 +958,7 @@ module csu_delayed_groups
     end
   end
 
+
   for (genvar g = 0; g < PLACES; g++) begin : g_place
     logic place_clk;
 
@@ -1013,7 +972,7 @@ module csu_delayed_groups
     always_ff @(posedge place_clk) begin
       copy[g]  <= arrival;
       prior[g] <= copy_prior;
-      first[g] <= taken + 6'(copy_late);
+      start[g] <= taken + 4'(copy_late) - 4'(copy_prior);
     end
   end
 
@@ -1021,14 +980,25 @@ module csu_delayed_groups
   // Counts and status
   // ==========================================================================
 
-  always_comb begin
-    overflow_count = 4'(copy_step && copy_full) + 4'(fresh_fill) + 4'(side_full);
-    for (int g = 0; g < PLACES; g++) overflow_count = overflow_count + 4'(fills[g]);
+  // The counts leave through registers, a cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+      drop_count     <= '0;
+    end else begin
+      logic [3:0] overflows;
+      overflows = 4'(copy_step && copy_full) + 4'(fresh_fill) + 4'(side_full);
+      for (int g = 0; g < PLACES; g++) overflows = overflows + 4'(fills[g]);
+      overflow_count <= overflows;
+      drop_count     <= 2'(take_a && a_drop) + 2'(take_b && b_drop) + 2'(copy_drop);
+    end
   end
 
-  assign drop_count = 2'(take_a && a_drop) + 2'(take_b && b_drop) + 2'(copy_drop);
-  assign closed     = close_all;
   assign quiet      = (prompt_count == 4'd0) && (copy_count == 3'd0) && (used == 4'd0) && !rec_valid;
-  assign behind     = (prompt_count + 4'(copy_count)) >= 4'(QUEUE / 2);
+  // Offered lanes count as items not yet entered, so the prompt window waits
+  // before the prompt-copy FIFO fills behind a run of released copies
+  assign behind     = (prompt_count + 4'(copy_count) + 4'(lane_valid[0]) + 4'(lane_valid[1])) >= 4'd4;
+
+  assign closed = close_all;
 
 endmodule
