@@ -36,8 +36,8 @@ if {$design eq "csu_top"} {
     {"Merge nodes (u_merge_a, u_merge_b, u_merge_root, g_strip stages, u_window_stage)"
       0 {^(u_merge_(a|b|root)|g_strip\[\d+\]\.u_stage|u_window_stage)\.}}
     {"Prompt window (u_prompt_window)"                         2 {^u_prompt_window\.}}
-    {"Delayed window (u_delayed_window)"                       3 {^u_delayed_window\.}}
-    {"Resolvers (u_prompt_resolve, u_delayed_resolve)"         8 {^u_(prompt|delayed)_resolve\.}}
+    {"Delayed window (u_delayed_groups)"                       3 {^u_delayed_groups\.}}
+    {"Prompt resolver (u_prompt_resolve)"                      8 {^u_prompt_resolve\.}}
     {"Delay buffer and its macros (u_delay_buffer)"            7 {^u_delay_buffer\.}}
     {"Copy FIFO and delay merge (u_copy_fifo, u_delay_merge)" 12 {^u_(copy_fifo|delay_merge)\.}}
     {"Record output (u_record_out)"                            4 {^u_record_out\.}}

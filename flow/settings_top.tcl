@@ -29,11 +29,11 @@ set strip_units {
   merge_a         u_merge_a
   strip_0         {g_strip[0]}
   root            u_merge_root
-  window_stage    u_window_stage
   delay_buffer    u_delay_buffer
   copy_fifo       u_copy_fifo
   delay_merge     u_delay_merge
   delayed_groups  u_delayed_groups
+  window_stage    u_window_stage
   prompt_window   u_prompt_window
   prompt_resolve  u_prompt_resolve
   record_out      u_record_out
@@ -42,9 +42,14 @@ set strip_units {
 # Ranks of the strip from west to east. Units of one rank are fed side by
 # side or exchange data in both directions every cycle.
 set strip_ranks {
-  west merge_a strip_0 root window_stage {delay_buffer copy_fifo delay_merge}
-  delayed_groups {prompt_window prompt_resolve record_out}
+  west merge_a strip_0 root {delay_buffer copy_fifo delay_merge}
+  delayed_groups window_stage {prompt_window prompt_resolve record_out}
 }
+
+# Least padded area a band is sized for, in um2. Repair grows the cells of
+# a small unit that drives long wires, and the window stage's 251 cells
+# overflowed a band sized for their padded area alone.
+set strip_min_band 20000.0
 
 # Units east of the window stage share one fence over their bands. The
 # placer holds each fence on its own and weighs no net that leaves it, so

@@ -300,6 +300,12 @@ foreach unit [dict keys $members] {
 }
 set order [dict keys $strip_units]
 
+# Bands are sized from the padded area, but never below the floor
+set sized [dict create]
+foreach unit $order {
+  dict set sized $unit [expr {max([dict get $need $unit], $strip_min_band)}]
+}
+
 # Stream pins of a partition, as the mean x of its str_* pins
 set part_master_db [[ord::get_db] findMaster $part_master]
 set pin_sum 0.0
@@ -352,10 +358,10 @@ for {set round 0} {$round <= 6} {incr round} {
 
   set band_need 0.0
   foreach unit $order {
-    set band_need [expr {$band_need + [dict get $need $unit]}]
+    set band_need [expr {$band_need + [dict get $sized $unit]}]
   }
   set density [expr {$band_need / [strip_room $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $sweep_step]}]
-  set bands [strip_sweep $order $need $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $density $sweep_step]
+  set bands [strip_sweep $order $sized $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $density $sweep_step]
 
   if {$round == 6} {
     break
@@ -447,6 +453,7 @@ foreach inst $macros {
   lappend shared_boxes {*}[dict get $regions [$inst getName]_read]
 }
 set shared_region [strip_region $strip_shared_name $shared_boxes]
+
 foreach unit [dict keys $regions] {
   set boxes [dict get $regions $unit]
   set insts [dict get $members $unit]
