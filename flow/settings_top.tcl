@@ -51,9 +51,10 @@ set strip_ranks {
 # overflowed a band sized for their padded area alone.
 set strip_min_band 20000.0
 
-# Units east of the window stage share one fence over their bands. The
-# placer holds each fence on its own and weighs no net that leaves it, so
-# one fence a unit there more than doubled the wire at placement.
+# The units from the delay buffer to the record output, all but the window
+# stage, share one fence over their bands. The placer holds each fence on
+# its own and weighs no net that leaves it, so one fence a unit there more
+# than doubled the wire at placement.
 set strip_shared_name main
 set strip_shared {
   delay_buffer copy_fifo delay_merge delayed_groups
@@ -70,15 +71,15 @@ set strip_north_height 90.0
 # unit's centre to the next unit's centre, and the margin of the placed
 # top over them, as a share and in um
 set strip_lengths {
-  u_part0         merge_a         319
-  u_part1         merge_a         1314
-  u_part2         merge_b         386
-  u_part3         merge_b         740
-  root            window_stage    191
-  window_stage    prompt_window   2413
-  window_stage    delayed_groups  1617
-  prompt_resolve  record_out      280
-  delayed_groups  record_out      1025
+  u_part0         merge_a         394
+  u_part1         merge_a         1389
+  u_part2         merge_b         327
+  u_part3         merge_b         798
+  root            window_stage    2501
+  window_stage    prompt_window   191
+  window_stage    delayed_groups  653
+  prompt_resolve  record_out      227
+  delayed_groups  record_out      1281
 }
 set strip_length_margin {0.25 50.0}
 
