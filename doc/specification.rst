@@ -427,11 +427,16 @@ Top strip
 
 The strip holds the top's own logic in the order of its data. The four
 streams leave the partitions' south edges, meet in two 4:1 nodes under their
-pairs, join at the root and pass the window stage. The delayed path, which
-holds the delay-buffer macros and the longer chain of units, follows, then
-the prompt path, and the records leave at the east edge. The floorplan
-script (``flow/strip_plan.tcl``) derives the plan from the scan netlist at
-the floorplan stage.
+pairs and join at the root. The delayed path, which holds the delay-buffer
+macros and the longer chain of units, follows, then the window stage and the
+prompt path, and the records leave at the east edge. The root's stream
+crosses the delayed path to the window stage through the stage's registered
+ready, and the window stage's copies go back west to the delay buffer and
+the prompt-copy FIFO. Release 1.2 put the window stage beside the root, and
+the prompt window's pair tests then followed 2.6 mm of wire; in release 2.0
+the prompt window takes its singles from the window stage beside it (R18).
+The floorplan script (``flow/strip_plan.tcl``) derives the plan from the scan
+netlist at the floorplan stage.
 
 * Each unit's cells are found by their hierarchical names. Synthesis keeps
   the names of registers and of the cells that the source names and numbers
@@ -441,7 +446,9 @@ the floorplan stage.
   unit it serves most where that unit has a fence of its own, and is left to
   the placer otherwise.
 * The units take bands over the strip's whole height, west to east, each as
-  wide as its padded area needs at one density common to all bands. The
+  wide as its padded area needs at one density common to all bands, and
+  never narrower than 20,000 um2 of padded area needs, since repair grows a
+  small unit that drives long wires (R18). The
   padded area counts one site on each side of flip-flops and of cells with
   five or more signal pins, the placement padding.
 * Node b stands in a north lane 90 um tall along the partitions' south edge,
@@ -457,7 +464,8 @@ the floorplan stage.
   edge.
 * The channel between the strip and the partitions holds no cells.
 
-The plan of the release build is listed below (floorplan of R15). Cells and
+The plan of release 1.2's build is listed below (floorplan of R15). The plan
+of release 2.0 is given in run record R18, which is not yet a release. Cells and
 area are those of the scan netlist, the padded area adds the padding, and
 the density is the padded area over the band's free room. 10,426 gates
 (94,238 um2) are left to the placer.
@@ -507,7 +515,9 @@ repair and the clock tree may place buffers anywhere.
 
 The order is given by ranks from west to east. Units of one rank are fed
 side by side or exchange data in both directions every cycle, and every unit
-of a rank must lie west of every unit of the next rank.
+of a rank must lie west of every unit of the next rank. The ranks of release
+2.0 are listed below. Release 1.2 had the window stage at rank 5, before the
+delayed path, and the delayed window and its resolver at rank 6.
 
 ====  ===============================================================
 Rank  Units
@@ -516,14 +526,14 @@ Rank  Units
 2     merge_a
 3     strip_0
 4     root
-5     window_stage
-6     delay_buffer, copy_fifo, delay_merge
-7     delayed_window, delayed_resolve
+5     delay_buffer, copy_fifo, delay_merge
+6     delayed_groups
+7     window_stage
 8     prompt_window, prompt_resolve, record_out
 ====  ===============================================================
 
 The north lane runs from the root through strip_1 to merge_b. The stream
-lengths that the plan gives are measured from a partition's stream pins, or
+lengths that release 1.2's plan gives are listed below. They are measured from a partition's stream pins, or
 a unit's centre, to the next unit's centre (R15). Node a stands at the west
 end of its pair, beside ``u_part0``'s pins: the root must lie west of the
 window stage and of the delayed path, and at one density for all bands the
@@ -1114,23 +1124,38 @@ own cells, so ``cells`` stands open in ``signoff/pending``. The strip's
 bands are then at 69.3% of their free room, and the top does not place at
 the fixed outline, which the architecture must meet before release.
 
+The second architecture (R18) drops every place's sums. A place keeps its
+copy, its counts and the valid bits of the copy's pairs, and the last
+twelve prompt copies stay in a history with the valid bits of their pairs
+with the six copies before them. One evaluator takes the oldest closed
+group's members from the history over two cycles, finds the copy's best
+pair and checks every other pair of the group against it, and a group
+without a record frees its place at once. The unit alone then takes 16,670
+cells and 2,405 registers, and the size check counts 49,193 of the top's
+own cells against 45,000, so ``cells`` stays open. The strip's bands are at
+70.3% of their free room, and the top places and meets the clock there
+within 5% of the period.
+
 Pipeline and timing
 -------------------
 
-The delayed window keeps the present cycle plan (section 2.3). In cycle 0
-each lane is compared with the entries and with every group's copy, and the
-groups' sizes, partner bits and best sums are registered. A group that
-closes hands its copy, partner bits and size to the resolver, which forms the
-copy's records from them and a snapshot of the entries, one a cycle.
+A step enters one prompt copy and one delayed copy, in either order, or two
+delayed copies of which one can gain no member. In the step's cycle every
+open place tests the prompt copy against its newest member and its copy and
+records the pair bit, and an entering copy is tested against the group of
+prompt copies before it. The evaluator then reads a closed group's members
+from the history in one cycle, chooses its records in the next, and the
+record forming sends one record a cycle from the oldest place.
 
 The worst setup paths of release 1.2 ran from the delayed merge's lane data
 through the close decision to the clock-gate enables of the delayed
 resolver's banks, about 6.1 ns of logic and wire over some 1.3 mm of strip.
-In release 2.0 every bank enable is taken from a register beside its clock
-gate, and the close decision that loads it is registered in cycle 0, so no
-lane data reaches a gate enable in the same cycle. Each new path must meet
-the core clock at placement, at the slow corner with scan, clock gates, OCV
-and uncertainty, within 5% of the period before routing starts.
+In release 2.0 the prompt-copy FIFO's heads are registers, so the merge
+compares timestamps from registers, and the delayed window's gate enables
+follow its step decisions. At placement of the top of R18 every clock-gate
+enable meets the clock with 1.09 ns or more, at the slow corner with scan,
+clock gates, OCV and uncertainty, and the worst path of the top misses by
+0.16 ns, within 5% of the period.
 
 Statistics run
 --------------
