@@ -71,15 +71,15 @@ set strip_north_height 90.0
 # unit's centre to the next unit's centre, and the margin of the placed
 # top over them, as a share and in um
 set strip_lengths {
-  u_part0         merge_a         394
-  u_part1         merge_a         1389
+  u_part0         merge_a         378
+  u_part1         merge_a         1374
   u_part2         merge_b         327
   u_part3         merge_b         798
-  root            window_stage    2501
+  root            window_stage    2490
   window_stage    prompt_window   191
-  window_stage    delayed_groups  653
+  window_stage    delayed_groups  594
   prompt_resolve  record_out      227
-  delayed_groups  record_out      1281
+  delayed_groups  record_out      1258
 }
 set strip_length_margin {0.25 50.0}
 

@@ -341,6 +341,11 @@ set lane_y1 [expr {$strip_top - $strip_north_height}]
 # Both move the bands, so a few rounds settle them.
 set density 0.55
 set macro_x [expr {$strip_x0 + 1000}]
+
+# The south pins' wires rise beside the macros. With the pin row under the
+# east macro they all turned round its north-east corner, and global routes
+# overflowed there, so the macros end west of the row.
+set south_pins_x [expr {[[[$block findBTerm "scan_in\[0\]"] getBBox] xMin] / $dbu}]
 set root_x  [expr {$strip_x0 + 800}]
 for {set round 0} {$round <= 6} {incr round} {
   set north_boxes [dict create]
@@ -370,7 +375,8 @@ for {set round 0} {$round <= 6} {incr round} {
   set root_x [expr {($a + $b) / 2}]
   set a [lindex [dict get $bands copy_fifo] 0]
   set b [lindex [dict get $bands delay_merge] 1]
-  set macro_x [expr {min(($a + $b - $macro_block) / 2, $strip_x1 - $macro_block - $macro_halo)}]
+  set macro_x [expr {min(($a + $b - $macro_block) / 2, $strip_x1 - $macro_block - $macro_halo,
+    $south_pins_x - $corner_room - $macro_halo - $macro_block)}]
 }
 
 puts [format "Strip: bands at %.1f %% of their free room, with the padding" [expr {100 * $density}]]
