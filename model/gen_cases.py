@@ -960,6 +960,48 @@ def stage_limits():
     return config, [first, second, third]
 
 
+@case("copy_between_waiting", "Third copy of a tick placed between the two waiting before it")
+def copy_between_waiting():
+    config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
+    phase = []
+    for k, later in enumerate((102, 110, 150)):
+        base = 1000 * k
+
+        # The copies of modules 8 and 20 wait behind prompt copies 4 and 20 of
+        # their tick, placed after one and after two of them. Module 20 sends
+        # address 30 before address 10, so its second copy arrives last and
+        # goes between the two waiting copies.
+        phase += [Single(8, base, addr=8), Single(20, base, addr=30), Single(20, base, addr=10),
+                  Single(4, base + 100, addr=4), Single(20, base + 100, addr=20), Single(11, base + later)]
+    return config, [phase]
+
+
+@case("dropped_releaser", "Copy released by a single left out of the prompt-copy FIFO", copy_overflow=True)
+def dropped_releaser():
+    config = Config(window_width=10, delay_offset=8000, ring_min=4, policy=1)
+    tick = 12300
+
+    # Backlog as in copy_fifo_overflow, then copies 12291 to 12299, which open
+    # nine groups for prompt copy 12300, and copy 12300, which ranks after it
+    backlog = [Single(k % 32, 20 * k, energy=1000) for k in range(200)]
+    backlog += [Single(20 + k % 2, tick - 8009 + k, energy=1000) for k in range(9)]
+    backlog.append(Single(20, tick - 8000, addr=0x100, energy=1000))
+
+    # Single 12305 finds the FIFO full and is left out, yet it releases copy
+    # 12300. That copy then waits with prompt copy 12300 until single 12400
+    # completes the tick, and needs no group since 12400 lies beyond the
+    # window. Taking a group would drop it, as nine groups are open.
+    burst = [Single(8 * (k % 4), 12000 + 20 * k, energy=1000) for k in range(15)]
+    burst += [Single(0, tick, energy=1000), Single(24, tick + 5, energy=1000)]
+
+    # Module 24 has sent its last single, so the merge holds single 12400 for
+    # idle_cycles and the FIFO runs empty before it. Modules 0, 8 and 16 send
+    # again after it, so that none of them holds up the burst.
+    burst.append(Single(12, tick + 100, energy=1000))
+    burst += [Single(module, tick + 300 + module, energy=1000) for module in (0, 8, 16)]
+    return config, [backlog, burst]
+
+
 @case("wide_prefix_policy2", "Prefix copy 520 to 760 ticks before a delayed copy, policy 2")
 def wide_prefix_policy2():
     config = Config(window_width=300, delay_offset=2000, ring_min=4, policy=2)
@@ -1125,13 +1167,14 @@ def write_readme(rows):
         "same records and counters when the prompt window takes one single every two or three cycles, when "
         "the delayed window sees its items up to four cycles later, under either order of a copy's release "
         "and the next write into the delay buffer, and when a released copy counts toward the 256 entries "
-        "until the delayed window takes it. Apart from copy_fifo_overflow and the statistics cases, no case "
-        "lets the prompt-copy FIFO hold more than 8 entries on that schedule, which leaves room for short "
-        "holds of the delayed window. The statistics cases run at the full rate, where the delayed merge has "
+        "until the delayed window takes it. Apart from copy_fifo_overflow, dropped_releaser and the statistics "
+        "cases, no case lets the prompt-copy FIFO hold more than 8 entries on that schedule, which leaves room "
+        "for short holds of the delayed window. The statistics cases run at the full rate, where the delayed merge has "
         f"no spare rate, and may let the FIFO hold up to {FULL_RATE_COPY_ROOM}, two below the level at which "
         "the prompt window starts to wait for it. The copy_drops count of copy_fifo_overflow holds as long as "
         "the prompt window takes its 28 burst singles at one every three cycles or faster while the delayed "
-        "window works through the 200 copies that the first of them releases.", 74)
+        "window works through the 200 copies that the first of them releases. The same holds for the first 17 "
+        "singles of the second phase of dropped_releaser, of which only the last is left out.", 74)
     text.append("")
     text += textwrap.wrap(
         "The cases from burst_policy0 on cover the delayed grouping of release 2.0, with "
