@@ -51,13 +51,15 @@ set strip_ranks {
 # overflowed a band sized for their padded area alone.
 set strip_min_band 20000.0
 
-# The units from the delay buffer to the record output, all but the window
-# stage, share one fence over their bands. The placer holds each fence on
-# its own and weighs no net that leaves it, so one fence a unit there more
-# than doubled the wire at placement.
+# The delay path and the prompt path share one fence over their bands. The
+# placer holds each fence on its own and weighs no net that leaves it, so
+# one fence a unit there more than doubled the wire at placement, and the
+# shared fence stays open in global placement. The delayed window keeps a
+# fence of its own, held: in the shared fence the placer put it east of the
+# window stage and the prompt window west of it.
 set strip_shared_name main
 set strip_shared {
-  delay_buffer copy_fifo delay_merge delayed_groups
+  delay_buffer copy_fifo delay_merge
   prompt_window prompt_resolve record_out
 }
 
