@@ -53,4 +53,8 @@ R17     csu_top    function    0f8dc35     n/a       n/a       n/a        n/a   
 R17     csu_top    synthesis   2a5fe49     n/a       n/a       n/a        n/a       n/a          size 57,098 cells against 45,000
 R17     csu_top    placement   2a5fe49     -9.05     n/a       n/a        0.093     n/a          detailed placement failed at 88.1%
 R17     csu_part   function    367ff8a     n/a       n/a       n/a        n/a       n/a          main, tie_order catches mutant 16
+R18     csu_top    synthesis   c0e6a8e     n/a       n/a       n/a        n/a       n/a          size 49,193 cells against 45,000
+R18     csu_top    placement   c0e6a8e     -0.16     n/a       n/a        1 edge    n/a          bands at 70.3%, macros east
+R18     csu_top    route       347b791     -1.422    -230.30   +0.046     0         0            delayed window fenced, ECO stops
+R18     csu_top    function    fbd8739     n/a       n/a       n/a        n/a       n/a          bench pass, mutants 27 of 30, pass
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
