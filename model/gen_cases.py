@@ -1036,6 +1036,35 @@ def six_prefix_policy2():
     return config, [phase]
 
 
+@case("equal_sums_policy2", "Equal energy sums in delayed groups, ties by member order, policy 2")
+def equal_sums_policy2():
+    config = Config(window_width=10, delay_offset=1000, ring_min=4, policy=2)
+    phase = []
+    groups = (
+        # Two prompt copies before the copy pair at the copy's sum: the
+        # earlier pair wins, no delayed record
+        [(8, 996), (16, 998), (24, 1003)],
+        # One prompt copy before the copy pairs with it, not with the later
+        # copy (ring 2): its pair with the copy wins, no delayed record
+        [(8, 995), (10, 1004)],
+        # Two prompt copies after the copy: the copy's pair with the first wins
+        [(8, 1002), (16, 1004)],
+        # Three after, the last two at the copy's sum: the copy's first pair wins
+        [(8, 1003), (16, 1005), (24, 1007)],
+        # Two prompt copies before the copy pair at the copy's best sum, and
+        # neither pairs with the copy at that sum: the earlier pair wins
+        [(8, 996, 1500), (12, 998, 1500), (10, 1003, 2000)],
+        # Two after pair at the copy's best sum: the copy's pair wins
+        [(8, 1003, 2000), (20, 1005)],
+    )
+    for k, prompts in enumerate(groups):
+        base = 10_000 * k
+        phase.append(Single(0, base, energy=1000))
+        for module, tick, *energy in prompts:
+            phase.append(Single(module, base + tick, energy=energy[0] if energy else 1000))
+    return config, [phase]
+
+
 # ----------------------------------------------------------------------------
 # Statistics at the full rate
 # ----------------------------------------------------------------------------

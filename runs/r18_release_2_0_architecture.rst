@@ -217,6 +217,13 @@ against 0). The groups at fbd8739:
    PASS  mutants      2 of 2 items passed, 357 s
    figures: bench_singles_per_kcycle=1000
 
+The first reduction's own differential testbench showed that a tie rule of
+policy 2 changed from ``>`` to ``>=`` passed all twelve bench runs. The case
+``equal_sums_policy2`` (6 groups at equal sums) was then added for the unit
+kept. It fails each of four tie faults made by hand in the evaluator (the
+copy's best partner, the pairs before the copy, the prompt pairs ahead of
+the copy and those behind it) and passes the RTL, and all twelve runs pass.
+
 27 of the 30 mutants of the draw are caught or hang. The three survivors are
 release 1.2's: ``csu_window`` line 170, ``csu_resolve`` line 163 and
 ``csu_delay_buffer`` line 124 (R17, section 6), and top mutant 108 survives
@@ -234,10 +241,6 @@ in the control draw as before.
   sign-off were not run on release 2.0.
 - The strip measure reports the prompt window 305 um from the window stage
   against a limit of 289 um.
-- The first reduction's differential testbench showed that a tie rule of
-  policy 2 changed from ``>`` to ``>=`` in its unit passed all twelve bench
-  runs. No case with equal energy sums under policy 2 was written for the
-  unit kept, so such a fault there may pass the bench as well.
 - The delayed window's window test is exact for time differences below
   about 2^31 - 2^15 ticks; groups close at every restart, so no comparison
   spans one, which is reasoned, not proved.
