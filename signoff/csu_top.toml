@@ -155,20 +155,16 @@ committed = "views/csu_top_shift_fast.sdc"
 built     = "$build/handoff/sdc/csu_top_shift_fast.sdc"
 
 # ----------------------------------------------------------------------------
-# Goals against release 1.0.1 (run record R13)
+# Goals against release 1.2 (run record R15)
 # ----------------------------------------------------------------------------
 
-# Release 1.2 places the strip along its data to spend less wire and power
-# than release 1.0.1, at no loss of hold margin. The goal of +0.148 ns of
-# setup was missed in three attempts (run record R15) and is listed as
-# open in the README.
+# Release 2.0 changes the delayed window and keeps release 1.2's hold margin
+# and release 1.0.1's setup margin at the slow corner. Its power and wire
+# length grow with the delayed window and are reported against release 1.2
+# in its run record, unit by unit, in place of a goal.
 [[goal]]
-figure = "power_mw"
-max    = 180.95
-
-[[goal]]
-figure = "wire_length_um"
-max    = 4520669
+figure = "setup_slack_ns"
+min    = 0.148
 
 [[goal]]
 figure = "hold_slack_ns"
