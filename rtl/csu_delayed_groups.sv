@@ -79,10 +79,6 @@ module csu_delayed_groups
     return {single[MODULE_MSB:MODULE_LSB], single[31:20]};
   endfunction
 
-  function automatic logic [3:0] place_step(input logic [3:0] index);
-    return (index == 4'(PLACES - 1)) ? 4'd0 : index + 4'd1;
-  endfunction
-
   // ==========================================================================
   // State
   // ==========================================================================
@@ -125,15 +121,86 @@ module csu_delayed_groups
   logic [3:0]         start  [PLACES];
   logic [ROW-1:0]     pairs  [PLACES];
   logic [ROW-1:0]     chosen [PLACES];
-  logic [3:0]         oldest;
-  logic [3:0]         newest;
-  logic [3:0]         judge;
+  logic [AT-1:0]      lag    [PLACES];
   logic [3:0]         used;
 
+  // The oldest, newest and judged places, one-hot
+  logic [PLACES-1:0]  oldest_hot;
+  logic [PLACES-1:0]  newest_hot;
+  logic [PLACES-1:0]  judge_hot;
   logic [PLACES-1:0]  is_open;
+  logic [PLACES-1:0]  is_closed;
 
   always_comb begin
-    for (int g = 0; g < PLACES; g++) is_open[g] = state[g] == OPEN;
+    for (int g = 0; g < PLACES; g++) begin
+      is_open[g]   = state[g] == OPEN;
+      is_closed[g] = state[g] == CLOSED;
+    end
+  end
+
+  // Fields of the judged and the oldest place
+  logic [2:0]     judge_prior;
+  logic [2:0]     judge_later;
+  logic [AT-1:0]  judge_lag;
+  logic [AT-1:0]  lag_next [PLACES];
+  logic [ROW-1:0] judge_row;
+  logic [11:0]    judge_energy;
+  logic [1:0]     oldest_state;
+  logic [2:0]     oldest_prior;
+  logic [2:0]     oldest_later;
+  logic [AT-1:0]  oldest_lag;
+  logic [ROW-1:0] oldest_chosen;
+  logic [63:0]    oldest_copy;
+
+  always_comb begin
+    judge_prior   = '0;
+    judge_later   = '0;
+    judge_row     = '0;
+    judge_energy  = '0;
+    oldest_state  = '0;
+    oldest_prior  = '0;
+    oldest_later  = '0;
+    oldest_lag    = '0;
+    oldest_chosen = '0;
+    oldest_copy   = '0;
+    for (int g = 0; g < PLACES; g++) begin
+      judge_prior   = judge_prior   | (prior[g] & {3{judge_hot[g]}});
+      judge_later   = judge_later   | (later[g] & {3{judge_hot[g]}});
+      judge_row     = judge_row     | (pairs[g] & {ROW{judge_hot[g]}});
+      judge_energy  = judge_energy  | (copy[g][ENERGY_MSB:ENERGY_LSB] & {12{judge_hot[g]}});
+      oldest_state  = oldest_state  | (state[g] & {2{oldest_hot[g]}});
+      oldest_prior  = oldest_prior  | (prior[g] & {3{oldest_hot[g]}});
+      oldest_later  = oldest_later  | (later[g] & {3{oldest_hot[g]}});
+      oldest_lag    = oldest_lag    | (lag[g] & {AT{oldest_hot[g]}});
+      oldest_chosen = oldest_chosen | (chosen[g] & {ROW{oldest_hot[g]}});
+      oldest_copy   = oldest_copy   | (copy[g] & {64{oldest_hot[g]}});
+    end
+  end
+
+  // ==========================================================================
+  // Configuration copy
+  // ==========================================================================
+
+  // The window keeps its own copy of the configuration and of hold, a cycle
+  // late, because the core copy lies far across the strip. Hold also ends a
+  // cycle late, so the first step after a reload sees the new copy.
+  logic        holding;
+  logic [14:0] width;
+  logic [4:0]  cfg_ring_min;
+  logic [1:0]  cfg_policy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding      <= 1'b1;
+      width        <= '0;
+      cfg_ring_min <= '0;
+      cfg_policy   <= '0;
+    end else begin
+      holding      <= hold;
+      width        <= window_width;
+      cfg_ring_min <= ring_min;
+      cfg_policy   <= policy;
+    end
   end
 
   // ==========================================================================
@@ -148,7 +215,6 @@ module csu_delayed_groups
   assign lane[1]      = lane_data[127:64];
   assign lane_ts[0]   = lane[0][63:32];
   assign lane_ts[1]   = lane[1][63:32];
-  assign prompt_count = prompt_write - prompt_read;
 
   // Lane 0, then lane 1 against the tick as lane 0 leaves it. A cycle takes
   // one prompt copy at most, as a step enters no more.
@@ -185,7 +251,7 @@ module csu_delayed_groups
                  && (tick_copies != 2'(STAGE_DELAYED));
     a_drop     = !a_prompt && a_same && !a_place;
     a_keep     = !a_prompt && !a_drop;
-    take_a     = lane_valid[0] && !hold
+    take_a     = lane_valid[0] && !holding
                  && (a_drop || (a_prompt ? (prompt_room != 4'd0) : (copy_room != 3'd0)));
 
     mid_tick_ts      = a_new_tick ? lane_ts[0] : tick_ts;
@@ -237,7 +303,6 @@ module csu_delayed_groups
   // ==========================================================================
 
   logic [63:0] prompt;
-  logic [63:0] second_prompt;
   logic [3:0]  copy_rel [2];
   logic        copy_lead;
   logic        copy_next;
@@ -257,7 +322,6 @@ module csu_delayed_groups
   assign prompt        = prompt_data[0];
   assign copy_data[0]  = copy_slot[copy_order[0]];
   assign copy_data[1]  = copy_slot[copy_order[1]];
-  assign second_prompt = prompt_data[1];
   assign copy_rel[0]   = copy_before[0] - prompt_read;
   assign copy_rel[1]   = copy_before[1] - prompt_read;
 
@@ -277,12 +341,20 @@ module csu_delayed_groups
 
   // The history keeps every member that a closed group still reads. A judged
   // group reads only its later members, an unjudged one all of them.
-  assign room_history = !(state[oldest][1] && (4'(taken - start[oldest] - 4'(prior[oldest])) >= 4'(HISTORY)))
-                     && !((state[judge] == CLOSED) && (4'(taken - start[judge]) >= 4'(HISTORY)));
+  always_comb begin
+    logic [PLACES-1:0] open_full;
+    logic [PLACES-1:0] closed_full;
 
-  // Next prompt copies after the first and after the second prompt copy
-  logic        rest_valid;
-  logic [31:0] rest_ts;
+    for (int g = 0; g < PLACES; g++) begin
+      open_full[g]   = state[g][1] && (4'(taken - start[g] - 4'(prior[g])) >= 4'(HISTORY));
+      closed_full[g] = (state[g] == CLOSED) && (4'(taken - start[g]) >= 4'(HISTORY));
+    end
+    room_history = ((open_full & oldest_hot) == '0) && ((closed_full & judge_hot) == '0);
+  end
+
+  // Next prompt copies after the first and after the second prompt copy.
+  // They are registered from the queue's next state, since every place
+  // compares with them.
   logic        after_first_valid;
   logic [31:0] after_first_ts;
   logic        after_second_valid;
@@ -291,47 +363,70 @@ module csu_delayed_groups
   // The next prompt copy beyond the queue, from the lanes left untaken and
   // the head of the prompt-copy FIFO a cycle earlier. A newer one is at
   // worst not yet seen.
+  logic        rest_valid;
+  logic [31:0] rest_ts;
+  logic        prompt_write_now;
+  logic [2:0]  prompt_spot;
+  logic [3:0]  count_next;
+
+  assign prompt_write_now = (take_a && a_prompt) || (take_b && b_prompt);
+  assign prompt_spot      = 3'(prompt_count - 4'(prompt_step));
+  logic [31:0] head_next [2];
+
+  always_comb begin
+    rest_valid = (lane_valid[0] && !lane_delayed[0] && !take_a)
+              || (lane_valid[1] && !lane_delayed[1] && !take_b) || fifo_valid;
+    rest_ts    = (lane_valid[0] && !lane_delayed[0] && !take_a) ? lane_ts[0]
+               : (lane_valid[1] && !lane_delayed[1] && !take_b) ? lane_ts[1] : fifo_ts;
+    count_next = prompt_count - 4'(prompt_step) + 4'(prompt_write_now);
+    for (int k = 0; k < 2; k++) begin
+      if (prompt_write_now && (prompt_spot == 3'(k))) begin
+        head_next[k] = (take_a && a_prompt) ? lane_ts[0] : lane_ts[1];
+      end else if (prompt_step) begin
+        head_next[k] = prompt_data[k+1][63:32];
+      end else begin
+        head_next[k] = prompt_data[k][63:32];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rest_valid <= 1'b0;
+      after_first_valid  <= 1'b0;
+      after_second_valid <= 1'b0;
     end else begin
-      rest_valid <= (lane_valid[0] && !lane_delayed[0] && !take_a)
-                 || (lane_valid[1] && !lane_delayed[1] && !take_b) || fifo_valid;
+      after_first_valid  <= (count_next != 4'd0) || rest_valid;
+      after_second_valid <= (count_next >= 4'd2) || rest_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rest_ts <= (lane_valid[0] && !lane_delayed[0] && !take_a) ? lane_ts[0]
-             : (lane_valid[1] && !lane_delayed[1] && !take_b) ? lane_ts[1] : fifo_ts;
-  end
-
-  always_comb begin
-    after_first_valid  = (prompt_count != 4'd0) || rest_valid;
-    after_first_ts     = (prompt_count != 4'd0) ? prompt[63:32] : rest_ts;
-    after_second_valid = (prompt_count >= 4'd2) || rest_valid;
-    after_second_ts    = (prompt_count >= 4'd2) ? second_prompt[63:32] : rest_ts;
+    after_first_ts  <= (count_next != 4'd0) ? head_next[0] : rest_ts;
+    after_second_ts <= (count_next >= 4'd2) ? head_next[1] : rest_ts;
   end
 
   // Two delayed copies in a row take one step when one of them can gain no
   // member, so it needs neither a place nor a record
+  logic [1:0] near_newest;
+  logic [1:0] reach_first;
   logic [1:0] lone;
   logic [1:0] lone_full;
   logic       copy_pair;
+  logic       copy_second;
   logic       side_full;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic joins;
-      joins        = (run_size != 3'd0) && within32(copy_data[k][63:32], newest_ts, window_width);
-      lone_full[k] = joins && (run_size == 3'(DEPTH - 1));
-      lone[k]      = lone_full[k]
-                  || (after_first_valid && !within32(after_first_ts, copy_data[k][63:32], window_width));
+      near_newest[k] = within32(copy_data[k][63:32], newest_ts, width);
+      reach_first[k] = within32(after_first_ts, copy_data[k][63:32], width);
+      lone_full[k]   = near_newest[k] && (run_size == 3'(DEPTH - 1));
+      lone[k]        = lone_full[k] || (after_first_valid && !reach_first[k]);
     end
   end
 
   always_comb begin
     copy_first  = copy_lead;
-    step_first  = !hold && (copy_lead ? room_place : (prompt_ready && room_history));
+    step_first  = !holding && (copy_lead ? room_place : (prompt_ready && room_history));
     copy_pair   = step_first && copy_lead && (copy_count >= 3'd2) && (copy_rel[1] == 4'd0)
                && (lone[0] || lone[1]);
     step_second = copy_pair
@@ -340,28 +435,24 @@ module csu_delayed_groups
                || (step_first && !copy_lead && copy_next && room_place);
     prompt_step = (step_first && !copy_lead) || (step_second && copy_lead && !copy_pair);
     copy_step   = (step_first && copy_lead) || (step_second && !copy_lead);
-    arrival     = (copy_pair && lone[0]) ? copy_data[1] : copy_data[0];
+    copy_second = copy_pair && lone[0];
+    arrival     = copy_second ? copy_data[1] : copy_data[0];
     side_full   = copy_pair && (lone[0] ? lone_full[0] : lone_full[1]);
-    close_all   = !hold && close_request && (prompt_count == 4'd0) && (copy_count == 3'd0)
+    close_all   = !holding && close_request && (prompt_count == 4'd0) && (copy_count == 3'd0)
                && (lane_valid == 2'b00);
   end
 
-  // The next prompt copy for the open groups, and the one after the step's
-  // delayed copy
+  // The next prompt copy for the open groups
   logic        next_valid;
   logic [31:0] next_ts;
-  logic        following_valid;
-  logic [31:0] following_ts;
 
   // A copy waiting for a place still closes the groups that cannot gain the
   // prompt copy after it, as those may hold every place
   logic copy_waits;
 
-  assign copy_waits      = !hold && copy_lead && !room_place;
-  assign next_valid      = after_first_valid;
-  assign next_ts         = after_first_ts;
-  assign following_valid = (copy_step && !copy_first) ? after_second_valid : next_valid;
-  assign following_ts    = (copy_step && !copy_first) ? after_second_ts : next_ts;
+  assign copy_waits = !holding && copy_lead && !room_place;
+  assign next_valid = after_first_valid;
+  assign next_ts    = after_first_ts;
 
   // ==========================================================================
   // Prompt copy: its group and its pairs with the copies before it
@@ -370,29 +461,23 @@ module csu_delayed_groups
   logic            prompt_joins;
   logic [SPAN-1:0] prompt_links;
   logic [2:0]      run_size_next;
+  logic [2:0]      late_size;
 
-  assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], newest_ts, window_width);
+  assign prompt_joins = (run_size != 3'd0) && within32(prompt[63:32], newest_ts, width);
+  assign late_size    = !prompt_joins ? 3'd1 : (run_size == 3'(DEPTH - 1)) ? 3'd0 : run_size + 3'd1;
 
   always_comb begin
     logic [19:0] floor;
-    floor = prompt[51:32] - 20'(window_width);
+    floor = prompt[51:32] - 20'(width);
     for (int t = 0; t < SPAN; t++) begin
       prompt_links[t] = reaches(history[t][51:32], floor)
-                     && ring_ok(prompt[MODULE_MSB:MODULE_LSB], history[t][MODULE_MSB:MODULE_LSB], ring_min);
+                     && ring_ok(prompt[MODULE_MSB:MODULE_LSB], history[t][MODULE_MSB:MODULE_LSB], cfg_ring_min);
     end
   end
 
   always_comb begin
     run_size_next = run_size;
-    if (prompt_step) begin
-      if (!prompt_joins) begin
-        run_size_next = 3'd1;
-      end else if (run_size == 3'(DEPTH - 1)) begin
-        run_size_next = 3'd0;
-      end else begin
-        run_size_next = run_size + 3'd1;
-      end
-    end
+    if (prompt_step) run_size_next = late_size;
     if (close_all) run_size_next = 3'd0;
   end
 
@@ -400,42 +485,94 @@ module csu_delayed_groups
   // Delayed copy: its group at its place
   // ==========================================================================
 
+  // The step's copy is the first copy, before or after the step's prompt
+  // copy, or the second copy of a pair. Each choice is tested from registers
+  // alone, and the step's decisions only pick the results, so that the places
+  // see them soon after the step.
+  localparam int EARLY  = 0;
+  localparam int LATE   = 1;
+  localparam int SECOND = 2;
+
+  logic           copy_late;
+  logic           near_prompt;
+  logic           reach_second;
+  logic           lead_valid;
+  logic           lead_reach;
+  logic [2:0]     choice;
+  logic [2:0]     choice_prior [3];
+  logic [2:0]     choice_needs;
+  logic [2:0]     choice_fresh;
+  logic [ROW-1:0] choice_pairs [3];
+
   // A copy after the step's prompt copy sees that copy as the newest
-  logic        copy_late;
-  logic [2:0]  base_size;
-  logic [31:0] base_newest;
-  logic        copy_joins;
-  logic [2:0]  copy_prior;
-  logic        copy_full;
-  logic        copy_reach;
-  logic        copy_needs;
+  assign copy_late    = copy_step && !copy_first && prompt_step;
+  assign near_prompt  = within32(copy_data[0][63:32], prompt[63:32], width);
+  assign reach_second = within32(after_second_ts, copy_data[0][63:32], width);
+  assign lead_valid   = copy_lead ? after_first_valid : after_second_valid;
+  assign lead_reach   = copy_lead ? reach_first[0] : reach_second;
 
-  assign copy_late   = copy_step && !copy_first && prompt_step;
-  assign base_size   = copy_late ? run_size_next : run_size;
-  assign base_newest = copy_late ? prompt[63:32] : newest_ts;
-  assign copy_joins  = (base_size != 3'd0) && within32(arrival[63:32], base_newest, window_width);
-  assign copy_prior  = copy_joins ? base_size : 3'd0;
-  assign copy_full   = copy_prior == 3'(DEPTH - 1);
-  assign copy_reach  = within32(following_ts, arrival[63:32], window_width);
-  assign copy_needs  = !copy_full && (!following_valid || copy_reach);
-
-  // Pairs of the prompt copies before it with the copy, the newest first
-  logic [ROW-1:0] entry_pairs;
+  assign choice[EARLY]  = !copy_second && !copy_late;
+  assign choice[LATE]   = copy_late;
+  assign choice[SECOND] = copy_second;
 
   always_comb begin
-    logic [ROW:0]   seen_ok;
-    logic [ROW-1:0] near_ok;
-    logic [19:0]    floor;
-    floor = arrival[51:32] - 20'(window_width);
+    choice_prior[EARLY]  = ((run_size != 3'd0) && near_newest[0]) ? run_size : 3'd0;
+    choice_prior[LATE]   = ((late_size != 3'd0) && near_prompt) ? late_size : 3'd0;
+    choice_prior[SECOND] = ((run_size != 3'd0) && near_newest[1]) ? run_size : 3'd0;
+    choice_needs[EARLY]  = (choice_prior[EARLY] != 3'(DEPTH - 1)) && (!lead_valid || lead_reach);
+    choice_needs[LATE]   = (choice_prior[LATE] != 3'(DEPTH - 1)) && (!lead_valid || lead_reach);
+    choice_needs[SECOND] = (choice_prior[SECOND] != 3'(DEPTH - 1)) && (!after_first_valid || reach_first[1]);
+    choice_fresh[EARLY]  = ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy_data[0][MODULE_MSB:MODULE_LSB], cfg_ring_min);
+    choice_fresh[LATE]   = choice_fresh[EARLY];
+    choice_fresh[SECOND] = ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy_data[1][MODULE_MSB:MODULE_LSB], cfg_ring_min);
+  end
+
+  // Pairs of the prompt copies before it with the copy, the newest first
+  always_comb begin
+    logic [ROW:0]   first_ok;
+    logic [ROW-1:0] second_ok;
+    logic [19:0]    first_floor;
+    logic [19:0]    second_floor;
+
+    first_floor  = copy_data[0][51:32] - 20'(width);
+    second_floor = copy_data[1][51:32] - 20'(width);
     for (int t = 0; t <= ROW; t++) begin
       logic [51:0] seen;
       seen = (t == 0) ? prompt[51:0] : history[t-1];
-      seen_ok[t] = reaches(seen[51:32], floor)
-                && ring_ok(arrival[MODULE_MSB:MODULE_LSB], seen[MODULE_MSB:MODULE_LSB], ring_min);
+      first_ok[t] = reaches(seen[51:32], first_floor)
+                 && ring_ok(copy_data[0][MODULE_MSB:MODULE_LSB], seen[MODULE_MSB:MODULE_LSB], cfg_ring_min);
     end
-    for (int t = 0; t < ROW; t++) near_ok[t] = copy_late ? seen_ok[t] : seen_ok[t+1];
-    for (int t = 0; t < ROW; t++) entry_pairs[t] = near_ok[t] && (3'(t) < copy_prior);
+    for (int t = 0; t < ROW; t++) begin
+      second_ok[t] = reaches(history[t][51:32], second_floor)
+                  && ring_ok(copy_data[1][MODULE_MSB:MODULE_LSB], history[t][MODULE_MSB:MODULE_LSB], cfg_ring_min);
+    end
+    for (int t = 0; t < ROW; t++) begin
+      choice_pairs[EARLY][t]  = first_ok[t+1] && (3'(t) < choice_prior[EARLY]);
+      choice_pairs[LATE][t]   = first_ok[t] && (3'(t) < choice_prior[LATE]);
+      choice_pairs[SECOND][t] = second_ok[t] && (3'(t) < choice_prior[SECOND]);
+    end
   end
+
+  logic [2:0]     copy_prior;
+  logic           copy_full;
+  logic           copy_needs;
+  logic [ROW-1:0] entry_pairs;
+  logic           entry_fresh;
+
+  always_comb begin
+    copy_prior  = '0;
+    copy_needs  = 1'b0;
+    entry_pairs = '0;
+    entry_fresh = 1'b0;
+    for (int c = 0; c < 3; c++) begin
+      copy_prior  = copy_prior | (choice_prior[c] & {3{choice[c]}});
+      copy_needs  = copy_needs | (choice_needs[c] && choice[c]);
+      entry_pairs = entry_pairs | (choice_pairs[c] & {ROW{choice[c]}});
+      entry_fresh = entry_fresh | (choice_fresh[c] && choice[c]);
+    end
+  end
+
+  assign copy_full = copy_prior == 3'(DEPTH - 1);
 
   // ==========================================================================
   // Open groups: gain and close
@@ -447,43 +584,56 @@ module csu_delayed_groups
   logic [PLACES-1:0] fills;
   logic [PLACES-1:0] ends;
   logic [PLACES-1:0] pair_new;
+  logic [PLACES-1:0] stay_early;
+  logic [PLACES-1:0] stay_late;
 
-  assign next_after_newest = within32(next_ts, newest_ts, window_width);
+  assign next_after_newest = within32(next_ts, newest_ts, width);
 
   always_comb begin
     for (int g = 0; g < PLACES; g++) begin
       logic reach;
       logic gain_ok;
+      logic last_room;
 
       // The newest member is the newest prompt copy once one has joined
-      reach       = within32(next_ts, copy[g][63:32], window_width);
-      gain_ok     = (later[g] != 3'd0) ? next_after_newest : reach;
-      pair_new[g] = reach && ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy[g][MODULE_MSB:MODULE_LSB], ring_min);
-      gains[g]    = is_open[g] && prompt_step && gain_ok;
-      closes[g]   = is_open[g] && (prompt_step || copy_step || copy_waits) && next_valid && !gain_ok;
-      fills[g]    = gains[g] && (4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2));
-      ends[g]     = closes[g] || fills[g] || (is_open[g] && close_all);
+      reach         = within32(next_ts, copy[g][63:32], width);
+      gain_ok       = (later[g] != 3'd0) ? next_after_newest : reach;
+      last_room     = 4'(prior[g]) + 4'(later[g]) == 4'(DEPTH - 2);
+      pair_new[g]   = reach && ring_ok(prompt[MODULE_MSB:MODULE_LSB], copy[g][MODULE_MSB:MODULE_LSB], cfg_ring_min);
+      gains[g]      = is_open[g] && prompt_step && gain_ok;
+      closes[g]     = is_open[g] && (prompt_step || copy_step || copy_waits) && next_valid && !gain_ok;
+      fills[g]      = gains[g] && last_room;
+      ends[g]       = closes[g] || fills[g] || (is_open[g] && close_all);
+      stay_early[g] = is_open[g] && !(next_valid && !gain_ok);
+      stay_late[g]  = is_open[g] && gain_ok && !last_room;
     end
   end
 
-  // Groups that can gain the copy's next prompt copy. After the step's
-  // prompt copy every open group ends with it.
-  logic [3:0] gaining;
+  // Groups that can gain the copy's next prompt copy, counted for either
+  // choice of the copy's turn. After the step's prompt copy every open group
+  // ends with it.
+  logic [3:0] early_gaining;
+  logic [3:0] late_gaining;
+  logic       late_cut;
+  logic       crowded_early;
+  logic       crowded_late;
   logic       copy_drop;
   logic       copy_place;
 
   always_comb begin
-    gaining = '0;
+    early_gaining = '0;
+    late_gaining  = '0;
     for (int g = 0; g < PLACES; g++) begin
-      gaining = gaining + 4'(copy_late ? (gains[g] && !fills[g]) : (is_open[g] && !closes[g]));
-    end
-    if (copy_late && following_valid && !within32(following_ts, prompt[63:32], window_width)) begin
-      gaining = '0;
+      early_gaining = early_gaining + 4'(stay_early[g]);
+      late_gaining  = late_gaining + 4'(stay_late[g]);
     end
   end
 
-  assign copy_drop  = copy_step && copy_needs && (gaining >= 4'(DELAYED_GROUPS));
-  assign copy_place = copy_step && copy_needs && !copy_drop;
+  assign late_cut      = after_second_valid && !within32(after_second_ts, prompt[63:32], width);
+  assign crowded_early = early_gaining >= 4'(DELAYED_GROUPS);
+  assign crowded_late  = !late_cut && (late_gaining >= 4'(DELAYED_GROUPS));
+  assign copy_drop     = copy_step && copy_needs && (copy_late ? crowded_late : crowded_early);
+  assign copy_place    = copy_step && copy_needs && !(copy_late ? crowded_late : crowded_early);
 
   // A copy placed before the step's prompt copy gains it at once, since it
   // needed a group only because that copy lies within the window
@@ -493,7 +643,7 @@ module csu_delayed_groups
 
   assign fresh_gains = copy_place && copy_first && prompt_step;
   assign fresh_fill  = fresh_gains && (copy_prior == 3'(DEPTH - 2));
-  assign fresh_pair  = ring_ok(prompt[MODULE_MSB:MODULE_LSB], arrival[MODULE_MSB:MODULE_LSB], ring_min);
+  assign fresh_pair  = entry_fresh;
 
   // ==========================================================================
   // Closed groups: record choice, in entry order
@@ -503,7 +653,6 @@ module csu_delayed_groups
   // entry t of the window lies t prompt copies before it. The copy comes
   // after the entries t < later and before the rest of the group.
   logic            judge_go;
-  logic [AT-1:0]   judge_lag;
   logic [2:0]      judge_after_count;
   logic [2:0]      judge_count;
   logic [ROW-1:0]  judge_pairs;
@@ -512,10 +661,9 @@ module csu_delayed_groups
   logic [11:0]     member_energy [ROW];
   logic [SPAN-1:0] member_links  [ROW];
 
-  assign judge_go          = state[judge] == CLOSED;
-  assign judge_after_count = later[judge];
-  assign judge_count       = prior[judge] + later[judge];
-  assign judge_lag         = AT'(taken - start[judge] - 4'(judge_count));
+  assign judge_go          = (is_closed & judge_hot) != '0;
+  assign judge_after_count = judge_later;
+  assign judge_count       = judge_prior + judge_later;
 
   always_comb begin
     logic [11+SPAN:0] window [HISTORY];
@@ -535,7 +683,7 @@ module csu_delayed_groups
       member_links[t]  = window[t][11+SPAN:12];
       judge_after[t]   = 3'(t) < judge_after_count;
       judge_before[t]  = !judge_after[t] && (3'(t) < judge_count);
-      judge_pairs[t]   = pairs[judge][t] && (3'(t) < judge_count);
+      judge_pairs[t]   = judge_row[t] && (3'(t) < judge_count);
     end
   end
 
@@ -575,11 +723,11 @@ module csu_delayed_groups
   logic           judge_direct;
   logic [ROW-1:0] judge_chosen;
 
-  assign judge_direct = (policy == 2'd1) || ((judge_count == 3'd1) && (prior[judge] == 3'd0));
+  assign judge_direct = (cfg_policy == 2'd1) || ((judge_count == 3'd1) && (judge_prior == 3'd0));
   assign judge_chosen = judge_direct ? (judge_pairs & judge_after) : '0;
 
   logic            assess_valid;
-  logic [3:0]      assess_place;
+  logic [PLACES-1:0] assess_hot;
   logic            assess_direct;
   logic [ROW-1:0]  assess_chosen;
   logic [ROW-1:0]  assess_before;
@@ -610,7 +758,7 @@ module csu_delayed_groups
   );
 
   always_ff @(posedge assess_clk) begin
-    assess_place       <= judge;
+    assess_hot         <= judge_hot;
     assess_direct      <= judge_direct;
     assess_chosen      <= judge_chosen;
     assess_before      <= judge_pairs & judge_before;
@@ -619,14 +767,13 @@ module csu_delayed_groups
     assess_best_valid  <= judge_best_valid;
     assess_best        <= judge_best;
     assess_best_energy <= judge_best_energy;
-    assess_copy_energy <= copy[judge][ENERGY_MSB:ENERGY_LSB];
+    assess_copy_energy <= judge_energy;
     assess_energy      <= member_energy;
     assess_links       <= member_links;
   end
 
   // The copy's best pair wins unless another pair has a larger sum, or an
-  // equal one with its first member before the copy. Each pair of prompt
-  // members is compared with the best sum less its later member's energy.
+  // equal one with its first member before the copy
   logic           beaten;
   logic [ROW-1:0] chosen_next;
 
@@ -639,20 +786,20 @@ module csu_delayed_groups
       if (assess_before[t] && (assess_energy[t] >= assess_best_energy)) beaten = 1'b1;
     end
     for (int later_at = 0; later_at < ROW - 1; later_at++) begin
-      logic [13:0] limit;
-      limit = 14'(bound) - 14'(assess_energy[later_at]);
       for (int gap = 0; later_at + gap + 1 < ROW; gap++) begin
-        logic [13:0] diff;
+        logic [12:0] sum;
         logic        ahead;
+        logic        above;
         ahead = 3'(later_at + gap + 1) >= assess_after_count;
-        diff  = 14'(assess_energy[later_at + gap + 1]) + ~limit + 14'(ahead);
-        if ((3'(later_at + gap + 1) < assess_count) && assess_links[later_at][gap] && !diff[13]) beaten = 1'b1;
+        sum   = 13'(assess_energy[later_at]) + 13'(assess_energy[later_at + gap + 1]);
+        above = ahead ? (sum >= bound) : (sum > bound);
+        if ((3'(later_at + gap + 1) < assess_count) && assess_links[later_at][gap] && above) beaten = 1'b1;
       end
     end
 
     if (assess_direct) begin
       chosen_next = assess_chosen;
-    end else if ((policy == 2'd2) && (assess_count > 3'd1) && assess_best_valid && !beaten) begin
+    end else if ((cfg_policy == 2'd2) && (assess_count > 3'd1) && assess_best_valid && !beaten) begin
       chosen_next = ROW'(1) << assess_best;
     end else begin
       chosen_next = '0;
@@ -660,7 +807,9 @@ module csu_delayed_groups
   end
 
   always_ff @(posedge clk) begin
-    if (assess_valid) chosen[assess_place] <= chosen_next;
+    for (int g = 0; g < PLACES; g++) begin
+      if (assess_valid && assess_hot[g]) chosen[g] <= chosen_next;
+    end
   end
 
   // ==========================================================================
@@ -680,20 +829,20 @@ module csu_delayed_groups
   logic           release_oldest;
 
   // A group judged while it is the oldest leaves at once when it has no record
-  assign bypass = assess_valid && (assess_place == oldest) && (chosen_next == '0);
-  assign size   = 4'(prior[oldest]) + 4'(later[oldest]) + 4'd1;
+  assign bypass = assess_valid && ((assess_hot & oldest_hot) != '0) && (chosen_next == '0);
+  assign size   = 4'(oldest_prior) + 4'(oldest_later) + 4'd1;
 
   always_comb begin
-    left = chosen[oldest] & ~sent;
+    left = oldest_chosen & ~sent;
     send_bit = '0;
     for (int t = 0; t < ROW; t++) begin
       if (left[t]) send_bit = 3'(t);
     end
-    history_at = AT'(taken - start[oldest] - 4'(prior[oldest]) - 4'(later[oldest]) + 4'(send_bit));
+    history_at = AT'(oldest_lag + AT'(send_bit));
     partner    = history[history_at];
   end
 
-  assign ready_oldest   = (used != 4'd0) && (state[oldest] == READY);
+  assign ready_oldest   = (used != 4'd0) && (oldest_state == READY);
   assign sending        = ready_oldest && (left != '0);
   assign record_move    = sending && rec_ready;
   assign release_oldest = bypass || (ready_oldest && ((left == '0) || (record_move && ((left & (left - ROW'(1))) == '0))));
@@ -711,25 +860,22 @@ module csu_delayed_groups
   // The record stands on the port until it is taken, as the oldest place and
   // its sent bits change only then
   assign rec_valid = sending;
-  assign rec_data  = {copy[oldest],
+  assign rec_data  = {oldest_copy,
                       4'd0, 1'b0, size, 5'd0, size > 4'd2, 1'b1,
-                      16'(partner[47:32] - copy[oldest][47:32]),
+                      16'(partner[47:32] - oldest_copy[47:32]),
                       partner[31:0]};
 
   // ==========================================================================
   // Registers
   // ==========================================================================
 
-  // Copies leave the head of their list, and new ones go to their places
+  // New copies go to their places in the list, and then the step's copies
+  // leave its head. The step comes last, in the final shift.
   logic [2:0] copy_pops;
   logic [2:0] a_spot;
   logic [2:0] b_spot;
-  logic       prompt_write_now;
-  logic [2:0] prompt_spot;
 
   assign copy_pops        = 3'(copy_step) + 3'(copy_pair);
-  assign prompt_write_now = (take_a && a_prompt) || (take_b && b_prompt);
-  assign prompt_spot      = 3'(prompt_count - 4'(prompt_step));
 
   always_comb begin
     a_spot = '0;
@@ -738,8 +884,29 @@ module csu_delayed_groups
       if ((3'(e) < copy_count) && (4'(copy_before[e] - prompt_read) <= 4'(a_at - prompt_read))) a_spot = a_spot + 3'd1;
       if ((3'(e) < copy_count) && (4'(copy_before[e] - prompt_read) <= 4'(b_at - prompt_read))) b_spot = b_spot + 3'd1;
     end
-    a_spot = a_spot - copy_pops;
-    b_spot = b_spot - copy_pops;
+  end
+
+  // Each place counts the prompt copies taken since its newest member. The
+  // judged place's count is also kept apart, from the next state, as the
+  // member search starts from it.
+  always_comb begin
+    for (int g = 0; g < PLACES; g++) begin
+      if (copy_place && newest_hot[g]) begin
+        lag_next[g] = AT'(prompt_step && !copy_late && !fresh_gains);
+      end else begin
+        lag_next[g] = lag[g] + AT'(prompt_step && !gains[g]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [PLACES-1:0] hot_v;
+    logic [AT-1:0]     lag_v;
+
+    hot_v = judge_go ? {judge_hot[PLACES-2:0], judge_hot[PLACES-1]} : judge_hot;
+    lag_v = '0;
+    for (int g = 0; g < PLACES; g++) lag_v = lag_v | (lag_next[g] & {AT{hot_v[g]}});
+    judge_lag <= lag_v;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -755,10 +922,11 @@ module csu_delayed_groups
       tick_closed    <= 1'b0;
       taken          <= '0;
       run_size       <= '0;
-      oldest         <= '0;
-      judge          <= '0;
-      newest         <= '0;
+      oldest_hot     <= PLACES'(1);
+      judge_hot      <= PLACES'(1);
+      newest_hot     <= PLACES'(1);
       used           <= '0;
+      prompt_count   <= '0;
       for (int g = 0; g < PLACES; g++) state[g] <= 2'd0;
     end else begin
       logic [QUEUE-1:0] tick_v;
@@ -770,6 +938,7 @@ module csu_delayed_groups
       prompt_tick  <= tick_v;
       prompt_read  <= prompt_read + 4'(prompt_step);
       prompt_write <= prompt_write + 4'(prompt_write_now);
+      prompt_count <= count_next;
       copy_count   <= copy_count - copy_pops + 3'(take_a && a_keep) + 3'(take_b && b_keep);
       if (take_b && b_new_tick) begin
         tick_first <= prompt_write + 4'(take_a && a_prompt);
@@ -804,18 +973,16 @@ module csu_delayed_groups
       for (int g = 0; g < PLACES; g++) begin
         if (ends[g]) begin
           state[g] <= CLOSED;
-        end else if (release_oldest && (4'(g) == oldest)) begin
+        end else if (release_oldest && oldest_hot[g]) begin
           state[g] <= 2'd0;
-        end else if (assess_valid && (4'(g) == assess_place)) begin
+        end else if (assess_valid && assess_hot[g]) begin
           state[g] <= READY;
         end
+        if (copy_place && newest_hot[g]) state[g] <= fresh_fill ? CLOSED : OPEN;
       end
-      if (copy_place) begin
-        state[newest] <= fresh_fill ? CLOSED : OPEN;
-        newest        <= place_step(newest);
-      end
-      if (release_oldest) oldest <= place_step(oldest);
-      if (judge_go) judge <= place_step(judge);
+      if (copy_place) newest_hot <= {newest_hot[PLACES-2:0], newest_hot[PLACES-1]};
+      if (release_oldest) oldest_hot <= {oldest_hot[PLACES-2:0], oldest_hot[PLACES-1]};
+      if (judge_go) judge_hot <= {judge_hot[PLACES-2:0], judge_hot[PLACES-1]};
       used <= used + 4'(copy_place) - 4'(release_oldest);
     end
   end
@@ -855,10 +1022,8 @@ module csu_delayed_groups
     logic [1:0] order_v [COPIES];
     logic [3:0] place_v [COPIES];
 
-    for (int e = 0; e < COPIES; e++) begin
-      order_v[e] = ((e + int'(copy_pops)) < COPIES) ? copy_order[e + int'(copy_pops)] : copy_order[e];
-      place_v[e] = ((e + int'(copy_pops)) < COPIES) ? copy_before[e + int'(copy_pops)] : copy_before[e];
-    end
+    order_v = copy_order;
+    place_v = copy_before;
     if (take_a && a_keep) begin
       for (int e = COPIES - 1; e > 0; e--) begin
         if (3'(e) > a_spot) begin
@@ -880,19 +1045,19 @@ module csu_delayed_groups
       place_v[b_spot[1:0]] = b_at;
     end
     for (int e = 0; e < COPIES; e++) begin
-      copy_order[e]  <= order_v[e];
-      copy_before[e] <= place_v[e];
+      copy_order[e]  <= ((e + int'(copy_pops)) < COPIES) ? order_v[e + int'(copy_pops)] : order_v[e];
+      copy_before[e] <= ((e + int'(copy_pops)) < COPIES) ? place_v[e + int'(copy_pops)] : place_v[e];
     end
 
     for (int g = 0; g < PLACES; g++) begin
-      if (gains[g]) begin
+      if (copy_place && newest_hot[g]) begin
+        later[g] <= 3'(fresh_gains);
+        pairs[g] <= fresh_gains ? {entry_pairs[ROW-2:0], fresh_pair} : entry_pairs;
+      end else if (gains[g]) begin
         later[g] <= later[g] + 3'd1;
         pairs[g] <= {pairs[g][ROW-2:0], pair_new[g]};
       end
-    end
-    if (copy_place) begin
-      later[newest] <= 3'(fresh_gains);
-      pairs[newest] <= fresh_gains ? {entry_pairs[ROW-2:0], fresh_pair} : entry_pairs;
+      lag[g] <= lag_next[g];
     end
   end
 
@@ -964,7 +1129,7 @@ module csu_delayed_groups
 
     csu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (copy_step && (newest == 4'(g))),
+      .enable    (copy_step && newest_hot[g]),
       .scan_en   (scan_en),
       .gated_clk (place_clk)
     );
