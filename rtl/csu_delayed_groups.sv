@@ -1096,13 +1096,17 @@ module csu_delayed_groups
       .gated_clk (prompt_clk)
     );
 
+    logic [63:0] data_q;
+
     always_ff @(posedge prompt_clk) begin
       if (load) begin
-        prompt_data[k] <= (take_a && a_prompt) ? lane[0] : lane[1];
+        data_q <= (take_a && a_prompt) ? lane[0] : lane[1];
       end else begin
-        prompt_data[k] <= prompt_data[(k + 1) % QUEUE];
+        data_q <= prompt_data[(k + 1) % QUEUE];
       end
     end
+
+    assign prompt_data[k] = data_q;
   end
 
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
@@ -1118,9 +1122,13 @@ module csu_delayed_groups
       .gated_clk (copy_clk)
     );
 
+    logic [63:0] slot_q;
+
     always_ff @(posedge copy_clk) begin
-      copy_slot[k] <= from_a ? lane[0] : lane[1];
+      slot_q <= from_a ? lane[0] : lane[1];
     end
+
+    assign copy_slot[k] = slot_q;
   end
 
 
@@ -1134,11 +1142,19 @@ module csu_delayed_groups
       .gated_clk (place_clk)
     );
 
+    logic [63:0] copy_q;
+    logic [2:0]  prior_q;
+    logic [3:0]  start_q;
+
     always_ff @(posedge place_clk) begin
-      copy[g]  <= arrival;
-      prior[g] <= copy_prior;
-      start[g] <= taken + 4'(copy_late) - 4'(copy_prior);
+      copy_q  <= arrival;
+      prior_q <= copy_prior;
+      start_q <= taken + 4'(copy_late) - 4'(copy_prior);
     end
+
+    assign copy[g]  = copy_q;
+    assign prior[g] = prior_q;
+    assign start[g] = start_q;
   end
 
   // ==========================================================================
