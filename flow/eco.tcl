@@ -39,10 +39,12 @@ report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/hold
 set setup_trigger 0.05
 set hold_trigger  0.03
 
-# A level's settings may keep more setup and load in hand
+# A level's settings may keep more setup and load in hand, and set the
+# reserve of each layer in the ECO's global route
 set eco_setup_trigger $setup_trigger
 set eco_setup_margin  0.08
 set eco_cap_margin    15
+set eco_layer_reserve {Metal2 0.3 Metal3 0.05 Metal4-Metal5 0.05}
 if {[info exists ::env(SETTINGS_TCL)]} {
   source $::env(SETTINGS_TCL)
 }
@@ -174,9 +176,9 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   set detail_options [hook_detail_options]
   set hold_options [hook_hold_options]
 }
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+foreach {layers reserve} $eco_layer_reserve {
+  set_global_routing_layer_adjustment $layers $reserve
+}
 global_route -start_incremental
 
 # A buffer at each bare port, beside its pin

@@ -99,6 +99,13 @@ set eco_setup_margin    0.25
 set eco_area_per_period 20
 set eco_cap_margin      30
 
+# The routed top's detailed wires take the global route's reserve of
+# tracks in places, and the ECO's incremental global route counted them
+# against it: 40 edges read over capacity on the top of 4e5e86e. The ECO
+# judges its global route of the top against the full tracks, and the
+# router's checker judges the result.
+set eco_layer_reserve {Metal2 0 Metal3 0 Metal4-Metal5 0}
+
 # Global placement's target density: the strip's bands are planned at
 # about 65 % of their free room with the padding
 set place_density 0.70
