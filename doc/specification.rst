@@ -1131,8 +1131,9 @@ with the six copies before them. One evaluator takes the oldest closed
 group's members from the history over two cycles, finds the copy's best
 pair and checks every other pair of the group against it, and a group
 without a record frees its place at once. The unit alone then takes 16,670
-cells and 2,405 registers, and the size check counts 49,193 of the top's
-own cells against 45,000, so ``cells`` stays open. The strip's bands are at
+cells and 2,405 registers, and 17,938 cells and 2,533 registers with the
+registers that its timing in the strip needs, and the size check counts
+47,120 of the top's own cells against 45,000, so ``cells`` stays open. The strip's bands are at
 70.3% of their free room, and the top places and meets the clock there
 within 5% of the period.
 
@@ -1143,7 +1144,11 @@ A step enters one prompt copy and one delayed copy, in either order, or two
 delayed copies of which one can gain no member. In the step's cycle every
 open place tests the prompt copy against its newest member and its copy and
 records the pair bit, and an entering copy is tested against the group of
-prompt copies before it. The evaluator then reads a closed group's members
+prompt copies before it. The places spread over about 1.1 mm of strip, so
+every value that they all read comes from registers: the window's own copy
+of the configuration, a cycle late, the next prompt copies, registered from
+the queue's next state, and the tests of each possible turn of the step's
+copy, of which the step only picks one. The evaluator then reads a closed group's members
 from the history in one cycle, chooses its records in the next, and the
 record forming sends one record a cycle from the oldest place.
 
@@ -1154,8 +1159,8 @@ In release 2.0 the prompt-copy FIFO's heads are registers, so the merge
 compares timestamps from registers, and the delayed window's gate enables
 follow its step decisions. At placement of the top of R18 every clock-gate
 enable meets the clock with 1.09 ns or more, at the slow corner with scan,
-clock gates, OCV and uncertainty, and the worst path of the top misses by
-0.16 ns, within 5% of the period.
+clock gates, OCV and uncertainty, and with the registered step values the
+top places at +0.41 ns (R18).
 
 Statistics run
 --------------

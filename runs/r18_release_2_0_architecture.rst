@@ -179,15 +179,63 @@ Release 1.2 went from +0.41 ns at placement to -0.33 ns after routing and
 closed at +0.091 ns with the ECO stage (R15). The delayed window therefore
 needs about 1.2 ns more margin after routing, in its RTL.
 
-The routed top of 347b791 with the cells of each main unit coloured is shown
-below (drawn by ``flow/picture_units.tcl`` from the route stage's DEF).
-Clock-tree and repair buffers stay grey.
+
+6. Timing after routing
+-----------------------
+
+The delayed window's step decided every place's gain, close and entry from
+the lanes in one cycle, and with the unit spread over 1.1 mm of strip those
+paths missed by 1.42 ns after routing. In df2d59f the window keeps its own
+copy of the configuration and of hold, a cycle late, the next prompt copies
+after the step's first and second prompt copy are registered from the
+queue's next state, each possible turn of the step's copy is tested from
+registers and the step only picks the results, and the place pointers are
+one-hot. The unit alone grows to 17,938 cells and 2,533 registers, and the
+size check counts 47,120 of the top's own cells.
+
+The sign-off command's RTL reader took the prompt queue, the copy slots and
+the places, arrays written in generate blocks under a clock gate each, as
+memories with several write clocks that it cannot map, so its rtl check
+could not run. Each entry now has local registers (4e5e86e).
+
+The ECO stage's incremental global route read the routed top's detailed
+wires against the router's reserve of tracks and stopped with 36 to 40
+edges over it. The top's ECO now judges its global route against the full
+tracks (76b4e8b); the partition keeps its reserve, and its ECO stage gives
+the same database.
+
+=====================  ==========  =========  =========  ==========================  ==========
+Top                    Placement   Tree       Routed     ECO stage                   Final
+=====================  ==========  =========  =========  ==========================  ==========
+c0e6a8e                +0.02 ns    -0.51 ns   -1.42 ns   stopped, 36 edges over      not run
+df2d59f                +0.41 ns    -0.19 ns   -0.38 ns   -1.23 ns before, routed     +0.104 ns
+4e5e86e, 76b4e8b       +0.41 ns    -0.19 ns   -0.80 ns   -1.11 ns before, routed     -0.210 ns
+=====================  ==========  =========  =========  ==========================  ==========
+
+Setup slack is at the slow corner. Thirteen further variants of the unit's
+step logic all placed between +0.23 and +0.41 ns and reached the clock tree
+between -0.17 and -0.43 ns, but after routing they spread from -0.31 to
+-1.81 ns, and three stopped on global-route overflow near the delayed merge.
+The route stage's repair and second global route moved the slack by 0.17
+to 1.2 ns against its first global route for changes of a few cells; the
+cause was not found. The best variant (-0.31 ns routed) routed at -1.29 ns
+once its arrays had local registers, and its final missed by 0.52 ns, so it
+was not kept. The top of df2d59f ran its ECO stage with
+release 1.2's reserve, which then read one edge over and went on, and its
+final hold was +0.077 ns at the fast corner. The local registers of
+4e5e86e changed no logic, but the routed result moved by 0.42 ns, and its
+final misses by 0.21 ns inside the delayed window (``later``, ``used``,
+``state``, ``pairs``), with hold +0.100 ns.
+
+The final top of 76b4e8b with the cells of each main unit coloured is shown
+below (drawn by ``flow/picture_units.tcl`` from the final DEF). Clock-tree
+and repair buffers stay grey.
 
 .. image:: pictures/r18_top_strip.png
    :width: 100%
-   :alt: routed top strip of release 2.0 with its units marked
+   :alt: final top strip of release 2.0 with its units marked
 
-6. Sign-off function groups
+7. Sign-off function groups
 ---------------------------
 
 The sign-off command's function groups at c0e6a8e:
@@ -230,18 +278,74 @@ release 1.2's: ``csu_window`` line 170, ``csu_resolve`` line 163 and
 in the control draw as before.
 
 
-7. Not run or left open
+8. Sign-off of the top
+----------------------
+
+The whole sign-off of ``csu_top`` ran on the build of 76b4e8b, whose final
+layout the ECO stage made (60 minutes with eight jobs, most of it DRC):
+
+.. code-block:: text
+
+   PASS  placement, grid, equiv, antenna, bench, crossings, parasitics, electrical,
+         corners, macros, lvs, routing, constrained, clocks, exceptions, sdc,
+         power, coverage, gatesim, ir, rtl, mutants, drc, lock, design, structure
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/slow_1p08V_125C: -0.12159 ns (at least 0),
+           u_delayed_groups.after_first_ts[0]$_DFF_P_/Q to u_delayed_groups.used[2]$_DFF_PP0_/D;
+           43 of 21843 endpoints miss, by 1.374 ns in all
+   ERROR rebuilt      there is no file .../handoff/lef/csu_top.lef
+   FAIL  levels       csu_part: its sign-off report predates the release 2.0 RTL
+   FAIL  goals        3 of 4 items passed: setup_slack_ns -0.12159 (at least 0.148)
+   FAIL  record       9 of 16 items passed (figures of release 1.2)
+   OPEN  size         47120 cells (at most 45000)
+   SIGNOFF FAIL csu_top (not signed off): 26 passed; failed: slack, rebuilt, levels, goals, record; open: size
+
+The hand-off views of the top were not built for this layout, the
+partition's sign-off was not run again on this commit, and ``record`` holds
+release 1.2's figures, so those three fail as expected before a release
+run. Hold is +0.100 ns at the fast corner, which meets the goal of +0.093
+ns, and DRC and LVS are clean.
+
+The figures against release 1.2 (R15, sign-off of df83ec6) are listed
+below.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2      76b4e8b
+=====================================  ===============  ===============
+Top setup, slow                        +0.091 ns        -0.122 ns
+Top hold                               +0.099 ns        +0.100 ns
+Top power at the workload              180.04 mW        190.97 mW
+Top routed wire length                 4,207,800 um     4,575,700 um
+Top cell area                          1,068,900 um2    1,193,068 um2
+Top's own cells after synthesis        42,892           47,120
+Timed endpoints                        43,351           48,059
+Strip bands at the floorplan           57.5%            70.3%
+=====================================  ===============  ===============
+
+The power rises by 10.93 mW. By the sign-off's power of each instance, the
+delayed window takes 12.15 mW against 5.36 mW for release 1.2's delayed
+window and resolver (+6.79 mW), the clock tree, repair buffers and other
+unnamed cells 26.15 mW against 23.04 (+3.11 mW, for 1,114 more registers),
+and the prompt-copy FIFO 3.20 mW against 2.02 (+1.17 mW, its registered
+heads). Every other unit moves by 0.3 mW or less, and the macros by none.
+The wire rises by 8.7% with the larger delayed window and the window stage's
+stream, which now runs 2.5 mm from the root; the wire was not split by unit.
+
+9. Not run or left open
 -----------------------
 
-- ``cells``: 49,193 of the top's own cells against 45,000, in
+- ``cells``: 47,120 of the top's own cells against 45,000, in
   ``signoff/pending``. The second architecture is the cheapest built.
-- Timing: the delayed window misses the core clock by 1.35 ns after routing,
-  and the ECO stage stops. The final layout, the views, gate-level
-  simulation, equivalence, power, scan shift and every layout group of
-  sign-off were not run on release 2.0.
+- Setup: the final top of 76b4e8b misses by 0.122 ns at sign-off inside
+  the delayed window, against the goal of +0.148 ns. The routed slack of the
+  delayed window moves by up to 1.2 ns between RTL changes of a few cells,
+  for a cause not found.
 - The strip measure reports the prompt window 305 um from the window stage
   against a limit of 289 um.
+- Not run on release 2.0: the hand-off views of the top, the partition's
+  sign-off on this commit, scan shift through the chains, flat timing and
+  skew across both levels, and ``make signoff`` or ``make release`` from a
+  clean checkout. The RTL is not frozen.
 - The delayed window's window test is exact for time differences below
   about 2^31 - 2^15 ticks; groups close at every restart, so no comparison
   spans one, which is reasoned, not proved.
-- Sign-off of either level on release 2.0 was not run.

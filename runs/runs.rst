@@ -57,4 +57,6 @@ R18     csu_top    synthesis   c0e6a8e     n/a       n/a       n/a        n/a   
 R18     csu_top    placement   c0e6a8e     -0.16     n/a       n/a        1 edge    n/a          bands at 70.3%, macros east
 R18     csu_top    route       347b791     -1.422    -230.30   +0.046     0         0            delayed window fenced, ECO stops
 R18     csu_top    function    fbd8739     n/a       n/a       n/a        n/a       n/a          bench pass, mutants 27 of 30, pass
+R18     csu_top    route       4e5e86e     -0.801    -11.98    +0.230     0         0            step values registered, ECO stops
+R18     csu_top    sign-off    76b4e8b     -0.122    n/a       +0.100     0         0            ECO on full tracks, 26 groups pass
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
