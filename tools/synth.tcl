@@ -45,8 +45,22 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# The top's delayed window holds paths of some 45 logic levels. Built at
+# the constraints' setup uncertainty of 0.222 ns, they met the synthesis
+# estimate with 0.07 ns to spare and missed the clock by 0.21 ns in the
+# routed top, where the ECO stage could only resize their cells. The top
+# is therefore built at high effort against 0.6 ns of setup uncertainty on
+# the core clock, which met that estimate with 0.02 ns to spare and 1,700
+# fewer cells (run record R19). The partition, frozen since release 1.0, is
+# built as before.
+set synth_options {}
+if {$top eq "csu_top"} {
+  set_clock_uncertainty -setup 0.6 [get_clocks core_clk]
+  set synth_options {-effort high}
+}
+
 # Inner stages beside the netlist guide eqcheck and leave the netlist as is
-synthesize -stages [file dirname $netlist]/stages
+synthesize {*}$synth_options -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage
 report_checks -path_count 5
