@@ -185,7 +185,13 @@ PICTURES       := $(BUILD)/pictures
 
 BACKEND_TCL := $(LIBRARY_TCL) flow/floorplan_procs.tcl flow/layout_procs.tcl flow/stage_checks.tcl $(LAYOUT_HOOKS)
 
-# backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA
+# backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA TWO_ECO_ROUNDS
+#
+# With the last argument set, the ECO stage runs twice, the second time on
+# the layout that the first rerouted. Its repair reads the routed wires, but
+# the nets it changes are routed anew afterwards and move their delays: on
+# the top of release 2.0 one round ended at -0.41 ns and a second at -0.11
+# ns, and a third gained nothing (run record R19).
 define backend
 $(2)/cts/inputs.sha: $(2)/place/$(1).odb FORCE
 	$$(call inputs_hash,$(2)/place/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/cts.tcl $(5))
@@ -207,8 +213,11 @@ $(2)/eco/inputs.sha: $(2)/route/$(1).odb FORCE
 	$$(call inputs_hash,$(2)/route/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/eco.tcl flow/parasitics.tcl flow/clock_align.tcl $(5))
 
 $(2)/eco/$(1).odb: $(2)/eco/inputs.sha
-	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
-	  STAGE_DIR=$(2)/eco $$(call layout,flow/eco.tcl,$(2)/eco/eco.log)
+	if [ -n "$(7)" ]; then mkdir -p $(2)/eco/round1 && \
+	  $(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
+	  STAGE_DIR=$(2)/eco/round1 $$(call layout,flow/eco.tcl,$(2)/eco/round1/eco.log); fi
+	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(if $(7),$(2)/eco/round1/$(1).odb,$(2)/route/$(1).odb) \
+	  SDC_FILE=constraints/$(1).sdc STAGE_DIR=$(2)/eco $$(call layout,flow/eco.tcl,$(2)/eco/eco.log)
 	$(PYTHON) scripts/check_stage.py --settings $(3) --placed $(2)/eco
 
 $(2)/final/inputs.sha: $(2)/eco/$(1).odb FORCE
@@ -247,7 +256,7 @@ PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu
 # frozen since release 1.0, keeps the platform's estimates and the stage's
 # own margins.
 TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl
-$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
+$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds,two))
 $(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
 $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
 
