@@ -1133,9 +1133,12 @@ pair and checks every other pair of the group against it, and a group
 without a record frees its place at once. The unit alone then takes 16,670
 cells and 2,405 registers, and 17,938 cells and 2,533 registers with the
 registers that its timing in the strip needs, and the size check counts
-47,120 of the top's own cells against 45,000, so ``cells`` stays open. The strip's bands are at
-70.3% of their free room, and the top places and meets the clock there
-within 5% of the period.
+47,120 of the top's own cells against 45,000, so ``cells`` stays open. The
+strip's bands are at 70.3% of their free room, and the top places and meets
+the clock there within 5% of the period. Since R19 the top is synthesized at
+high effort against a core-clock setup uncertainty of 0.6 ns, which shortens
+the delayed window's paths of 45 to 50 logic levels, and the size check
+counts 46,351 of the top's own cells.
 
 Pipeline and timing
 -------------------

@@ -59,4 +59,8 @@ R18     csu_top    route       347b791     -1.422    -230.30   +0.046     0     
 R18     csu_top    function    fbd8739     n/a       n/a       n/a        n/a       n/a          bench pass, mutants 27 of 30, pass
 R18     csu_top    route       4e5e86e     -0.801    -11.98    +0.230     0         0            step values registered, ECO stops
 R18     csu_top    sign-off    76b4e8b     -0.122    n/a       +0.100     0         0            ECO on full tracks, 26 groups pass
+R19     csu_top    route       9b462a8     -0.210    -7.75     +0.100     0         0            R18 repeated on a new machine
+R19     csu_top    synthesis   154ebf1     n/a       n/a       n/a        n/a       n/a          high effort, 0.6 ns: size 46,351 cells
+R19     csu_top    route       925126f     -0.105    -1.13     +0.080     0         0            two ECO rounds, rules report fails
+R19     csu_top    sign-off    925126f     -0.073    n/a       +0.078     0         n/a          DRC ended for memory, 24 groups pass
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
