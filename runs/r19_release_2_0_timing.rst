@@ -173,6 +173,9 @@ Of the 126, 125 lie on one trunk net, ``clknet_9_2__f_core_clk``, which the
 first ECO round routed on the lower layers. The layouts of R18's synthesis
 breach too: 17 on the final top of 9b462a8 and 24 on the routed top of
 925126f, so R18's top would have failed this script, which R18 did not run.
+All but one of those lie on the trees of the copy FIFO's entry clock gates
+(``u_copy_fifo.g_entry[k].u_gate``), which run up to 300 um of trunk each
+among their neighbours' in the same area.
 In each trunk round of the route and ECO stages the router reported trunk
 nets off the layers set for them, and in some rounds it had first moved a
 net to other layers to cure an antenna violation. A trial that left
@@ -213,8 +216,8 @@ The 14 setup misses lie in the prompt window and the prompt resolver and at
 one reset synchronizer of the counters. Hold is +0.078 ns at the fast
 corner, and its five worst ends (+0.078 to +0.084 ns) are the copy FIFO's
 moves from one entry to the next, whose clocks come from the entries' own
-gated trees; those trees are also where the rules report finds trunk wires
-off their rule (section 7). The partition had not been signed off in this build's folder, so
+gated trees; the route stage left trunk wires off their rule on those trees
+too (section 7). The partition had not been signed off in this build's folder, so
 ``lvs`` could not take it as clean, ``levels`` failed, and the power figure
 (75.65 mW) counts the top's own cells alone; the top's own units match R18's
 to within 0.1 mW where compared (the delayed window 12.13 mW against
