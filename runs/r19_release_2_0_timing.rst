@@ -214,10 +214,10 @@ The whole sign-off of ``csu_top`` ran on the build of 925126f (eight jobs):
 
 The 14 setup misses lie in the prompt window and the prompt resolver and at
 one reset synchronizer of the counters. Hold is +0.078 ns at the fast
-corner, and its five worst ends (+0.078 to +0.084 ns) are the copy FIFO's
-moves from one entry to the next, whose clocks come from the entries' own
-gated trees; the route stage left trunk wires off their rule on those trees
-too (section 7). The partition had not been signed off in this build's folder, so
+corner, and its five worst ends (+0.078 to +0.084 ns) are scan links of the
+copy FIFO from one entry's register to the next entry's scan input, between
+clocks of two entries' own gated trees; the route stage left trunk wires
+off their rule on those trees too (section 7). The partition had not been signed off in this build's folder, so
 ``lvs`` could not take it as clean, ``levels`` failed, and the power figure
 (75.65 mW) counts the top's own cells alone; the top's own units match R18's
 to within 0.1 mW where compared (the delayed window 12.13 mW against
