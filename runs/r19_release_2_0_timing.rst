@@ -181,8 +181,17 @@ nets off the layers set for them, and in some rounds it had first moved a
 net to other layers to cure an antenna violation. A trial that left
 that cure to the stage's diodes removed the moves, but the route stage
 still left five trunk nets below Metal4, and the first ECO round ended with
-one antenna violation, which stops the stage; it was not kept. The cause in
-the router is not found.
+one antenna violation, which stops the stage; it was not kept.
+
+A trial of the RTL, not kept, wrote each copy FIFO entry on the core clock
+with an enable in place of its clock gate. Its top had no trunk net off its
+layers or tapered after the route stage or either ECO round, the rules
+report counted no breach on the final top, and hold at the fast corner read
++0.101 ns in the flow's final timing. It cost 4,670 cells more at synthesis
+(52,851), and its final setup read -0.290 ns, inside the delayed window.
+The copy FIFO's entry gates are therefore the cause of the breaches and of
+the worst hold ends; a fix that keeps the gates or pays for the cells is
+open.
 
 8. Sign-off of the top
 ----------------------
@@ -270,7 +279,8 @@ listed.
   timing by 0.105 ns, against the goal of +0.148 ns at sign-off.
 - Hold at the fast corner: +0.080 ns at the flow's final timing, against the
   goal of +0.093 ns.
-- The rules report of the top fails on clock trunk wires below Metal4 (section 7).
+- The rules report of the top fails on clock trunk wires below Metal4 or
+  tapered, on the copy FIFO's gated trees (section 7).
 - ``cells``: 46,351 of the top's own cells against 45,000, in
   ``signoff/pending``.
 - Mutants 22, 23 and 106 of the delayed window survive the bench (section
