@@ -40,26 +40,43 @@ module csu_copy_fifo
   assign drop     = in_valid && !write;
   assign write_at = flush ? '0 : write_ptr[ADDR_W-1:0];
 
+  logic [72:0] written;
+  assign written = {in_tag, in_data};
+
+  // Each entry is loaded through one clock gate for every seven or eight
+  // registers. A gate then drives its registers with no tree below it, so
+  // the entries' clock stays on the main tree's leaves.
+  localparam int ENTRY_W = 73;
+  localparam int GATES   = (ENTRY_W + 7) / 8;
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+    logic               enable;
+    logic [ENTRY_W-1:0] entry_q;
 
-    csu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write && (write_at == ADDR_W'(k))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+    assign enable = write && (write_at == ADDR_W'(k));
 
-    logic [63:0] data_q;
-    logic [8:0]  tag_q;
+    for (genvar g = 0; g < GATES; g++) begin : g_group
+      localparam int LOW  = g * ENTRY_W / GATES;
+      localparam int HIGH = (g + 1) * ENTRY_W / GATES - 1;
+      logic              group_clk;
+      logic [HIGH-LOW:0] group_q;
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= in_data;
-      tag_q  <= in_tag;
+      csu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        group_q <= written[HIGH:LOW];
+      end
+
+      assign entry_q[HIGH:LOW] = group_q;
     end
 
-    assign entry_data[k] = data_q;
-    assign entry_tag[k]  = tag_q;
+    assign entry_data[k] = entry_q[63:0];
+    assign entry_tag[k]  = entry_q[72:64];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,11 +98,9 @@ module csu_copy_fifo
   // the old heads, the two entries behind them, or the copy written now.
   logic [72:0] head_q [2];
   logic [72:0] behind [2];
-  logic [72:0] written;
   logic [1:0]  popped;
 
   assign popped = flush ? 2'd0 : pop_count;
-  assign written = {in_tag, in_data};
 
   for (genvar k = 0; k < 2; k++) begin : g_behind
     logic [ADDR_W-1:0] at;
