@@ -247,6 +247,9 @@ if {[dict size $clock_lags]} {
 if {[info exists eco_area_per_period] && [info exists ::env(LAYOUT_HOOKS)]} {
   hook_area_per_period $eco_area_per_period
 }
+if {[info exists eco_string_slack]} {
+  remove_buffer_strings $eco_string_slack $stage_dir/buffer_strings.rpt
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options

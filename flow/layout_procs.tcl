@@ -554,3 +554,40 @@ proc block_hold_margin {uncertainty} {
   }
   return $pins
 }
+
+# Repair after global routing can leave a net driven through a string of
+# buffers with one load each, sized up one after another by later rounds.
+# Every buffer of such a string but the last goes, where its output misses
+# setup by less than the limit, and setup repair sizes what is left.
+proc remove_buffer_strings {slack_limit file_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]
+        || [regexp {^clk|_port$|_clock_delay} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] != 1
+        || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/X] slack_max] < $slack_limit} {
+      lappend names [$inst getName]
+    }
+  }
+  set report [open $file_name w]
+  puts $report "removed [llength $names]"
+  foreach name $names {
+    puts $report $name
+  }
+  close $report
+  puts "ECO: [llength $names] buffers removed from strings of single loads"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}

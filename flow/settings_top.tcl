@@ -99,6 +99,11 @@ set eco_setup_margin    0.25
 set eco_area_per_period 20
 set eco_cap_margin      30
 
+# The route stage's repair left strings of up to six buffers with one load
+# each on the top's worst paths (0.74 ns on the prompt window's partner
+# select of 925126f). The ECO takes them out below this setup slack.
+set eco_string_slack    0.3
+
 # The routed top's detailed wires take the global route's reserve of
 # tracks in places, and the ECO's incremental global route counted them
 # against it: 40 edges read over capacity on the top of 4e5e86e. The ECO
