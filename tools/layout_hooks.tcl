@@ -38,3 +38,9 @@ proc hook_hold_options {} {
 proc hook_area_per_period {ratio} {
   set_opt_config -area_per_period $ratio
 }
+
+# The top's stages repair at high effort: more rounds of setup repair, and
+# new logic is placed again
+proc hook_effort {level} {
+  set_effort $level
+}
