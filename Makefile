@@ -96,6 +96,10 @@ TOP_PART_VIEWS ?= $(PART)/views
 PART_VIEWS := PART_SLOW_LIB=$(TOP_PART_VIEWS)/csu_part_slow.lib PART_TYP_LIB=$(TOP_PART_VIEWS)/csu_part_typ.lib \
               PART_FAST_LIB=$(TOP_PART_VIEWS)/csu_part_fast.lib PART_LEF=$(TOP_PART_VIEWS)/csu_part.lef
 
+# The top's stages repair at high effort, the frozen partition's at the
+# router's default
+TOP_EFFORT := high
+
 TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(TOP_PART_VIEWS)/csu_part_slow.lib
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
@@ -125,7 +129,7 @@ $(TOP)/floorplan/csu_top.odb: $(TOP)/floorplan/inputs.sha
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl $(TOP)/floorplan
 
 $(TOP)/place/csu_top.odb: $(TOP)/place/inputs.sha
-	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt SETTINGS_TCL=flow/settings_top.tcl \
+	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt SETTINGS_TCL=flow/settings_top.tcl LAYOUT_EFFORT=$(TOP_EFFORT) \
 	  DESIGN=csu_top IN_DB=$(TOP)/floorplan/csu_top.odb SDC_FILE=constraints/csu_top.sdc \
 	  STAGE_DIR=$(TOP)/place $(call layout,flow/place.tcl,$(TOP)/place/place.log)
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl --placed $(TOP)/place
@@ -255,7 +259,7 @@ PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu
 # extraction, and its ECO stage reads the top's settings. The partition,
 # frozen since release 1.0, keeps the platform's estimates and the stage's
 # own margins.
-TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl
+TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl LAYOUT_EFFORT=$(TOP_EFFORT)
 $(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds,two))
 $(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
 $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds

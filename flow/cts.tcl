@@ -13,6 +13,12 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 
+# Effort of the level's repairs
+if {[info exists ::env(LAYOUT_EFFORT)]} {
+  source $::env(LAYOUT_HOOKS)
+  hook_effort $::env(LAYOUT_EFFORT)
+}
+
 # A level may correct the estimates that its clock tree is balanced on
 if {[info exists ::env(ESTIMATES_TCL)]} {
   source $::env(ESTIMATES_TCL)

@@ -15,6 +15,12 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
+
+# Effort of the level's repairs
+if {[info exists ::env(LAYOUT_EFFORT)]} {
+  source $::env(LAYOUT_HOOKS)
+  hook_effort $::env(LAYOUT_EFFORT)
+}
 set_max_fanout 8 [current_design]
 set block [ord::get_db_block]
 

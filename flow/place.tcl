@@ -12,6 +12,12 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 
+# Effort of the level's repairs
+if {[info exists ::env(LAYOUT_EFFORT)]} {
+  source $::env(LAYOUT_HOOKS)
+  hook_effort $::env(LAYOUT_EFFORT)
+}
+
 # A level may set its own target density and a fence that placement
 # leaves open
 set place_density 0.60
