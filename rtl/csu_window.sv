@@ -222,7 +222,6 @@ module csu_window
   logic [DEPTH-1:0] row_0;
   logic [DEPTH-1:0] row_1;
   logic [DEPTH-1:0] ge_1_row;
-  logic [DEPTH-1:0] best_lane;
   logic [DEPTH-1:0] best_0;
   logic [DEPTH-1:0] best_1;
   logic [DEPTH-1:0] s0_at;
@@ -242,21 +241,19 @@ module csu_window
       ge_1_row[i]    = s0_at[i] ? ge_10 : lane_ge[1][i];
     end
 
-    // Highest energy wins, ties to the lower slot. Lane 0's choice is made
-    // from its compares alone and cleared after if it does not join, so
-    // that the far compare against newest_ts stays off the partner select.
+    // Highest energy wins, ties to the lower slot
     for (int i = 0; i < DEPTH; i++) begin
-      best_lane[i] = lane_pair[0][i];
-      best_1[i]    = row_1[i];
+      best_0[i] = row_0[i];
+      best_1[i] = row_1[i];
       for (int k = 0; k < DEPTH; k++) begin
         if (k < i) begin
           beats = !dom_row[i][k];
-          if (lane_pair[0][k] && !beats) best_lane[i] = 1'b0;
+          if (row_0[k] && !beats) best_0[i] = 1'b0;
           beats = s0_at[i] ? !lane_ge[0][k] : !dom_row[i][k];
           if (row_1[k] && !beats) best_1[i] = 1'b0;
         end else if (k > i) begin
           beats = dom_row[k][i];
-          if (lane_pair[0][k] && !beats) best_lane[i] = 1'b0;
+          if (row_0[k] && !beats) best_0[i] = 1'b0;
           beats = s0_at[k] ? lane_ge[0][i] : dom_row[k][i];
           if (row_1[k] && !beats) best_1[i] = 1'b0;
         end
@@ -268,14 +265,11 @@ module csu_window
     partner_slot_0 = '0;
     partner_slot_1 = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      partner_0      = partner_0 | (entry_data[i] & {64{best_lane[i]}});
+      partner_0      = partner_0 | (entry_data[i] & {64{best_0[i]}});
       partner_1      = partner_1 | (entry_data[i] & {64{best_1[i] && !s0_at[i]}});
-      partner_slot_0 = partner_slot_0 | (4'(i) & {4{best_lane[i]}});
+      partner_slot_0 = partner_slot_0 | (4'(i) & {4{best_0[i]}});
       partner_slot_1 = partner_slot_1 | (4'(i) & {4{best_1[i]}});
     end
-    best_0         = best_lane & {DEPTH{join_0}};
-    partner_0      = partner_0 & {64{join_0}};
-    partner_slot_0 = partner_slot_0 & {4{join_0}};
   end
 
   // ==========================================================================
