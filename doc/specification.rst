@@ -269,7 +269,11 @@ has both at 1 and every clock at 40 ns (25 MHz). In ``test_mode`` the reset
 synchronizers pass the port reset straight through. Clock gates are
 ``sg13g2_slgcp_1`` behind ``csu_clock_gate``, with ``scan_en`` on the test
 enable, and they gate wide banks with a common load enable (core configuration
-copy, counter snapshots).
+copy, counter snapshots). Each entry of the prompt-copy FIFO is loaded through
+one gate for every seven or eight of its 73 registers, so that a gate drives
+its registers with no tree below it and the entries' clock nets stay leaf
+nets of the main tree. With one gate an entry, the gates' own trees ran up to
+300 um of trunk below Metal4 (run records R19 and R20).
 
 Scan
 ----
@@ -1137,8 +1141,9 @@ registers that its timing in the strip needs, and the size check counts
 strip's bands are at 70.3% of their free room, and the top places and meets
 the clock there within 5% of the period. Since R19 the top is synthesized at
 high effort against a core-clock setup uncertainty of 0.6 ns, which shortens
-the delayed window's paths of 45 to 50 logic levels, and the size check
-counts 46,351 of the top's own cells.
+the delayed window's paths of 45 to 50 logic levels. Since R20 each entry of
+the prompt-copy FIFO has ten clock gates in place of one (144 gates more),
+and the size check counts 46,760 of the top's own cells.
 
 Pipeline and timing
 -------------------
