@@ -13,7 +13,7 @@ Normanton-CSU is delivered as one hard block, ``csu_top``, with its four
 the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 -40 C) corners. The port list and protocols are given in the Normanton-CSU
 interface specification (section 2). Every built figure below names its run
-record: R15 for release 1.2, and R13 where the figure did not change (the
+record: R20 for release 2.0, and R13 where the figure did not change (the
 partition, the outline and the pins).
 
 Outline and pins
@@ -151,7 +151,7 @@ comes on top of their sum, at most 0.53% on ``VDD`` and 0.48% on ``VSS``.
 Level         ``VDD``                ``VSS``                Share     Run
 ============  =====================  =====================  ========  ======
 ``csu_part``  0.31% (3.74 mV)        0.27% (3.25 mV)        1.5%      R13
-``csu_top``   0.22% (2.65 mV)        0.21% (2.56 mV)        1.5%      R15
+``csu_top``   0.23% (2.80 mV)        0.23% (2.79 mV)        1.5%      R20
 ============  =====================  =====================  ========  ======
 
 Clocks
@@ -179,7 +179,7 @@ and greatest arrival of the rising edge at the register and memory clock
 pins, in ns. ``make integration-figures`` writes them from the final layout
 of each level into ``build/handoff/figures``, one corner a session, with the
 level's extracted parasitics, the corner's libraries and the level's
-constraints, and without the 5% timing derates (R15). A partition register
+constraints, and without the 5% timing derates (R20). A partition register
 is clocked at the sum of the top's arrival at the partition pin and the
 partition's own insertion delay. The top has no ``link_clk`` register of its
 own. The top's tree is balanced so that the partitions' latest registers
@@ -188,17 +188,17 @@ meet the top's latest flip-flops (Normanton-CSU specification, section 5).
 ==============  ===============================  =====================  =====================  =====================
 Clock           From, to                         Slow                   Typical                Fast
 ==============  ===============================  =====================  =====================  =====================
-``core_clk``    top pin, top registers           2.156 / 2.245 / 2.332  1.351 / 1.404 / 1.486  0.890 / 0.932 / 1.016
-``core_clk``    top pin, partition pins          0.728 / 0.741 / 0.752  0.439 / 0.454 / 0.465  0.279 / 0.294 / 0.310
+``core_clk``    top pin, top registers           2.055 / 2.133 / 2.227  1.315 / 1.367 / 1.428  0.902 / 0.940 / 1.000
+``core_clk``    top pin, partition pins          0.558 / 0.563 / 0.571  0.371 / 0.377 / 0.385  0.265 / 0.274 / 0.282
 ``core_clk``    partition pin, its registers     1.020 / 1.417 / 1.668  0.644 / 0.923 / 1.077  0.435 / 0.637 / 0.734
-``link_clk``    top pin, partition pins          0.562 / 0.563 / 0.564  0.367 / 0.368 / 0.368  0.255 / 0.256 / 0.257
+``link_clk``    top pin, partition pins          0.576 / 0.577 / 0.577  0.376 / 0.377 / 0.377  0.263 / 0.264 / 0.265
 ``link_clk``    partition pin, its registers     0.964 / 1.028 / 1.414  0.611 / 0.646 / 0.922  0.409 / 0.431 / 0.631
-``pclk``        top pin, top registers           0.818 / 0.825 / 0.832  0.507 / 0.520 / 0.532  0.335 / 0.350 / 0.365
+``pclk``        top pin, top registers           0.772 / 0.779 / 0.789  0.488 / 0.496 / 0.507  0.329 / 0.338 / 0.349
 ==============  ===============================  =====================  =====================  =====================
 
-Across both levels the ``core_clk`` arrivals at all 29,529 flip-flops
-spread over 0.393 ns at the slow corner and 0.175 ns at the fast corner
-against a limit of 0.6 ns, as the flat timing measures it (R15). Sign-off
+Across both levels the ``core_clk`` arrivals at all 30,611 flip-flops
+spread over 0.400 ns at the slow corner and 0.162 ns at the fast corner
+against a limit of 0.6 ns, as the flat timing measures it (R20). Sign-off
 takes each pin midway between its early and late arrival with the derates,
 on its own extraction, and the port budgets of section 6 count from these
 means in sign-off.

@@ -63,4 +63,12 @@ R19     csu_top    route       9b462a8     -0.210    -7.75     +0.100     0     
 R19     csu_top    synthesis   154ebf1     n/a       n/a       n/a        n/a       n/a          high effort, 0.6 ns: size 46,351 cells
 R19     csu_top    route       925126f     -0.105    -1.13     +0.080     0         0            two ECO rounds, rules report fails
 R19     csu_top    sign-off    925126f     -0.073    n/a       +0.078     0         n/a          DRC ended for memory, 24 groups pass
+R20     csu_top    route       925126f     -0.018    -0.018    +0.069     0         0            strings of buffers removed in the ECO
+R20     csu_top    route       c5acb3b     +0.188    0.00      +0.100     0         0            high effort, strip measure misses
+R20     csu_top    sign-off    c5acb3b     +0.234    n/a       +0.101     0         n/a          slack and electrical only
+R20     csu_top    route       1425625     +0.244    0.00      +0.101     0         0            copy FIFO gates, high effort, rules clean
+R20     csu_part   sign-off    c4862d6     +0.449    0.00      +0.063     0         0            make signoff, clean clone, PASS
+R20     csu_top    sign-off    c4862d6     +0.266    0.00      +0.101     0         0            make signoff, clean clone, OPEN: cells
+R20     csu_part   release     b3774ae     +0.449    0.00      +0.063     0         0            release 2.0, PASS
+R20     csu_top    release     b3774ae     +0.266    0.00      +0.101     0         0            release 2.0, FAIL on cells alone
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
