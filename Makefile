@@ -96,6 +96,10 @@ TOP_PART_VIEWS ?= $(PART)/views
 PART_VIEWS := PART_SLOW_LIB=$(TOP_PART_VIEWS)/csu_part_slow.lib PART_TYP_LIB=$(TOP_PART_VIEWS)/csu_part_typ.lib \
               PART_FAST_LIB=$(TOP_PART_VIEWS)/csu_part_fast.lib PART_LEF=$(TOP_PART_VIEWS)/csu_part.lef
 
+# The top's stages repair at high effort, the frozen partition's at the
+# router's default
+TOP_EFFORT := high
+
 TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/csu_top.sdc tools/synth.tcl $(KIT_FILES) $(TOP_PART_VIEWS)/csu_part_slow.lib
 TOP_FLOOR_INPUTS := $(TOP)/synth/csu_top.v constraints/csu_top.sdc $(LIBRARY_TCL) $(KIT_FILES) \
                     flow/settings_top.tcl flow/floorplan_procs.tcl flow/floorplan_top.tcl flow/scan_swap.tcl \
@@ -125,7 +129,7 @@ $(TOP)/floorplan/csu_top.odb: $(TOP)/floorplan/inputs.sha
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl $(TOP)/floorplan
 
 $(TOP)/place/csu_top.odb: $(TOP)/place/inputs.sha
-	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt SETTINGS_TCL=flow/settings_top.tcl \
+	$(PART_VIEWS) PART_SCAN_CHAINS=$(PART)/place/scan_chains.rpt SETTINGS_TCL=flow/settings_top.tcl LAYOUT_EFFORT=$(TOP_EFFORT) \
 	  DESIGN=csu_top IN_DB=$(TOP)/floorplan/csu_top.odb SDC_FILE=constraints/csu_top.sdc \
 	  STAGE_DIR=$(TOP)/place $(call layout,flow/place.tcl,$(TOP)/place/place.log)
 	python3 scripts/check_stage.py --settings flow/settings_top.tcl --placed $(TOP)/place
@@ -185,7 +189,13 @@ PICTURES       := $(BUILD)/pictures
 
 BACKEND_TCL := $(LIBRARY_TCL) flow/floorplan_procs.tcl flow/layout_procs.tcl flow/stage_checks.tcl $(LAYOUT_HOOKS)
 
-# backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA
+# backend LEVEL DIR SETTINGS VIEWS VIEW_FILES GDS_EXTRA TWO_ECO_ROUNDS
+#
+# With the last argument set, the ECO stage runs twice, the second time on
+# the layout that the first rerouted. Its repair reads the routed wires, but
+# the nets it changes are routed anew afterwards and move their delays: on
+# the top of release 2.0 one round ended at -0.41 ns and a second at -0.11
+# ns, and a third gained nothing (run record R19).
 define backend
 $(2)/cts/inputs.sha: $(2)/place/$(1).odb FORCE
 	$$(call inputs_hash,$(2)/place/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/cts.tcl $(5))
@@ -207,8 +217,11 @@ $(2)/eco/inputs.sha: $(2)/route/$(1).odb FORCE
 	$$(call inputs_hash,$(2)/route/$(1).odb constraints/$(1).sdc $(BACKEND_TCL) $(CORNER_KIT) flow/eco.tcl flow/parasitics.tcl flow/clock_align.tcl $(5))
 
 $(2)/eco/$(1).odb: $(2)/eco/inputs.sha
-	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
-	  STAGE_DIR=$(2)/eco $$(call layout,flow/eco.tcl,$(2)/eco/eco.log)
+	if [ -n "$(7)" ]; then mkdir -p $(2)/eco/round1 && \
+	  $(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(2)/route/$(1).odb SDC_FILE=constraints/$(1).sdc \
+	  STAGE_DIR=$(2)/eco/round1 $$(call layout,flow/eco.tcl,$(2)/eco/round1/eco.log); fi
+	$(4) CORNERS="$(REPAIR_CORNERS)" DESIGN=$(1) IN_DB=$(if $(7),$(2)/eco/round1/$(1).odb,$(2)/route/$(1).odb) \
+	  SDC_FILE=constraints/$(1).sdc STAGE_DIR=$(2)/eco $$(call layout,flow/eco.tcl,$(2)/eco/eco.log)
 	$(PYTHON) scripts/check_stage.py --settings $(3) --placed $(2)/eco
 
 $(2)/final/inputs.sha: $(2)/eco/$(1).odb FORCE
@@ -246,8 +259,8 @@ PART_VIEW_FILES := $(addprefix $(PART)/views/,csu_part.lef csu_part_slow.lib csu
 # extraction, and its ECO stage reads the top's settings. The partition,
 # frozen since release 1.0, keeps the platform's estimates and the stage's
 # own margins.
-TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl
-$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds))
+TOP_BACKEND := $(PART_VIEWS) ESTIMATES_TCL=flow/estimates.tcl SETTINGS_TCL=flow/settings_top.tcl LAYOUT_EFFORT=$(TOP_EFFORT)
+$(eval $(call backend,csu_top,$(TOP),flow/settings_top.tcl,$(TOP_BACKEND),$(PART_VIEW_FILES) flow/estimates.tcl flow/settings_top.tcl,$(PART)/views/csu_part.lef $(PART)/final/csu_part.gds,two))
 $(TOP)/cts/inputs.sha: $(PART)/views/csu_part.lef
 $(TOP)/final/inputs.sha: $(PART)/final/csu_part.gds
 

@@ -29,12 +29,11 @@ set strip_units {
   merge_a         u_merge_a
   strip_0         {g_strip[0]}
   root            u_merge_root
-  window_stage    u_window_stage
   delay_buffer    u_delay_buffer
   copy_fifo       u_copy_fifo
   delay_merge     u_delay_merge
-  delayed_window  u_delayed_window
-  delayed_resolve u_delayed_resolve
+  delayed_groups  u_delayed_groups
+  window_stage    u_window_stage
   prompt_window   u_prompt_window
   prompt_resolve  u_prompt_resolve
   record_out      u_record_out
@@ -43,16 +42,24 @@ set strip_units {
 # Ranks of the strip from west to east. Units of one rank are fed side by
 # side or exchange data in both directions every cycle.
 set strip_ranks {
-  west merge_a strip_0 root window_stage {delay_buffer copy_fifo delay_merge}
-  {delayed_window delayed_resolve} {prompt_window prompt_resolve record_out}
+  west merge_a strip_0 root {delay_buffer copy_fifo delay_merge}
+  delayed_groups window_stage {prompt_window prompt_resolve record_out}
 }
 
-# Units east of the window stage share one fence over their bands. The
+# Least padded area a band is sized for, in um2. Repair grows the cells of
+# a small unit that drives long wires, and the window stage's 251 cells
+# overflowed a band sized for their padded area alone.
+set strip_min_band 20000.0
+
+# The delay path and the prompt path share one fence over their bands. The
 # placer holds each fence on its own and weighs no net that leaves it, so
-# one fence a unit there more than doubled the wire at placement.
+# one fence a unit there more than doubled the wire at placement, and the
+# shared fence stays open in global placement. The delayed window keeps a
+# fence of its own, held: in the shared fence the placer put it east of the
+# window stage and the prompt window west of it.
 set strip_shared_name main
 set strip_shared {
-  delay_buffer copy_fifo delay_merge delayed_window delayed_resolve
+  delay_buffer copy_fifo delay_merge
   prompt_window prompt_resolve record_out
 }
 
@@ -66,15 +73,15 @@ set strip_north_height 90.0
 # unit's centre to the next unit's centre, and the margin of the placed
 # top over them, as a share and in um
 set strip_lengths {
-  u_part0         merge_a         319
-  u_part1         merge_a         1314
-  u_part2         merge_b         386
-  u_part3         merge_b         740
-  root            window_stage    191
-  window_stage    prompt_window   2413
-  window_stage    delayed_window  1617
-  prompt_resolve  record_out      280
-  delayed_resolve record_out      1025
+  u_part0         merge_a         378
+  u_part1         merge_a         1374
+  u_part2         merge_b         327
+  u_part3         merge_b         798
+  root            window_stage    2490
+  window_stage    prompt_window   191
+  window_stage    delayed_groups  594
+  prompt_resolve  record_out      227
+  delayed_groups  record_out      1258
 }
 set strip_length_margin {0.25 50.0}
 
@@ -91,6 +98,18 @@ set eco_setup_trigger   0.2
 set eco_setup_margin    0.25
 set eco_area_per_period 20
 set eco_cap_margin      30
+
+# The route stage's repair left strings of up to six buffers with one load
+# each on the top's worst paths (0.74 ns on the prompt window's partner
+# select of 925126f). The ECO takes them out below this setup slack.
+set eco_string_slack    0.3
+
+# The routed top's detailed wires take the global route's reserve of
+# tracks in places, and the ECO's incremental global route counted them
+# against it: 40 edges read over capacity on the top of 4e5e86e. The ECO
+# judges its global route of the top against the full tracks, and the
+# router's checker judges the result.
+set eco_layer_reserve {Metal2 0 Metal3 0 Metal4-Metal5 0}
 
 # Global placement's target density: the strip's bands are planned at
 # about 65 % of their free room with the padding

@@ -300,6 +300,12 @@ foreach unit [dict keys $members] {
 }
 set order [dict keys $strip_units]
 
+# Bands are sized from the padded area, but never below the floor
+set sized [dict create]
+foreach unit $order {
+  dict set sized $unit [expr {max([dict get $need $unit], $strip_min_band)}]
+}
+
 # Stream pins of a partition, as the mean x of its str_* pins
 set part_master_db [[ord::get_db] findMaster $part_master]
 set pin_sum 0.0
@@ -335,6 +341,11 @@ set lane_y1 [expr {$strip_top - $strip_north_height}]
 # Both move the bands, so a few rounds settle them.
 set density 0.55
 set macro_x [expr {$strip_x0 + 1000}]
+
+# The south pins' wires rise beside the macros. With the pin row under the
+# east macro they all turned round its north-east corner, and global routes
+# overflowed there, so the macros end west of the row.
+set south_pins_x [expr {[[[$block findBTerm "scan_in\[0\]"] getBBox] xMin] / $dbu}]
 set root_x  [expr {$strip_x0 + 800}]
 for {set round 0} {$round <= 6} {incr round} {
   set north_boxes [dict create]
@@ -352,10 +363,10 @@ for {set round 0} {$round <= 6} {incr round} {
 
   set band_need 0.0
   foreach unit $order {
-    set band_need [expr {$band_need + [dict get $need $unit]}]
+    set band_need [expr {$band_need + [dict get $sized $unit]}]
   }
   set density [expr {$band_need / [strip_room $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $sweep_step]}]
-  set bands [strip_sweep $order $need $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $density $sweep_step]
+  set bands [strip_sweep $order $sized $strip_x0 $strip_x1 $strip_y0 $strip_top $obstacles $density $sweep_step]
 
   if {$round == 6} {
     break
@@ -364,7 +375,8 @@ for {set round 0} {$round <= 6} {incr round} {
   set root_x [expr {($a + $b) / 2}]
   set a [lindex [dict get $bands copy_fifo] 0]
   set b [lindex [dict get $bands delay_merge] 1]
-  set macro_x [expr {min(($a + $b - $macro_block) / 2, $strip_x1 - $macro_block - $macro_halo)}]
+  set macro_x [expr {min(($a + $b - $macro_block) / 2, $strip_x1 - $macro_block - $macro_halo,
+    $south_pins_x - $corner_room - $macro_halo - $macro_block)}]
 }
 
 puts [format "Strip: bands at %.1f %% of their free room, with the padding" [expr {100 * $density}]]
@@ -447,6 +459,7 @@ foreach inst $macros {
   lappend shared_boxes {*}[dict get $regions [$inst getName]_read]
 }
 set shared_region [strip_region $strip_shared_name $shared_boxes]
+
 foreach unit [dict keys $regions] {
   set boxes [dict get $regions $unit]
   set insts [dict get $members $unit]

@@ -40,26 +40,43 @@ module csu_copy_fifo
   assign drop     = in_valid && !write;
   assign write_at = flush ? '0 : write_ptr[ADDR_W-1:0];
 
+  logic [72:0] written;
+  assign written = {in_tag, in_data};
+
+  // Each entry is loaded through one clock gate for every seven or eight
+  // registers. A gate then drives its registers with no tree below it, so
+  // the entries' clock stays on the main tree's leaves.
+  localparam int ENTRY_W = 73;
+  localparam int GATES   = (ENTRY_W + 7) / 8;
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+    logic               enable;
+    logic [ENTRY_W-1:0] entry_q;
 
-    csu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write && (write_at == ADDR_W'(k))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+    assign enable = write && (write_at == ADDR_W'(k));
 
-    logic [63:0] data_q;
-    logic [8:0]  tag_q;
+    for (genvar g = 0; g < GATES; g++) begin : g_group
+      localparam int LOW  = g * ENTRY_W / GATES;
+      localparam int HIGH = (g + 1) * ENTRY_W / GATES - 1;
+      logic              group_clk;
+      logic [HIGH-LOW:0] group_q;
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= in_data;
-      tag_q  <= in_tag;
+      csu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        group_q <= written[HIGH:LOW];
+      end
+
+      assign entry_q[HIGH:LOW] = group_q;
     end
 
-    assign entry_data[k] = data_q;
-    assign entry_tag[k]  = tag_q;
+    assign entry_data[k] = entry_q[63:0];
+    assign entry_tag[k]  = entry_q[72:64];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,12 +93,45 @@ module csu_copy_fifo
   end
 
   // Heads
-  logic [ADDR_W-1:0] next_ptr;
+  // The two heads are registers, so the delayed merge starts from them.
+  // After a pop of p copies they take the copies p and p + 1 of the queue:
+  // the old heads, the two entries behind them, or the copy written now.
+  logic [72:0] head_q [2];
+  logic [72:0] behind [2];
+  logic [1:0]  popped;
 
-  assign next_ptr   = read_ptr[ADDR_W-1:0] + 1'b1;
+  assign popped = flush ? 2'd0 : pop_count;
+
+  for (genvar k = 0; k < 2; k++) begin : g_behind
+    logic [ADDR_W-1:0] at;
+    assign at        = read_ptr[ADDR_W-1:0] + ADDR_W'(k + 2);
+    assign behind[k] = {entry_tag[at], entry_data[at]};
+  end
+
+  function automatic logic [72:0] queue_item(input logic [2:0] index);
+    case (index)
+      3'd0:    return head_q[0];
+      3'd1:    return head_q[1];
+      3'd2:    return behind[0];
+      default: return behind[1];
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] index;
+      index = 3'(popped) + 3'(k);
+      if (flush || ((ADDR_W+1)'(index) >= count)) begin
+        head_q[k] <= written;
+      end else begin
+        head_q[k] <= queue_item(index);
+      end
+    end
+  end
+
   assign head_count = (count > (ADDR_W+1)'(1)) ? 2'd2 : count[1:0];
-  assign head_data  = {entry_data[next_ptr], entry_data[read_ptr[ADDR_W-1:0]]};
-  assign head_tag   = {entry_tag[next_ptr], entry_tag[read_ptr[ADDR_W-1:0]]};
+  assign head_data  = {head_q[1][63:0], head_q[0][63:0]};
+  assign head_tag   = {head_q[1][72:64], head_q[0][72:64]};
   assign empty      = count == '0;
   assign level      = count;
 
