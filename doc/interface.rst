@@ -483,8 +483,9 @@ Idle
 When the root's output turns idle (both its inputs idle and nothing held), the
 prompt window closes its open group. The delayed window closes its open group
 when the root is idle, the prompt-copy FIFO is empty and every released
-delayed copy has entered it. Delayed copies not yet released stay in the delay
-buffer until the prompt stream passes them or a restart empties the buffer.
+delayed copy has entered it, and no configuration reload is pending (section
+7.3). Delayed copies not yet released stay in the delay buffer until the
+prompt stream passes them or a restart empties the buffer.
 
 Late singles and restarts
 -------------------------
@@ -810,6 +811,11 @@ back. ``STATUS`` bit 1 is set until the reload is complete, and configuration
 writes and counter accesses end with ``apb_pslverr`` during that time. The
 release takes effect on the second ``pclk`` edge after ``presetn`` rises, and
 an access whose setup cycle follows that edge is judged by these rules.
+
+While the reload is pending the delayed window takes no copy and closes no
+group, so the groups it holds open at idle close once the reload has arrived,
+under the reloaded policy. The prompt window's close at idle is not held, and
+its records can leave during the reset.
 
 All resets together
 -------------------
