@@ -974,8 +974,9 @@ Closes at idle and restart
 
 The delayed window turns idle when the root is idle, the prompt-copy FIFO is
 empty and every released copy has entered. Every open delayed group and the
-group of prompt copies then close. A copy released later finds no open group
-of prompt copies.
+group of prompt copies then close, after the configuration reload where one is
+pending (section 7.3). A copy released later finds no open group of prompt
+copies.
 
 The root may turn idle while released copies still wait for the delayed
 window, for example for a place while records wait for ``coinc_ready``. The
