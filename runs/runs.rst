@@ -71,4 +71,7 @@ R20     csu_part   sign-off    c4862d6     +0.449    0.00      +0.063     0     
 R20     csu_top    sign-off    c4862d6     +0.266    0.00      +0.101     0         0            make signoff, clean clone, OPEN: cells
 R20     csu_part   release     b3774ae     +0.449    0.00      +0.063     0         0            release 2.0, PASS
 R20     csu_top    release     b3774ae     +0.266    0.00      +0.101     0         0            release 2.0, FAIL on cells alone
+R21     csu_top    function    9e1ee99     n/a       n/a       n/a        n/a       n/a          apb_reload check, mutants 27 of 30, 19 of 20
+R21     csu_part   release     92e8cf9     +0.449    0.00      +0.063     0         0            new machine, PASS
+R21     csu_top    release     92e8cf9     +0.266    0.00      +0.101     0         0            new machine, FAIL on cells alone
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
