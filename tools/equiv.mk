@@ -165,8 +165,8 @@ equiv-mutant-top-5:
 
 # The delayed window's groups alone, every input free, hold and the
 # configuration among them, with the resolver's reset settings. The check
-# ends in a difference after about 100 cycles of configuration that changes
-# every cycle (tests/cases/mutant_top_22), so the mutant stays a survivor.
+# ends in a difference whose cause was not found (tests/cases/mutant_top_22),
+# so the mutant stays a survivor.
 equiv-mutant-top-22:
 	$(call mutant_setup,$(MUTANT_EQUIV)/top_22,csu_delayed_groups,$(GROUPS_RTL),,$(MUTANT_22)/mutation.patch,clk,rst_n: 0,off,,hold)
 	$(call equiv_run,$(MUTANT_EQUIV)/top_22)
