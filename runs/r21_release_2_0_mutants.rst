@@ -26,7 +26,8 @@ release run on a new build machine.
   low over an idle with delayed groups open, once with a lone single last
   and once with a tick of five singles last (9e1ee99). Both mutants fail it.
 * Top mutant 22 has a job too, which ends in a difference after 213 frames
-  of free inputs, so it stays a survivor (``tests/cases/mutant_top_22``).
+  of free inputs whose cause was not found, so it stays a survivor
+  (``tests/cases/mutant_top_22``).
 * Top mutant 109 (``apb_ready`` stuck at 1) stays reasoned: it ends the
   reload earlier, within the 16 ``pclk`` periods that the interface
   specification allows, and no port within the specification shows it.
@@ -84,8 +85,12 @@ cycles after a release of the reset that coincides with a clock edge. The
 resolver's reset is the core reset synchronizer's output, which changes
 only after a ``core_clk`` edge, so the job counts no edge at the end of the
 reset. Mutant 22's job lets the policy and ``hold`` change from cycle to
-cycle, which the top's configuration copy never does; the trace was not
-followed back to its first divergence. The new check showed in the
+cycle, which the top's configuration copy never does, but trial jobs with
+``hold`` at 0 and the configuration held (policy 1 or 2, ``window_width`` 8,
+``ring_min`` 0) end in a difference too, after 40 and 49 frames. In the
+traces read the reference judged no group with a pair bit above its count,
+and at policy 1 ``judge_go`` stays 0 throughout, so the difference does not
+arise where the reasoning of R19 looks. Its cause was not found. The new check showed in the
 simulator that both forms of mutant 23 (every read of ``holding`` at 0, and
 ``holding`` loaded with 0) and mutant 105 fail it:
 
