@@ -90,7 +90,9 @@ cycle, which the top's configuration copy never does, but trial jobs with
 ``ring_min`` 0) end in a difference too, after 40 and 49 frames. In the
 traces read the reference judged no group with a pair bit above its count,
 and at policy 1 ``judge_go`` stays 0 throughout, so the difference does not
-arise where the reasoning of R19 looks. Its cause was not found. The new check showed in the
+arise where the reasoning of R19 looks. Its cause was not found. The same
+job on the unchanged RTL found no difference and ended without an answer
+at its 900 s budget, so it could not have proved the unit either. The new check showed in the
 simulator that both forms of mutant 23 (every read of ``holding`` at 0, and
 ``holding`` loaded with 0) and mutant 105 fail it:
 
