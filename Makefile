@@ -318,11 +318,14 @@ layout: final-part views-part final-top views-top
 # Both checks must reject the small bad cases kept in tests/cases
 .PHONY: check-bad-cases
 check-bad-cases:
+	@mkdir -p $(CI)
 	@if python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.tcl \
 	    --padding tests/cases/bad_floorplan/padding.rpt \
-	    tests/cases/bad_floorplan/bad.def; then \
+	    tests/cases/bad_floorplan/bad.def > $(CI)/bad_floorplan.txt; then \
 	  echo "floorplan check passed a bad layout"; exit 1; \
-	else echo "floorplan check caught the bad layout"; fi
+	elif ! grep -q "supply wires on Metal5 outside the macros" $(CI)/bad_floorplan.txt; then \
+	  cat $(CI)/bad_floorplan.txt; echo "floorplan check missed the Metal5 strap of the core grid"; exit 1; \
+	else echo "floorplan check caught the bad layout, the core grid's Metal5 strap among its faults"; fi
 	@if python3 scripts/check_stage.py --placed tests/cases/bad_stage; then \
 	  echo "stage check passed bad reports"; exit 1; \
 	else echo "stage check caught the bad reports"; fi

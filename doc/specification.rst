@@ -664,7 +664,12 @@ The Metal1 rails repeat every 3.78 um, which is 0.42 um modulo the 1.68 um
 reservation pitch, so most rails cannot rise straight to Metal5 without a via
 landing on a reserved track. At both levels the rails therefore join a narrow
 Metal4 ladder under each TopMetal1 strap, and the ladder rises through Metal5
-to TopMetal1 only between reserved tracks.
+to TopMetal1 only between reserved tracks. In the partition it joins the
+Metal5 straps there. In the top it rises by via stacks alone, one for each
+supply every 50.4 um along the ladder, so the top's core grid has no Metal5
+wire and the free Metal5 tracks over the top stay with the routes. The top's
+Metal5 straps lie only across the delay buffer's macros. The floorplan check
+holds the placed top to these layers.
 
 The static IR-drop limit of 3% a rail is shared 1.5% to the partition and 1.5%
 to the top, because their drops add. Sign-off states the drop against the

@@ -23,7 +23,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Stripe offsets count to the centre line. Metal5 straps are centred between
 # two reserved tracks, 0.84 um above one, and the two supplies lie two
-# reservation pitches apart.
+# reservation pitches apart. In the core grid they only place the via stacks
+# and are removed after the grid is built.
 set m5_offset  [expr {$reserved_pitch / 2}]
 set m5_spacing [expr {2 * $reserved_pitch - $m5_strap_width}]
 
@@ -41,8 +42,9 @@ set tm2_spacing 6.0
 # Core grid
 # ----------------------------------------------------------------------------
 
-# The Metal1 rails climb only to the Metal4 ladder, which rises to Metal5 and
-# TopMetal1 only where a Metal5 strap lies between two reserved tracks.
+# The Metal1 rails climb only to the Metal4 ladder, which rises through
+# Metal5 to TopMetal1 only where a Metal5 strap line lies between two
+# reserved tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $ladder_width -spacing $ladder_spacing \
@@ -74,3 +76,41 @@ define_pdn_grid -name partitions -macro -cells $part_master
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Via stacks only on Metal5 outside the macros
+# ----------------------------------------------------------------------------
+
+# The core grid keeps its Metal4 to TopMetal1 via stacks, whose Metal5
+# enclosures overlap, and loses the Metal5 straps between them, so the free
+# Metal5 tracks stay with the routes over the block. The macros keep theirs.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+                            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+
+set core_m5_removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
+      set over_macro 0
+      foreach macro $macro_boxes {
+        lassign $macro x1 y1 x2 y2
+        if {[$wire xMin] >= $x1 && [$wire xMax] <= $x2 && [$wire yMin] >= $y1 && [$wire yMax] <= $y2} {
+          set over_macro 1
+          break
+        }
+      }
+      if {!$over_macro} {
+        odb::dbSBox_destroy $wire
+        incr core_m5_removed
+      }
+    }
+  }
+}
+puts "core grid Metal5 straps removed: $core_m5_removed"

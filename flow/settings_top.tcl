@@ -129,6 +129,7 @@ set reserved_width 0.20
 
 # Power grid
 set supply_layers  {TopMetal1 TopMetal2}
+set grid_layers    {Metal1 Metal4 TopMetal1 TopMetal2}
 set strap_width    4.0
 set strap_start    15.0
 set strap_pitch    100.8

@@ -79,8 +79,10 @@ def read_def(path):
     for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)",
                              section(text, "SPECIALNETS")):
         layer, width, x1, y1, x2, y2 = match.groups()
+        x2 = x1 if x2 == "*" else x2
         y2 = y1 if y2 == "*" else y2
-        special.append((layer, float(width) / unit, float(y1) / unit, float(y2) / unit))
+        special.append((layer, float(width) / unit, float(x1) / unit, float(y1) / unit,
+                        float(x2) / unit, float(y2) / unit))
     return die, components, pins, supply, blockages, signal_layers, special
 
 
@@ -222,13 +224,31 @@ def main():
     if len(reserved) < int(height / pitch):
         faults.append(f"{len(reserved)} reserved {settings['reserved_layer']} tracks, expected {int(height / pitch) + 1}")
     clearance = float(settings["reserved_width"]) / 2
-    for layer, strap_width, y1, y2 in special:
+    for layer, strap_width, x1, y1, x2, y2 in special:
         if layer != settings["reserved_layer"] or y1 != y2:
             continue
         gap = (y1 + pitch / 2) % pitch - pitch / 2
         if abs(gap) < strap_width / 2 + clearance:
             faults.append(f"{layer} strap at y {y1:.2f} covers a reserved track")
             break
+
+    # Core grid on its own supply layers, the macros' grid aside
+    if "grid_layers" in settings:
+        areas = []
+        for name, master, x, y, orient in macros:
+            w, h = sizes[master]
+            areas.append((x - halo, y - halo, x + w + halo, y + h + halo))
+        stray = {}
+        for layer, wire_width, x1, y1, x2, y2 in special:
+            if layer in settings["grid_layers"]:
+                continue
+            box = (min(x1, x2) - wire_width / 2, min(y1, y2) - wire_width / 2,
+                   max(x1, x2) + wire_width / 2, max(y1, y2) + wire_width / 2)
+            if not covered(box, areas):
+                stray[layer] = stray.get(layer, 0) + 1
+        for layer, count in sorted(stray.items()):
+            faults.append(f"{count} supply wires on {layer} outside the macros, "
+                          f"the core grid uses {' '.join(settings['grid_layers'])}")
 
     for fault in faults[:40]:
         print(f"FAIL {args.def_file}: {fault}")

@@ -35,6 +35,7 @@ set reserved_width      0.20
 
 # Power grid
 set supply_layers       {Metal5 TopMetal1}
+set grid_layers         {Metal1 Metal4 TopMetal1 TopMetal2}
 set strap_width         4.0
 set strap_pitch         100.8
 set ladder_width        1.2
