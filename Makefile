@@ -352,7 +352,7 @@ check-layout: check-part equiv-part
 # Constraints of both levels on their placed layouts
 check-early:
 	$(MAKE) PART_VIEW_STAGE=place place-part views-part
-	$(MAKE) TOP_PART_VIEWS=views place-top
+	$(MAKE) TOP_PART_VIEWS=views check-top
 	$(SIGNOFF) signoff/csu_part.toml -D build=$(BUILD) --early $(PART)/place/csu_part.def --out $(CI)/early_part -j $(THREADS)
 	$(SIGNOFF) signoff/csu_top.toml -D build=$(BUILD) --early $(TOP)/place/csu_top.def --out $(CI)/early_top -j $(THREADS)
 
