@@ -373,7 +373,7 @@ interface specification states (section 8).
 
 A fourth review took the delayed grouping of release 2.0, given only the
 requirements and the changed specification (interface specification,
-section 10, and Normanton-CSU specification, section 8). It worked bursts
+section 10, and Normanton-CSU specification, section 9). It worked bursts
 after idle and after a gap, restarts and link resets one and two singles
 behind a pairing single, equal timestamps in both arrival orders, the
 ``WINDOW_DEPTH`` close, the held record path and the cost, and stopped after
@@ -430,7 +430,7 @@ RTL and its cases are recorded in R17.
        ``delay_offset`` and is bounded. The statistics run counts every copy
        left out at the full rate and judges the total against 0.1%.
      - Statistics run at the full rate
-     - Answered by the derivation (specification, section 8.2) and R16
+     - Answered by the derivation (specification, section 9.2) and R16
    * - R4-4
      - Medium
      - The line at 33.75 M/s and a width of 32 ran a ``delay_offset`` of 128,

@@ -271,7 +271,8 @@ singles. Once it raises ``mod_valid`` it keeps it high, with ``mod_data``
 stable, until the beat moves. ``mod_ready`` is a register output. It is high
 only while both the link side and the core side of the partition are out of
 reset and the module's capture slot can take the beat, and it can fall after
-any beat.
+any beat. A module's link takes at most one single every three link cycles,
+and the four modules of a group share one single a link cycle.
 
 Framing rests on the beat count alone, so the sender and the receiver must
 leave reset together. ``link_rst_n`` therefore resets the module senders as
@@ -388,6 +389,9 @@ numbered 1, 2, ... in join order. A new single s is handled in this order:
    members it closes at once as a multiple, and ``window_overflows`` counts it.
    The next single opens a new group whatever its timestamp.
 
+Where an accepted single follows the newest member by 2^31 ticks or more,
+the grouping and the records of that group are free.
+
 At most one group closes for each single. A group also closes when the root
 turns idle (section 4.7) and at a restart (section 4.8). A group of one member
 closes without a record. ``WINDOW_DEPTH`` is a design constant, given in the
@@ -431,10 +435,13 @@ prompt-copy FIFO (16 entries). The delay buffer stores a delayed copy with
 ``ts' = ts + delay_offset`` (modulo 2^32, other fields unchanged). A copy that
 finds the delay buffer full is left out and counted in ``delay_drops``, and a
 copy that finds the prompt-copy FIFO full is left out and counted in
-``copy_drops``. The prompt window never waits for the delay buffer. It waits
-for the prompt-copy FIFO only when the delayed window is held by its record
-path (section 4.6), so a copy is left out only while the delayed window works
-through released copies faster than the delay buffer can read them.
+``copy_drops``. Copies leave the delay buffer in the order written. After
+``delay_offset`` is lowered, the delayed records of the singles accepted
+within the old ``delay_offset`` after the change are free. The prompt window
+never waits for the delay buffer. It waits for the prompt-copy FIFO only when
+the delayed window is held by its record path (section 4.6), so a copy is left
+out only while the delayed window works through released copies faster than
+the delay buffer can read them.
 
 A delayed copy is released when the newest accepted prompt timestamp is not
 older than its ``ts'``. The delayed window takes the time-ordered merge of
@@ -515,9 +522,9 @@ At a restart both windows first close their open groups (with their records),
 the delay buffer and the prompt-copy FIFO are emptied (the discarded copies
 are not counted as drops), ``restarts`` counts one, and then s passes, loads the
 reference and goes on to the energy gate as the first single of the new time
-base. The restart takes place even when the energy gate then drops s. Since the difference of an older single is below 2^31, a
-``restart_ticks`` of 2^31 - 1 or more turns restarts off, except after a link
-reset.
+base. The restart takes place even when the energy gate then drops s. Since
+the difference of an older single is at most 2^31, a ``restart_ticks`` of 2^31
+or more turns restarts off, except after a link reset.
 
 Coincidence output
 ==================
@@ -858,9 +865,9 @@ Where the order is free, the verifier must accept every order named.
    * - Requests
      - Outcome
    * - Two delayed copies due on one prompt single
-     - Both are released when that prompt single is accepted, and both enter
-       the delayed window before its prompt copy, in time order (delayed copy
-       first on an equal timestamp), up to two a cycle
+     - Both are released once a prompt single with a later timestamp than
+       theirs is accepted, and each is placed by rank after the prompt copies
+       of its tick that stand before it by module and address (section 10.1)
    * - Read and write of one module's FIFO in the same cycle
      - Both proceed on different entries. An entry is read only after its
        write pointer has crossed to the core and passed the delay line, and
@@ -911,12 +918,12 @@ Where the order is free, the verifier must accept every order named.
 Delayed grouping of release 2.0
 ===============================
 
-Release 2.0 replaces section 4.5 from its third paragraph on (the merge,
-the grouping, the pair rule and the counts of the delayed window) with the
-rule of this section, so that on uncorrelated singles each policy gives as
-many delayed records as prompt records in expectation (Normanton-CSU
-specification, section 8). The RTL of release 1.2 keeps section 4.5. The
-delay buffer, the prompt-copy FIFO and the record layout stay as they are.
+Release 2.0 replaces section 4.5 from its second paragraph on (the release,
+the merge, the grouping, the pair rule and the counts of the delayed window)
+with the rule of this section, so that on uncorrelated singles each policy
+gives as many delayed records as prompt records in expectation (Normanton-CSU
+specification, section 9). The RTL of release 1.2 keeps section 4.5. The delay
+buffer, the prompt-copy FIFO and the record layout stay as they are.
 
 Order and release
 -----------------
@@ -934,16 +941,18 @@ are placed by rank, not by arrival:
 * A delayed copy d of tick T is placed after exactly r of the prompt copies
   of tick T, taken in FIFO order, where r is the number of those prompt
   copies that stand before d by module and address, up to
-  ``STAGE_DELAYED`` (3) delayed copies a tick.
+  ``STAGE_DELAYED`` (3) delayed copies of a tick that has prompt copies.
 * The tick then enters in place order. Delayed copies at one place enter in
   the order of the delay buffer.
 
 A single's place among the singles of its tick is then drawn as for a prompt
 single, whatever the arrival order. A delayed copy of a tick with more than
-``STAGE_PROMPTS`` prompt copies, and every delayed copy of a tick beyond the
-first ``STAGE_DELAYED``, is left out and counted in ``group_drops``. Such
-ticks lie far beyond the operating range (Normanton-CSU specification,
-section 8), and the statistics run counts their copies among those left out.
+``STAGE_PROMPTS`` prompt copies, and every delayed copy beyond the first
+``STAGE_DELAYED`` of a tick that has prompt copies, is left out and counted in
+``group_drops``. A tick with no prompt copy keeps all its delayed copies, each
+forming a group of its own. Such ticks lie far beyond the operating range
+(Normanton-CSU specification, section 9), and the statistics run counts their
+copies among those left out.
 
 Groups
 ------
@@ -1022,13 +1031,16 @@ Group places and holds
 ----------------------
 
 The delayed window keeps ten places for groups. At most ``DELAYED_GROUPS``
-(nine, Normanton-CSU specification, section 8.3) hold groups that can still
-gain a member, and the others hold closed groups whose records wait. A group takes
-a place at its copy's entry and keeps it until its last record has entered
-the record queue. A copy needs no place when its group can gain no member,
-which is judged at its entry: when the next prompt copy in the FIFO lies
-more than ``window_width`` after it, or when it closes its group at once. With
-no prompt copy in the FIFO the copy takes a place.
+(nine, Normanton-CSU specification, section 9.3) hold groups that can still
+gain a member, and the others hold closed groups whose records wait. An open
+group counts as one that can still gain a member unless the next prompt copy
+already waiting at the copy's entry lies more than ``window_width`` after its
+newest member. Which prompt copies are already waiting is free. A group takes
+a place at its copy's entry and keeps it until its last record has entered the
+record queue. A copy needs no place when its group can gain no member, which
+is judged at its entry: when the next prompt copy in the FIFO lies more than
+``window_width`` after it, or when it closes its group at once. With no prompt
+copy in the FIFO the copy takes a place.
 
 A copy that finds every place taken is handled as listed below.
 

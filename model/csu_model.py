@@ -346,10 +346,13 @@ class InsertedWindow:
     The window keeps the prompt copies of the newest tick, up to
     STAGE_PROMPTS, until a later item shows that every delayed copy of that
     tick has come. A delayed copy of the tick is placed after the r of them
-    that sort before it by module and address, up to STAGE_DELAYED copies a
-    tick. The tick then enters in place order, copies at one place in
-    arrival order. A delayed copy of a tick with more prompt copies, or
-    beyond STAGE_DELAYED, is left out and counted in ``group_drops``.
+    that sort before it by module and address, up to STAGE_DELAYED copies of
+    a tick that has prompt copies. The tick then enters in place order,
+    copies at one place in arrival order. A delayed copy of a tick with more
+    prompt copies, and every delayed copy beyond the first STAGE_DELAYED of a
+    tick that has prompt copies, is left out and counted in ``group_drops``.
+    A tick with no prompt copy keeps all its copies, each in a group of its
+    own.
     """
 
     def __init__(self, config, depth, limit, lookahead=None):

@@ -25,7 +25,7 @@ sign-off). The runs below were made at commit 76414c5 on four threads.
 The occupancy run (``delayed_statistics.py --occupancy``) counted the groups
 that can still gain a member, found open by each of 640,000 delayed copies at
 the range's upper edge at one single a core cycle, with no limit. The share
-for each N is in the specification (section 8.3). Nine places leave out
+for each N is in the specification (section 9.3). Nine places leave out
 5.75e-04 of the copies, eight 1.58e-03, so ``DELAYED_GROUPS`` is 9, and the
 model's constant equals it.
 

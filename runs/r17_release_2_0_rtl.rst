@@ -125,7 +125,7 @@ f137200     FIFO and list, clock gates, records formed at the send    29,930   2
 The top's synthesis of 2a5fe49 gives 60,175 cells with the partitions and
 macros, and the size check counts 57,098 of the top's own cells against its
 bar of 45,000 (release 1.2: 42,892). The estimate in the specification
-(section 8.4) was 48,300 to 53,700 in all, so the unit costs about twice its
+(section 9.4) was 48,300 to 53,700 in all, so the unit costs about twice its
 estimate. With the clock relaxed to 20 ns the unit of 3b73e04 still takes
 22,061 cells, so most of it is the architecture rather than the timing. By
 the cell cones of the unit's netlist of 27,933 cells, the places' best sums
@@ -158,7 +158,7 @@ cut by registering the next prompt copy. No layout of 3b73e04 was made.
 - The top does not place at the fixed outline. The unit must fall to about
   the estimate, or the strip must be re-planned with the partitions and
   macros where they are, before routing. The size check fails by 12,098
-  cells. The specification (section 8.4) lets ``cells`` stand open when the
+  cells. The specification (section 9.4) lets ``cells`` stand open when the
   statistics need it, but the outline is fixed, so the placement failure
   must be mended.
 - Timing: the unit alone misses the core clock by 1.35 ns by the synthesis

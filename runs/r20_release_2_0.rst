@@ -339,7 +339,7 @@ run:
 8. Cost
 -------
 
-The candidates of the Normanton-CSU specification (section 8) were costed
+The candidates of the Normanton-CSU specification (section 9) were costed
 from the first synthesis (R01), and the architecture built was measured by
 synthesis:
 
