@@ -12,7 +12,6 @@ module csu_record_out (
   input  logic         prompt_first,
   output logic         prompt_ready,
   output logic [1:0]   prompt_count,
-  output logic         prompt_later,
   output logic         prompt_stalled,
 
   input  logic         delayed_valid,
@@ -164,11 +163,11 @@ module csu_record_out (
     assign queue_later[w]  = |(valid & ~first);
     assign queue_late[w]   = |late_entry;
 
-    // A window closes no group while its own later records wait, so a first
-    // record never queues behind one
+    // A first record queues behind a later one only when that record stayed
+    // queued, which marks the first record as held
     for (genvar e = 1; e < DEPTH; e++) begin : g_order
       record_order: assert property (@(posedge clk) disable iff (!rst_n)
-        valid[e] && first[e] |-> first[e-1]);
+        valid[e] && first[e] && !first[e-1] |-> blocked[e]);
     end
   end
 
@@ -176,7 +175,6 @@ module csu_record_out (
   assign delayed_ready = queue_ready[1];
   assign prompt_count  = queue_count[0][1:0];
   assign delayed_count = queue_count[1];
-  assign prompt_later  = queue_later[0];
   assign delayed_later = queue_later[1];
 
   // ==========================================================================

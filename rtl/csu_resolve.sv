@@ -34,9 +34,9 @@ module csu_resolve
   output logic [127:0]                         rec_data,
   output logic                                 rec_first,
   input  logic                                 rec_ready,
+  input  logic [1:0]                           rec_queued,
 
-  output logic [1:0]                           pending,
-  output logic                                 busy
+  output logic                                 room
 );
 
   localparam int DEPTH = WINDOW_DEPTH;
@@ -47,17 +47,16 @@ module csu_resolve
 
   function automatic logic [127:0] make_record(
     input logic [63:0] first,
-    input logic [47:0] second,
+    input logic [15:0] dt,
+    input logic [31:0] second,
     input logic [4:0]  members
   );
     logic [15:0] kind;
-    logic [15:0] dt;
     kind                              = '0;
     kind[TYPE_DELAYED]                = DELAYED;
     kind[TYPE_MULTIPLE]               = members > 5'd2;
     kind[TYPE_SIZE_MSB:TYPE_SIZE_LSB] = members;
-    dt                                = second[47:32] - first[47:32];
-    return {first, kind, dt, second[31:0]};
+    return {first, kind, dt, second};
   endfunction
 
   // ==========================================================================
@@ -68,13 +67,13 @@ module csu_resolve
   logic       buffer_load;
   logic [1:0] s1_source;
 
+  // Under policy 1 groups of two go through the multiple buffer as well, so
+  // that every record of the window leaves from one place in close order
   always_comb begin
     source = SRC_NONE;
-    if (snap_count == 5'd2) begin
-      source = SRC_TRACKER;
-    end else if (policy == 2'd1) begin
+    if (policy == 2'd1) begin
       source = SRC_BUFFER;
-    end else if (policy == 2'd2) begin
+    end else if ((snap_count == 5'd2) || (policy == 2'd2)) begin
       source = SRC_TRACKER;
     end
   end
@@ -97,13 +96,15 @@ module csu_resolve
   logic [12:0] track_sum;
   logic [3:0]  track_i;
   logic [63:0] track_first;
-  logic [47:0] track_second;
+  logic [15:0] track_dt;
+  logic [31:0] track_second;
 
   logic [1:0]  cand_valid;
   logic [12:0] cand_sum    [2];
   logic [3:0]  cand_i      [2];
   logic [63:0] cand_first  [2];
   logic [63:0] cand_second [2];
+  logic [15:0] cand_dt     [2];
 
   logic [1:0]  group_0;
   logic [1:0]  group_1;
@@ -131,6 +132,7 @@ module csu_resolve
       cand_second[l] = s1_data[l*64 +: 64];
       cand_i[l]      = s1_partner_slot[l*4 +: 4];
       cand_sum[l]    = {1'b0, cand_first[l][19:8]} + {1'b0, cand_second[l][19:8]};
+      cand_dt[l]     = cand_second[l][47:32] - cand_first[l][47:32];
     end
 
     // Groups in this cycle: 0 is the open one, each opening lane starts the next
@@ -180,10 +182,12 @@ module csu_resolve
   always_ff @(posedge clk) begin
     if (pick_keep_cand[0]) begin
       track_first  <= cand_first[0];
-      track_second <= cand_second[0][47:0];
+      track_dt     <= cand_dt[0];
+      track_second <= cand_second[0][31:0];
     end else if (pick_keep_cand[1]) begin
       track_first  <= cand_first[1];
-      track_second <= cand_second[1][47:0];
+      track_dt     <= cand_dt[1];
+      track_second <= cand_second[1][31:0];
     end
   end
 
@@ -195,7 +199,8 @@ module csu_resolve
   logic        s2_record;
   logic [4:0]  s2_count;
   logic [63:0] s2_first;
-  logic [47:0] s2_second;
+  logic [15:0] s2_dt;
+  logic [31:0] s2_second;
   logic        tracker_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,18 +219,20 @@ module csu_resolve
   always_ff @(posedge clk) begin
     if (pick_close_cand[0]) begin
       s2_first  <= cand_first[0];
-      s2_second <= cand_second[0][47:0];
+      s2_dt     <= cand_dt[0];
+      s2_second <= cand_second[0][31:0];
     end else if (pick_close_cand[1]) begin
       s2_first  <= cand_first[1];
-      s2_second <= cand_second[1][47:0];
+      s2_dt     <= cand_dt[1];
+      s2_second <= cand_second[1][31:0];
     end else begin
       s2_first  <= track_first;
+      s2_dt     <= track_dt;
       s2_second <= track_second;
     end
   end
 
   assign tracker_record = s2_record;
-  assign pending        = {1'b0, s1_close} + {1'b0, s2_close};
 
   // ==========================================================================
   // Multiple buffer
@@ -236,10 +243,13 @@ module csu_resolve
   logic [4:0]       buffer_count;
   logic             buffer_fresh;
   logic             buffer_active;
+  logic             first_due;
   logic [DEPTH-1:0] patch_slot;
+  logic [DEPTH-1:0] patch_high;
   logic [63:0]      patch_data   [DEPTH];
 
   logic [DEPTH-1:0] pairs_now    [DEPTH];
+  logic [DEPTH-1:0] pairs_left   [DEPTH];
   logic [DEPTH-1:0] column       [DEPTH];
   logic [DEPTH-1:0] column_any;
   logic [DEPTH-1:0] first_i;
@@ -248,8 +258,6 @@ module csu_resolve
   logic             found;
   logic             pair_valid;
   logic             pair_first;
-  logic [DEPTH-1:0] pair_i;
-  logic [DEPTH-1:0] pair_j;
   logic             pair_taken;
   logic             pair_load;
 
@@ -262,12 +270,13 @@ module csu_resolve
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      patch_slot[k] = (patch_0 && (s1_slot[3:0] == 4'(k))) || (patch_1 && (s1_slot[7:4] == 4'(k)));
-      patch_data[k] = (patch_1 && (s1_slot[7:4] == 4'(k))) ? s1_data[127:64] : s1_data[63:0];
+      patch_high[k] = patch_1 && (s1_slot[7:4] == 4'(k));
+      patch_slot[k] = (patch_0 && (s1_slot[3:0] == 4'(k))) || patch_high[k];
+      patch_data[k] = patch_high[k] ? s1_data[127:64] : s1_data[63:0];
       pairs_now[k]  = buffer_pairs[k];
-      if (patch_1 && (s1_slot[7:4] == 4'(k))) begin
+      if (patch_high[k]) begin
         pairs_now[k] = s1_row[2*DEPTH-1:DEPTH];
-      end else if (patch_0 && (s1_slot[3:0] == 4'(k))) begin
+      end else if (patch_slot[k]) begin
         pairs_now[k] = s1_row[DEPTH-1:0];
       end
     end
@@ -331,75 +340,161 @@ module csu_resolve
   assign pair_taken = pair_valid && rec_ready && !tracker_record;
   assign pair_load  = found && (!pair_valid || pair_taken);
 
+  // Pairs after this cycle's pick
+  logic pairs_remain;
+
+  always_comb begin
+    pairs_remain = 1'b0;
+    for (int j = 0; j < DEPTH; j++) begin
+      pairs_left[j] = pairs_now[j] & ~(pair_load ? first_i & {DEPTH{first_j[j]}} : '0);
+      pairs_remain  = pairs_remain || ((pairs_left[j] & DEPTH'((1 << j) - 1)) != '0);
+    end
+  end
+
+  // At most one pair in the buffer. The patch is not in it in the cycle after
+  // a load, when the buffer has no room anyway.
+  logic [DEPTH-1:0] held_bits [DEPTH];
+  logic [DEPTH-1:0] row_any;
+  logic [DEPTH-1:0] row_many;
+  logic             one_left;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      held_bits[j] = buffer_pairs[j] & DEPTH'((1 << j) - 1);
+      row_any[j]   = |held_bits[j];
+      row_many[j]  = (held_bits[j] & (held_bits[j] - DEPTH'(1))) != '0;
+    end
+    one_left = !(|row_many) && ((row_any & (row_any - DEPTH'(1))) == '0);
+  end
+
+  // Under policy 1 the buffer takes the next group once no pair is left
+  // after this cycle's pick
+  logic buffer_room;
+
+  assign buffer_room = !buffer_fresh
+                       && (!buffer_active || (one_left && (!pair_valid || (rec_ready && !tracker_record))));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_fresh  <= 1'b0;
       buffer_active <= 1'b0;
       buffer_count  <= '0;
+      first_due     <= 1'b0;
       pair_valid    <= 1'b0;
       pair_first    <= 1'b0;
-      pair_i        <= '0;
-      pair_j        <= '0;
       for (int j = 0; j < DEPTH; j++) begin
         buffer_pairs[j] <= '0;
       end
     end else begin
       buffer_fresh <= buffer_load;
-      if (buffer_load) begin
+
+      // Size and pairs load in every cycle with room and count only once
+      // buffer_fresh follows, which keeps the late close off their select
+      if (buffer_room) begin
         buffer_count <= snap_count;
         for (int j = 0; j < DEPTH; j++) begin
           buffer_pairs[j] <= snap_pairs[j*DEPTH +: DEPTH];
         end
       end else if (buffer_fresh || buffer_active) begin
         for (int j = 0; j < DEPTH; j++) begin
-          buffer_pairs[j] <= pairs_now[j] & ~(pair_load ? first_i & {DEPTH{first_j[j]}} : '0);
+          buffer_pairs[j] <= pairs_left[j];
         end
       end
 
       if (buffer_fresh) begin
         buffer_active <= 1'b1;
-      end else if (buffer_active && !found) begin
+      end else if (buffer_room || !found) begin
         buffer_active <= 1'b0;
+      end
+
+      if (buffer_load) begin
+        first_due <= 1'b1;
+      end else if (pair_load) begin
+        first_due <= 1'b0;
       end
 
       if (pair_load) begin
         pair_valid <= 1'b1;
-        pair_first <= buffer_fresh;
-        pair_i     <= first_i;
-        pair_j     <= first_j;
+        pair_first <= first_due;
       end else if (pair_taken) begin
         pair_valid <= 1'b0;
       end
     end
   end
 
-  assign busy = buffer_fresh || buffer_active || pair_valid;
+  // ==========================================================================
+  // Pair register
+  // ==========================================================================
+
+  logic [63:0] select_i;
+  logic [47:0] select_j;
+  logic        pair_clk;
+  logic [63:0] pair_member_i;
+  logic [47:0] pair_member_j;
+  logic [4:0]  pair_count;
+
+  // The pair register takes the members' data, not their slots, so the next
+  // group can load the buffer in the cycle its last pair is picked. Members
+  // patched in this cycle are not in their banks yet.
+  always_comb begin
+    select_i = '0;
+    select_j = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      select_i = select_i | (buffer_data[k] & {64{first_i[k]}});
+      select_j = select_j | (buffer_data[k][47:0] & {48{first_j[k]}});
+    end
+    if (|(patch_slot & first_i)) begin
+      select_i = (|(patch_high & first_i)) ? s1_data[127:64] : s1_data[63:0];
+    end
+    if (|(patch_slot & first_j)) begin
+      select_j = (|(patch_high & first_j)) ? s1_data[111:64] : s1_data[47:0];
+    end
+  end
+
+  csu_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_load),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_member_i <= select_i;
+    pair_member_j <= select_j;
+    pair_count    <= buffer_count;
+  end
+
+  // ==========================================================================
+  // Room for a closing group
+  // ==========================================================================
+
+  // A tracker record has no place to wait, so its group needs the buffer
+  // idle and room in the queue for every record in flight
+  logic tracker_room;
+
+  assign tracker_room = !buffer_fresh && !buffer_active && !pair_valid
+                        && ((3'(rec_queued) + 3'(s1_close) + 3'(s2_close)) <= 3'd1);
+  assign room         = (policy == 2'd1) ? buffer_room : tracker_room;
 
   // ==========================================================================
   // Record out
   // ==========================================================================
 
-  logic [63:0] pair_first_data;
-  logic [63:0] pair_second_data;
+  // The tracker's time difference comes from a register, so the two sources
+  // share no subtractor behind the select
+  logic [15:0] pair_dt;
 
-  always_comb begin
-    pair_first_data  = '0;
-    pair_second_data = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      pair_first_data  = pair_first_data  | (buffer_data[k] & {64{pair_i[k]}});
-      pair_second_data = pair_second_data | (buffer_data[k] & {64{pair_j[k]}});
-    end
-  end
+  assign pair_dt = pair_member_j[47:32] - pair_member_i[47:32];
 
   always_comb begin
     if (tracker_record) begin
       rec_valid = 1'b1;
       rec_first = 1'b1;
-      rec_data  = make_record(s2_first, s2_second, s2_count);
+      rec_data  = make_record(s2_first, s2_dt, s2_second, s2_count);
     end else begin
       rec_valid = pair_valid;
       rec_first = pair_first;
-      rec_data  = make_record(pair_first_data, pair_second_data[47:0], buffer_count);
+      rec_data  = make_record(pair_member_i, pair_dt, pair_member_j[31:0], pair_count);
     end
   end
 
@@ -407,12 +502,12 @@ module csu_resolve
   // Checks
   // ==========================================================================
 
-  // The window closes a group only with room for its first record
-  first_room: assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid && rec_first |-> rec_ready);
+  tracker_room_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    tracker_record |-> rec_ready);
 
+  // A load never drops a pair of the group before
   buffer_overrun: assert property (@(posedge clk) disable iff (!rst_n)
-    buffer_load |-> !busy);
+    buffer_load |-> buffer_room && !(buffer_active && pairs_remain));
 
   record_collision: assert property (@(posedge clk) disable iff (!rst_n)
     tracker_record |-> !pair_valid);

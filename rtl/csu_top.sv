@@ -360,18 +360,15 @@ module csu_top
   // Record path admission
   // ==========================================================================
 
-  // The prompt window closes a group only when its record queue has room for
-  // the records of every close still in the pipeline and one more, so each
-  // prompt first record leaves in time.
-  logic [1:0] prompt_pending;
+  // The prompt window closes a group with a record only when the resolver
+  // has room for its records and the port keeps pace, so each prompt first
+  // record leaves in time.
   logic [1:0] prompt_queued;
-  logic       prompt_later;
-  logic       prompt_busy;
+  logic       prompt_room;
   logic       prompt_stalled;
   logic       prompt_close_allowed;
 
-  assign prompt_close_allowed = !prompt_busy && !prompt_later && !prompt_stalled
-                              && ((3'(prompt_queued) + 3'(prompt_pending)) <= 3'd1);
+  assign prompt_close_allowed = prompt_room && !prompt_stalled;
 
   // ==========================================================================
   // Prompt window
@@ -484,8 +481,8 @@ module csu_top
     .rec_data        (prompt_rec_data),
     .rec_first       (prompt_rec_first),
     .rec_ready       (prompt_rec_ready),
-    .pending         (prompt_pending),
-    .busy            (prompt_busy)
+    .rec_queued      (prompt_queued),
+    .room            (prompt_room)
   );
 
   // ==========================================================================
@@ -687,7 +684,6 @@ module csu_top
     .prompt_first     (prompt_rec_first),
     .prompt_ready     (prompt_rec_ready),
     .prompt_count     (prompt_queued),
-    .prompt_later     (prompt_later),
     .prompt_stalled   (prompt_stalled),
     .delayed_valid    (delayed_rec_valid),
     .delayed_data     (delayed_rec_data),

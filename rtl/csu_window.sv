@@ -162,15 +162,20 @@ module csu_window
   logic [1:0] close_pos;
   logic [4:0] close_count;
 
-  // A group with a valid pair may close only when the record path has room,
-  // so with close_allowed low the lanes stop where such a close could follow.
-  logic quiet_group;
+  // With close_allowed low lane 0 stops only at a single that would close a
+  // group with a valid pair or fill the window. A filling single is held
+  // whatever its own pairs, which keeps the lane compares out of in_take.
+  logic restarting;
+  logic fills;
+  logic closes_record;
 
   always_comb begin
-    quiet_group = (count < 5'd2) || (!group_pair && (count < 5'(DEPTH - 1)));
-    take_0      = in_valid[0] && !hold && (close_allowed || quiet_group);
-    take_1      = DELAYED && in_valid[1] && take_0 && (close_allowed || (count == 5'd0));
-    restart_0 = !DELAYED && take_0 && in_restart;
+    restarting    = !DELAYED && in_restart;
+    fills         = energy_ok && !far_0 && !restarting && (count == 5'(DEPTH - 1));
+    closes_record = (group_pair && (restarting || (energy_ok && far_0))) || fills;
+    take_0        = in_valid[0] && !hold && (close_allowed || !closes_record);
+    take_1        = DELAYED && in_valid[1] && take_0 && (close_allowed || (count == 5'd0));
+    restart_0 = take_0 && restarting;
     enter_0   = take_0 && energy_ok;
 
     open_0        = enter_0 && ((count == 5'd0) || far_0 || restart_0);
