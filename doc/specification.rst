@@ -129,8 +129,9 @@ The top units are listed in data-flow order.
        16-entry prompt-copy FIFO
    * - ``csu_window`` (delayed)
      - Same window, two singles a cycle, delayed-first pairs only
-   * - ``csu_resolve`` (x2)
-     - Multiples policy, running best pair, one multiple buffer, record forming
+   * - ``csu_resolve``
+     - Multiples policy, running best pair, one multiple buffer with a pair
+       register, record forming
    * - ``csu_record_out``
      - Record queue for both windows, output register and skid at the east edge
    * - ``csu_apb_regs``, ``csu_cfg_sync``, ``csu_counters``
@@ -163,16 +164,23 @@ Cycle  Work
 A search over all pairs at close does not fit one cycle (66 energy sums for 12
 entries), so policy 2 keeps a running best pair that is updated in the cycle
 after each member joins. Later records of a multiple wait in the one multiple
-buffer of ``csu_resolve``, and first records go ahead of them.
+buffer of ``csu_resolve``, and the records of the window leave in the order in
+which their groups close.
 
 Record-limited rate
 -------------------
 
 Under policy 1 a group of n members whose pairs are all valid gives
-n(n-1)/2 records, that is (n-1)/2 records a single, and the output sends one
-record a cycle. The window holds its input while a multiple would close with
-the multiple buffer occupied, so the sustained singles rate r (singles a core
-cycle) is bounded by
+n(n-1)/2 records, that is (n-1)/2 records a single. Every group with a valid
+pair then goes through the multiple buffer, groups of two included. The buffer
+picks one pair a cycle into a pair register that keeps both members' data, and
+the next group may load the buffer in the cycle in which the last pair of the
+group before is picked, so the output sends one record a cycle while such
+groups follow each other. The window holds only a single that would close a
+group with a valid pair, or fill the window, while the buffer holds a pair
+that the cycle does not pick or the port holds back the records, and singles
+that join a group pass. The sustained singles rate r (singles a core cycle)
+is bounded by
 
    r x (R_prompt + R_delayed) <= 1
 
@@ -199,6 +207,12 @@ n     Records   Records a single    Singles a cycle    M singles/s
 A burst of full 12-member multiples therefore admits one multiple every 66
 cycles. Under policies 0 and 2 a group gives at most one record, and the rate
 is not record-limited.
+
+The one buffer absorbs no burst, so under random traffic the rate stays below
+the bound: a group whose records outlast the singles of the next group holds
+that group's closing single. With every module backlogged, singles spread in
+time as at the full rate, ``window_width`` 8 and ``ring_min`` 4 (0.87 records
+a single), the prompt window takes 0.79 singles a cycle in simulation.
 
 Delay offset bound
 ------------------
