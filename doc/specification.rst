@@ -926,9 +926,23 @@ specification and the interface specification, and ``model/gen_cases.py``
 writes each directed or random case into ``tests/cases/``. The self-checking
 testbench (``tb/csu_tb.sv``) reads a case, drives the module links and APB,
 and compares the prompt and delayed record streams and the counters with the
-model's. Its workload run keeps every module backlogged, measures the singles
-taken by the prompt window per 1,000 core cycles (at least 1,000 required) and
-gives the activity for power.
+model's.
+
+The workload run measures the sustained rate at the upper edge of the
+operating range (section 9.2). Its case holds 16,000 uncorrelated singles,
+each on a random module, with exponential timestamp gaps of mean 7.41 ticks,
+under ``window_width`` 8, ``delay_offset`` 64, policy 2 and ``ring_min`` 0,
+with the energy gate open and ``coinc_ready`` high. Each module sender holds
+its whole share from the start and raises ``mod_valid`` whenever it holds a
+beat. The singles taken by the prompt window (``singles_in``) are counted
+from the cycle in which every FIFO has filled until shortly before the merge
+stops behind the first module to run out, over at least 8,000 core cycles.
+The run prints the count per 1,000 core cycles as the figure
+``singles_per_kcycle`` (at least 1,000 required). A lower figure is judged by
+the sign-off goal and does not fail the run. The run then sends a paced
+workload, whose timestamps repeat with a period one tick shorter than its
+``delay_offset``, and the activity between the two times that the run prints
+for this part gives power.
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.

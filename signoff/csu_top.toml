@@ -108,6 +108,17 @@ from   = ["presetn", "core_rst_n", "link_rst_n"]
 reason = "port resets, asserted asynchronously and released through reset synchronizers"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run measures the goal figure on random singles first and then
+# sends the paced workload of earlier releases, whose activity gives power
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
