@@ -28,9 +28,9 @@ BACKLOG_IDLE_CYCLES = 2000
 CASES = []
 
 
-def case(name, covers, copy_overflow=False, copy_room=model.COPY_FIFO_DEPTH // 2):
+def case(name, covers, copy_overflow=False, copy_room=model.COPY_FIFO_DEPTH // 2, rate=False):
     def register(builder):
-        CASES.append((name, covers, builder, copy_overflow, copy_room))
+        CASES.append((name, covers, builder, copy_overflow, copy_room, rate))
         return builder
     return register
 
@@ -1104,6 +1104,12 @@ def statistics_policy2():
 
 RATE_SEED = "cases/full_rate/18"
 RATE_SINGLES = 16_000
+RATE_POLICY1_SINGLES = 6_000
+PER_MILLION = 1_000_000
+
+# Modules that run out at the end of a rate case turn idle after a short
+# time, so that the merge does not wait for them long
+RATE_IDLE_CYCLES = 64
 
 # Over 16,000 singles at one single a cycle the delayed merge's backlog
 # reached 12 to 14 copies on each of 24 seeds tried, since the largest fall
@@ -1111,11 +1117,104 @@ RATE_SINGLES = 16_000
 LONG_RUN_COPY_ROOM = 12
 
 
+def closes_of(config, ordered):
+    """Size and records of the prompt group that each single's entry closes."""
+    window = model.Window(config, DEPTH, delayed=False)
+    closes = []
+    for single in ordered:
+        open_size = len(window.members)
+        records = len(window.records)
+        window.push(model.Member(single, single.ts))
+        if not window.members:
+            size = open_size + 1
+        elif len(window.members) == 1 and open_size > 0:
+            size = open_size
+        else:
+            size = 0
+        closes.append((size, len(window.records) - records))
+    return closes
+
+
+def record_path_rates(config, phase):
+    """Singles and records per million cycles of an exact prompt record path.
+
+    The path sends one record a cycle, a first record ahead of the later
+    records in the one multiple buffer, and holds the window while a multiple
+    would close with that buffer occupied. The window takes one single a
+    cycle otherwise.
+    """
+    ordered = model.merge_phase(phase)
+    closes = closes_of(config, ordered)
+    cycles = 0
+    sent = 0
+    waiting = 0
+    index = 0
+    while index < len(ordered):
+        cycles += 1
+        size, records = closes[index]
+        if size > 2 and waiting:
+            waiting -= 1
+            sent += 1
+            continue
+        if records:
+            sent += 1
+            waiting += records - 1
+        elif waiting:
+            waiting -= 1
+            sent += 1
+        index += 1
+    return (len(ordered) * PER_MILLION + cycles // 2) // cycles, (sent * PER_MILLION + cycles // 2) // cycles
+
+
 @case("full_rate_policy2", "Random singles at the full rate, window 8, every module backlogged",
       copy_room=LONG_RUN_COPY_ROOM)
 def full_rate_policy2():
     config = Config(window_width=8, delay_offset=64, ring_min=0, policy=2)
     return config, [block_singles(RATE_SEED, RATE_SINGLES, FULL_RATE)]
+
+
+def groups_of(size, count):
+    rng = random.Random(300 + size)
+    config = Config(window_width=4, delay_offset=60000, ring_min=0, policy=1, idle_cycles=RATE_IDLE_CYCLES)
+    start = rng.randrange(1 << 32)
+    phase = []
+    for group in range(count):
+        for offset, module in enumerate(rng.sample(range(32), size)):
+            phase.append(Single(module, (start + 20 * group + offset) & model.MASK32, addr=rng.randrange(4096),
+                                energy=rng.randint(100, 4000), flags=rng.randrange(8)))
+    return config, [phase]
+
+
+@case("groups_of_3", "Record-limited rate, groups of 3 in consecutive ticks, policy 1", rate=True)
+def groups_of_3():
+    return groups_of(3, 1500)
+
+
+@case("groups_of_4", "Record-limited rate, groups of 4 in consecutive ticks, policy 1", rate=True)
+def groups_of_4():
+    return groups_of(4, 700)
+
+
+@case("groups_of_5", "Record-limited rate, groups of 5 in consecutive ticks, policy 1", rate=True)
+def groups_of_5():
+    return groups_of(5, 420)
+
+
+@case("groups_of_6", "Record-limited rate, groups of 6 in consecutive ticks, policy 1", rate=True)
+def groups_of_6():
+    return groups_of(6, 300)
+
+
+@case("groups_of_8", "Record-limited rate, groups of 8 in consecutive ticks, policy 1", rate=True)
+def groups_of_8():
+    return groups_of(8, 200)
+
+
+# The stream spans less than delay_offset, so no copy is released
+@case("full_rate_policy1", "Random singles at the full rate, window 8, ring_min 4, policy 1", rate=True)
+def full_rate_policy1():
+    config = Config(window_width=8, delay_offset=65535, ring_min=4, policy=1, idle_cycles=RATE_IDLE_CYCLES)
+    return config, [block_singles(RATE_SEED, RATE_POLICY1_SINGLES, FULL_RATE)]
 
 
 # ----------------------------------------------------------------------------
@@ -1164,7 +1263,7 @@ def stim_words(name, events):
     return words
 
 
-def write_case(name, config, events, result):
+def write_case(name, config, events, result, rates):
     folder = os.path.join(CASE_ROOT, name)
     os.makedirs(folder, exist_ok=True)
 
@@ -1178,6 +1277,9 @@ def write_case(name, config, events, result):
     write_lines(os.path.join(folder, "expect.hex"), [f"{record:032x}" for record in records])
 
     write_lines(os.path.join(folder, "counters.hex"), [f"{value:08x}" for value in result.counter_list()])
+
+    if rates:
+        write_lines(os.path.join(folder, "rate.hex"), [f"{value:08x}" for value in rates])
 
 
 def write_readme(rows):
@@ -1248,6 +1350,17 @@ def write_readme(rows):
         f"The case full_rate_policy2 holds {RATE_SINGLES:,} such singles with the energy gate open, under "
         "policy 2, and gives the throughput figure of the workload run. Over that many singles the prompt-copy "
         f"FIFO reaches {LONG_RUN_COPY_ROOM} on the schedule above.", 74)
+    text.append("")
+    text += textwrap.wrap(
+        "Each rate case (groups_of_3 to groups_of_8 and full_rate_policy1) also holds rate.hex, the singles and "
+        "the records per million core cycles of a prompt record path that meets the interface exactly, "
+        "counted cycle by cycle on the merged singles. Such a path sends one record a cycle, a first record "
+        "ahead of the later records in the one multiple buffer, and holds the window while a multiple would "
+        "close with that buffer occupied. The groups cases send groups of n singles in consecutive ticks from "
+        "n different modules, one group every 20 ticks, under window_width 4 and ring_min 0. The case "
+        f"full_rate_policy1 holds the first {RATE_POLICY1_SINGLES:,} singles of full_rate_policy2 under "
+        "ring_min 4. Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
+        f"that no copy is released, and with idle_cycles at {RATE_IDLE_CYCLES}.", 74)
     text += [
         "",
         "The workload repeats its timestamps and energies every 2048 ticks, one",
@@ -1285,7 +1398,7 @@ def main():
     os.makedirs(CASE_ROOT, exist_ok=True)
     rows = []
     failures = 0
-    for name, covers, builder, copy_overflow, copy_room in CASES:
+    for name, covers, builder, copy_overflow, copy_room, rate in CASES:
         config, events = builder()
         result = model.run(config, events)
         problems = model.timing_dependence(config, events)
@@ -1301,18 +1414,27 @@ def main():
         if copy_overflow and result.counters["copy_drops"] == 0:
             problems.append("no prompt copy dropped")
 
+        # The record path count knows the prompt window alone
+        rates = None
+        if rate:
+            if len(phases) != 1 or resets or result.delayed:
+                problems.append("a rate case needs one phase without link resets or delayed records")
+            rates = record_path_rates(config, phases[0])
+
         for problem in problems:
             print(f"{name}: {problem}", file=sys.stderr)
         failures += bool(problems)
 
-        write_case(name, config, events, result)
+        write_case(name, config, events, result, rates)
         singles = sum(len(phase) for phase in phases)
         rows.append((name, singles, len(phases), len(resets), len(result.prompt), len(result.delayed),
                      result.group_drops, covers))
         print(f"{name:20s} singles {singles:6d}  phases {len(phases)}  resets {len(resets)}  "
               f"prompt {len(result.prompt):5d}  delayed {len(result.delayed):5d}  "
               f"group drops {result.group_drops:2d}  "
-              f"copy fifo {result.max_copy_occupancy:2d}  delay buffer {result.max_delay_occupancy:3d}")
+              f"copy fifo {result.max_copy_occupancy:2d}  delay buffer {result.max_delay_occupancy:3d}"
+              + (f"  singles {rates[0] / PER_MILLION:.3f} and records {rates[1] / PER_MILLION:.3f} a cycle"
+                 if rates else ""))
 
     write_readme(rows)
     if failures:
