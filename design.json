@@ -82,7 +82,7 @@
       "+test=resets +seed=1 +ready_random +after_case=random_c",
       "+test=resets +seed=2 +gaps",
       "+test=sweep_config,sweep_link",
-      "+test=flow,apb_reload,tie_order"
+      "+test=flow,apb_reload,tie_order,rates"
     ]
   },
   "spec": "doc/specification.rst",

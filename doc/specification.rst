@@ -944,6 +944,40 @@ workload, whose timestamps repeat with a period one tick shorter than its
 ``delay_offset``, and the activity between the two times that the run prints
 for this part gives power.
 
+The flow run also measures the record-limited rate of section 2.4 on the
+rate cases listed below. Every rate case is under policy 1, with
+``coinc_ready`` high, every module backlogged as in the workload run, and a
+``delay_offset`` beyond the span of its singles, so that no copy is released.
+The groups cases send groups of n singles in consecutive ticks from n
+different modules, one group every 20 ticks, and ``full_rate_policy1`` holds
+the first 6,000 singles of the workload run's case.
+
+=====================  ================  ============  ================  ===============  ===============
+Case                   ``window_width``  ``ring_min``  Records a single  Singles a cycle  Records a cycle
+=====================  ================  ============  ================  ===============  ===============
+``groups_of_3``        4                 0             1.00              1.00             1.00
+``groups_of_4``        4                 0             1.50              0.67             1.00
+``groups_of_5``        4                 0             2.00              0.50             1.00
+``groups_of_6``        4                 0             2.33              0.43             1.00
+``groups_of_8``        4                 0             2.75              0.36             1.00
+``full_rate_policy1``  8                 4             0.87              0.83             0.73
+=====================  ================  ============  ================  ===============  ===============
+
+The rates in the table are those of a record path that meets the interface
+exactly (Normanton-CSU interface specification, section 4.6): one record a
+cycle, a first record ahead of the later records in the one multiple buffer,
+and the window held while a multiple would close with that buffer occupied.
+The case generator counts them cycle by cycle. The singles and records taken
+are counted as in the workload run, over at least 2,500 core cycles, and
+each measured rate must reach the table's rate less 2%. The ends of the
+stretch and the difference between the stretch and the whole case each move
+a rate by less than 1%. Groups of six and eight span five and seven ticks, so
+at a width of 4 ticks only 14 and 22 of their pairs are valid and their
+rates lie above the lines of section 2.4. On the random stream the bound of
+section 2.4 allows one single a cycle, but a multiple that closes while the
+multiple buffer is busy holds the window, which limits an exact record path
+to 0.83.
+
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.
 The project's own scripts cover the rest: a scan shift simulation through
