@@ -960,23 +960,22 @@ Case                   ``window_width``  ``ring_min``  Records a single  Singles
 ``groups_of_5``        4                 0             2.00              0.50             1.00
 ``groups_of_6``        4                 0             2.33              0.43             1.00
 ``groups_of_8``        4                 0             2.75              0.36             1.00
-``full_rate_policy1``  8                 4             0.87              0.83             0.73
+``full_rate_policy1``  8                 4             0.87              1.00             0.87
 =====================  ================  ============  ================  ===============  ===============
 
-The rates in the table are those of a record path that meets the interface
-exactly (Normanton-CSU interface specification, section 4.6): one record a
-cycle, a first record ahead of the later records in the one multiple buffer,
-and the window held while a multiple would close with that buffer occupied.
-The case generator counts them cycle by cycle. The singles and records taken
+The rates of the groups cases are those of a record path that sends one
+record a cycle, a first record ahead of the later records of the multiples,
+and holds the window only while a multiple would close with no room for it
+(Normanton-CSU interface specification, section 4.6). The case generator
+counts them cycle by cycle. The rates of ``full_rate_policy1`` are the bound
+of section 2.4, one single a cycle at its 0.87 records a single, which bursts
+of multiples must not lower. The singles and records taken
 are counted as in the workload run, over at least 2,500 core cycles, and
 each measured rate must reach the table's rate less 2%. The ends of the
 stretch and the difference between the stretch and the whole case each move
 a rate by less than 1%. Groups of six and eight span five and seven ticks, so
 at a width of 4 ticks only 14 and 22 of their pairs are valid and their
-rates lie above the lines of section 2.4. On the random stream the bound of
-section 2.4 allows one single a cycle, but a multiple that closes while the
-multiple buffer is busy holds the window, which limits an exact record path
-to 0.83.
+rates lie above the lines of section 2.4.
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.

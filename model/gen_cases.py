@@ -1210,8 +1210,10 @@ def groups_of_8():
     return groups_of(8, 200)
 
 
-# The stream spans less than delay_offset, so no copy is released
-@case("full_rate_policy1", "Random singles at the full rate, window 8, ring_min 4, policy 1", rate=True)
+# The stream spans less than delay_offset, so no copy is released. Its rates
+# are the bound of the record-limited rate, one record a cycle at most and
+# one single a cycle at most, which bursts of multiples must not lower.
+@case("full_rate_policy1", "Random singles at the full rate, window 8, ring_min 4, policy 1", rate="bound")
 def full_rate_policy1():
     config = Config(window_width=8, delay_offset=65535, ring_min=4, policy=1, idle_cycles=RATE_IDLE_CYCLES)
     return config, [block_singles(RATE_SEED, RATE_POLICY1_SINGLES, FULL_RATE)]
@@ -1359,7 +1361,8 @@ def write_readme(rows):
         "close with that buffer occupied. The groups cases send groups of n singles in consecutive ticks from "
         "n different modules, one group every 20 ticks, under window_width 4 and ring_min 0. The case "
         f"full_rate_policy1 holds the first {RATE_POLICY1_SINGLES:,} singles of full_rate_policy2 under "
-        "ring_min 4. Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
+        "ring_min 4, and its rate.hex holds the bound of the record-limited rate instead, one single a cycle "
+        "at most and one record a cycle at most. Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
         f"that no copy is released, and with idle_cycles at {RATE_IDLE_CYCLES}.", 74)
     text += [
         "",
@@ -1419,7 +1422,13 @@ def main():
         if rate:
             if len(phases) != 1 or resets or result.delayed:
                 problems.append("a rate case needs one phase without link resets or delayed records")
-            rates = record_path_rates(config, phases[0])
+            if rate == "bound":
+                singles = sum(len(phase) for phase in phases)
+                per_single = (len(result.prompt) + len(result.delayed)) / singles
+                singles_rate = min(1.0, 1.0 / per_single) if per_single else 1.0
+                rates = (round(singles_rate * PER_MILLION), round(singles_rate * per_single * PER_MILLION))
+            else:
+                rates = record_path_rates(config, phases[0])
 
         for problem in problems:
             print(f"{name}: {problem}", file=sys.stderr)
