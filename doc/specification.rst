@@ -940,9 +940,56 @@ specification and the interface specification, and ``model/gen_cases.py``
 writes each directed or random case into ``tests/cases/``. The self-checking
 testbench (``tb/csu_tb.sv``) reads a case, drives the module links and APB,
 and compares the prompt and delayed record streams and the counters with the
-model's. Its workload run keeps every module backlogged, measures the singles
-taken by the prompt window per 1,000 core cycles (at least 1,000 required) and
-gives the activity for power.
+model's.
+
+The workload run measures the sustained rate at the upper edge of the
+operating range (section 9.2). Its case holds 16,000 uncorrelated singles,
+each on a random module, with exponential timestamp gaps of mean 7.41 ticks,
+under ``window_width`` 8, ``delay_offset`` 64, policy 2 and ``ring_min`` 0,
+with the energy gate open and ``coinc_ready`` high. Each module sender holds
+its whole share from the start and raises ``mod_valid`` whenever it holds a
+beat. The singles taken by the prompt window (``singles_in``) are counted
+from the cycle in which every FIFO has filled until shortly before the merge
+stops behind the first module to run out, over at least 8,000 core cycles.
+The run prints the count per 1,000 core cycles as the figure
+``singles_per_kcycle`` (at least 1,000 required). A lower figure is judged by
+the sign-off goal and does not fail the run. The run then sends a paced
+workload, whose timestamps repeat with a period one tick shorter than its
+``delay_offset``, and the activity between the two times that the run prints
+for this part gives power.
+
+The flow run also measures the record-limited rate of section 2.4 on the
+rate cases listed below. Every rate case is under policy 1, with
+``coinc_ready`` high, every module backlogged as in the workload run, and a
+``delay_offset`` beyond the span of its singles, so that no copy is released.
+The groups cases send groups of n singles in consecutive ticks from n
+different modules, one group every 20 ticks, and ``full_rate_policy1`` holds
+the first 6,000 singles of the workload run's case.
+
+=====================  ================  ============  ================  ===============  ===============
+Case                   ``window_width``  ``ring_min``  Records a single  Singles a cycle  Records a cycle
+=====================  ================  ============  ================  ===============  ===============
+``groups_of_3``        4                 0             1.00              1.00             1.00
+``groups_of_4``        4                 0             1.50              0.67             1.00
+``groups_of_5``        4                 0             2.00              0.50             1.00
+``groups_of_6``        4                 0             2.33              0.43             1.00
+``groups_of_8``        4                 0             2.75              0.36             1.00
+``full_rate_policy1``  8                 4             0.87              1.00             0.87
+=====================  ================  ============  ================  ===============  ===============
+
+The rates of the groups cases are those of a record path that sends one
+record a cycle, a first record ahead of the later records of the multiples,
+and holds the window only while a multiple would close with no room for it
+(Normanton-CSU interface specification, section 4.6). The case generator
+counts them cycle by cycle. The rates of ``full_rate_policy1`` are the bound
+of section 2.4, one single a cycle at its 0.87 records a single, which bursts
+of multiples must not lower. The singles and records taken
+are counted as in the workload run, over at least 2,500 core cycles, and
+each measured rate must reach the table's rate less 2%. The ends of the
+stretch and the difference between the stretch and the whole case each move
+a rate by less than 1%. Groups of six and eight span five and seven ticks, so
+at a width of 4 ticks only 14 and 22 of their pairs are valid and their
+rates lie above the lines of section 2.4.
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.
