@@ -210,9 +210,10 @@ is not record-limited.
 
 The one buffer absorbs no burst, so under random traffic the rate stays below
 the bound: a group whose records outlast the singles of the next group holds
-that group's closing single. With every module backlogged, singles spread in
-time as at the full rate, ``window_width`` 8 and ``ring_min`` 4 (0.87 records
-a single), the prompt window takes 0.79 singles a cycle in simulation.
+that group's closing single. On the rate case ``full_rate_policy1`` of section
+8 (0.87 records a single) the prompt window takes 0.78 singles a cycle against
+a bound of one. A cycle count of the same stream gives 0.90, 0.96 and 0.98
+singles a cycle with two, three and four buffers taken in turn.
 
 Delay offset bound
 ------------------
