@@ -59,6 +59,13 @@ module csu_resolve
     return {first, kind, dt, second};
   endfunction
 
+  // Lane 1 carries singles in a delayed window only
+  logic [1:0] lane_member;
+  logic [1:0] lane_opened;
+
+  assign lane_member = s1_member & {DELAYED, 1'b1};
+  assign lane_opened = s1_opened & {DELAYED, 1'b1};
+
   // ==========================================================================
   // Source of the closing group's records
   // ==========================================================================
@@ -127,7 +134,7 @@ module csu_resolve
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      cand_valid[l]  = s1_member[l] && s1_partner[l];
+      cand_valid[l]  = lane_member[l] && s1_partner[l];
       cand_first[l]  = s1_partner_data[l*64 +: 64];
       cand_second[l] = s1_data[l*64 +: 64];
       cand_i[l]      = s1_partner_slot[l*4 +: 4];
@@ -136,9 +143,9 @@ module csu_resolve
     end
 
     // Groups in this cycle: 0 is the open one, each opening lane starts the next
-    group_0     = s1_opened[0] ? 2'd1 : 2'd0;
-    group_1     = group_0 + (s1_opened[1] ? 2'd1 : 2'd0);
-    group_last  = s1_member[1] ? group_1 : (s1_member[0] ? group_0 : 2'd0);
+    group_0     = lane_opened[0] ? 2'd1 : 2'd0;
+    group_1     = group_0 + (lane_opened[1] ? 2'd1 : 2'd0);
+    group_last  = lane_member[1] ? group_1 : (lane_member[0] ? group_0 : 2'd0);
     group_close = (s1_close_pos == 2'd0) ? 2'd0 : ((s1_close_pos == 2'd1) ? group_0 : group_1);
     last_closed = s1_close && (group_close == group_last);
 
@@ -261,17 +268,20 @@ module csu_resolve
   logic             pair_taken;
   logic             pair_load;
 
-  // Members that joined in the closing cycle come from stage 1
-  logic patch_0;
-  logic patch_1;
+  // Members that joined in the closing cycle come from stage 1. In the
+  // prompt window that is only the single that fills it, in the last slot.
+  logic       patch_0;
+  logic       patch_1;
+  logic [3:0] patch_0_slot;
 
-  assign patch_0 = (s1_source == SRC_BUFFER) && (s1_close_pos != 2'd0) && s1_member[0];
-  assign patch_1 = (s1_source == SRC_BUFFER) && (s1_close_pos == 2'd2) && s1_member[1];
+  assign patch_0      = (s1_source == SRC_BUFFER) && (s1_close_pos != 2'd0) && lane_member[0];
+  assign patch_1      = (s1_source == SRC_BUFFER) && (s1_close_pos == 2'd2) && lane_member[1];
+  assign patch_0_slot = DELAYED ? s1_slot[3:0] : 4'(DEPTH - 1);
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       patch_high[k] = patch_1 && (s1_slot[7:4] == 4'(k));
-      patch_slot[k] = (patch_0 && (s1_slot[3:0] == 4'(k))) || patch_high[k];
+      patch_slot[k] = (patch_0 && (patch_0_slot == 4'(k))) || patch_high[k];
       patch_data[k] = patch_high[k] ? s1_data[127:64] : s1_data[63:0];
       pairs_now[k]  = buffer_pairs[k];
       if (patch_high[k]) begin
@@ -511,5 +521,8 @@ module csu_resolve
 
   record_collision: assert property (@(posedge clk) disable iff (!rst_n)
     tracker_record |-> !pair_valid);
+
+  patch_in_last_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !DELAYED && patch_0 |-> s1_slot[3:0] == 4'(DEPTH - 1));
 
 endmodule
