@@ -129,8 +129,9 @@ The top units are listed in data-flow order.
        16-entry prompt-copy FIFO
    * - ``csu_window`` (delayed)
      - Same window, two singles a cycle, delayed-first pairs only
-   * - ``csu_resolve`` (x2)
-     - Multiples policy, running best pair, one multiple buffer, record forming
+   * - ``csu_resolve``
+     - Multiples policy, running best pair, one multiple buffer with a pair
+       register, record forming
    * - ``csu_record_out``
      - Record queue for both windows, output register and skid at the east edge
    * - ``csu_apb_regs``, ``csu_cfg_sync``, ``csu_counters``
@@ -163,16 +164,23 @@ Cycle  Work
 A search over all pairs at close does not fit one cycle (66 energy sums for 12
 entries), so policy 2 keeps a running best pair that is updated in the cycle
 after each member joins. Later records of a multiple wait in the one multiple
-buffer of ``csu_resolve``, and first records go ahead of them.
+buffer of ``csu_resolve``, and the records of the window leave in the order in
+which their groups close.
 
 Record-limited rate
 -------------------
 
 Under policy 1 a group of n members whose pairs are all valid gives
-n(n-1)/2 records, that is (n-1)/2 records a single, and the output sends one
-record a cycle. The window holds its input while a multiple would close with
-the multiple buffer occupied, so the sustained singles rate r (singles a core
-cycle) is bounded by
+n(n-1)/2 records, that is (n-1)/2 records a single. Every group with a valid
+pair then goes through the multiple buffer, groups of two included. The buffer
+picks one pair a cycle into a pair register that keeps both members' data, and
+the next group may load the buffer in the cycle in which the last pair of the
+group before is picked, so the output sends one record a cycle while such
+groups follow each other. The window holds only a single that would close a
+group with a valid pair, or fill the window, while the buffer holds a pair
+that the cycle does not pick or the port holds back the records, and singles
+that join a group pass. The sustained singles rate r (singles a core cycle)
+is bounded by
 
    r x (R_prompt + R_delayed) <= 1
 
@@ -199,6 +207,13 @@ n     Records   Records a single    Singles a cycle    M singles/s
 A burst of full 12-member multiples therefore admits one multiple every 66
 cycles. Under policies 0 and 2 a group gives at most one record, and the rate
 is not record-limited.
+
+The one buffer absorbs no burst, so under random traffic the rate stays below
+the bound: a group whose records outlast the singles of the next group holds
+that group's closing single. On the rate case ``full_rate_policy1`` of section
+8 (0.87 records a single) the prompt window takes 0.78 singles a cycle against
+a bound of one. A cycle count of the same stream gives 0.90, 0.96 and 0.98
+singles a cycle with two, three and four buffers taken in turn.
 
 Delay offset bound
 ------------------
@@ -931,9 +946,56 @@ specification and the interface specification, and ``model/gen_cases.py``
 writes each directed or random case into ``tests/cases/``. The self-checking
 testbench (``tb/csu_tb.sv``) reads a case, drives the module links and APB,
 and compares the prompt and delayed record streams and the counters with the
-model's. Its workload run keeps every module backlogged, measures the singles
-taken by the prompt window per 1,000 core cycles (at least 1,000 required) and
-gives the activity for power.
+model's.
+
+The workload run measures the sustained rate at the upper edge of the
+operating range (section 9.2). Its case holds 16,000 uncorrelated singles,
+each on a random module, with exponential timestamp gaps of mean 7.41 ticks,
+under ``window_width`` 8, ``delay_offset`` 64, policy 2 and ``ring_min`` 0,
+with the energy gate open and ``coinc_ready`` high. Each module sender holds
+its whole share from the start and raises ``mod_valid`` whenever it holds a
+beat. The singles taken by the prompt window (``singles_in``) are counted
+from the cycle in which every FIFO has filled until shortly before the merge
+stops behind the first module to run out, over at least 8,000 core cycles.
+The run prints the count per 1,000 core cycles as the figure
+``singles_per_kcycle`` (at least 1,000 required). A lower figure is judged by
+the sign-off goal and does not fail the run. The run then sends a paced
+workload, whose timestamps repeat with a period one tick shorter than its
+``delay_offset``, and the activity between the two times that the run prints
+for this part gives power.
+
+The flow run also measures the record-limited rate of section 2.4 on the
+rate cases listed below. Every rate case is under policy 1, with
+``coinc_ready`` high, every module backlogged as in the workload run, and a
+``delay_offset`` beyond the span of its singles, so that no copy is released.
+The groups cases send groups of n singles in consecutive ticks from n
+different modules, one group every 20 ticks, and ``full_rate_policy1`` holds
+the first 6,000 singles of the workload run's case.
+
+=====================  ================  ============  ================  ===============  ===============
+Case                   ``window_width``  ``ring_min``  Records a single  Singles a cycle  Records a cycle
+=====================  ================  ============  ================  ===============  ===============
+``groups_of_3``        4                 0             1.00              1.00             1.00
+``groups_of_4``        4                 0             1.50              0.67             1.00
+``groups_of_5``        4                 0             2.00              0.50             1.00
+``groups_of_6``        4                 0             2.33              0.43             1.00
+``groups_of_8``        4                 0             2.75              0.36             1.00
+``full_rate_policy1``  8                 4             0.87              1.00             0.87
+=====================  ================  ============  ================  ===============  ===============
+
+The rates of the groups cases are those of a record path that sends one
+record a cycle, a first record ahead of the later records of the multiples,
+and holds the window only while a multiple would close with no room for it
+(Normanton-CSU interface specification, section 4.6). The case generator
+counts them cycle by cycle. The rates of ``full_rate_policy1`` are the bound
+of section 2.4, one single a cycle at its 0.87 records a single, which bursts
+of multiples must not lower. The singles and records taken
+are counted as in the workload run, over at least 2,500 core cycles, and
+each measured rate must reach the table's rate less 2%. The ends of the
+stretch and the difference between the stretch and the whole case each move
+a rate by less than 1%. Groups of six and eight span five and seven ticks, so
+at a width of 4 ticks only 14 and 22 of their pairs are valid and their
+rates lie above the lines of section 2.4.
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the
 sign-off command, configured in ``signoff/`` for ``csu_part`` and ``csu_top``.
