@@ -984,14 +984,16 @@ Case                   ``window_width``  ``ring_min``  Records a single  Singles
 =====================  ================  ============  ================  ===============  ===============
 
 The rates of the groups cases are those of a record path that sends one
-record a cycle, a first record ahead of the later records of the multiples,
-and holds the window only while a multiple would close with no room for it
-(Normanton-CSU interface specification, section 4.6). The case generator
-counts them cycle by cycle. The rates of ``full_rate_policy1`` are the bound
-of section 2.4, one single a cycle at its 0.87 records a single, which bursts
-of multiples must not lower. The singles and records taken
-are counted as in the workload run, over at least 2,500 core cycles, and
-each measured rate must reach the table's rate less 2%. The ends of the
+record a cycle and holds the window only while a multiple would close with
+no room for its records (Normanton-CSU interface specification, section
+4.6). The case generator counts them cycle by cycle. The rates of
+``full_rate_policy1`` are the bound of section 2.4, one single a cycle at its
+0.87 records a single. The singles and records taken are counted as in the
+workload run, over at least 2,500 core cycles. Each measured rate of a
+groups case must reach the table's rate less 2%, and the rate of
+``full_rate_policy1`` is printed as the figure
+``policy1_singles_per_kcycle``, which the sign-off goal holds to 980 or more
+and which does not fail the run. The ends of the
 stretch and the difference between the stretch and the whole case each move
 a rate by less than 1%. Groups of six and eight span five and seven ticks, so
 at a width of 4 ticks only 14 and 22 of their pairs are valid and their

@@ -1136,12 +1136,13 @@ def closes_of(config, ordered):
 
 
 def record_path_rates(config, phase):
-    """Singles and records per million cycles of an exact prompt record path.
+    """Singles and records per million cycles of a prompt record path.
 
-    The path sends one record a cycle, a first record ahead of the later
-    records in the one multiple buffer, and holds the window while a multiple
-    would close with that buffer occupied. The window takes one single a
-    cycle otherwise.
+    The path sends one record a cycle and holds the window while a multiple
+    would close with the one multiple buffer occupied. It sends a closing
+    group's first record at once, which on evenly spaced groups gives the
+    rate of records sent in close order. The window takes one single a cycle
+    otherwise.
     """
     ordered = model.merge_phase(phase)
     closes = closes_of(config, ordered)
@@ -1355,14 +1356,14 @@ def write_readme(rows):
     text.append("")
     text += textwrap.wrap(
         "Each rate case (groups_of_3 to groups_of_8 and full_rate_policy1) also holds rate.hex, the singles and "
-        "the records per million core cycles of a prompt record path that meets the interface exactly, "
-        "counted cycle by cycle on the merged singles. Such a path sends one record a cycle, a first record "
-        "ahead of the later records in the one multiple buffer, and holds the window while a multiple would "
-        "close with that buffer occupied. The groups cases send groups of n singles in consecutive ticks from "
+        "the records per million core cycles of a prompt record path, counted cycle by cycle on the merged "
+        "singles. Such a path sends one record a cycle and holds the window while a multiple would close with "
+        "the one multiple buffer occupied. The groups cases send groups of n singles in consecutive ticks from "
         "n different modules, one group every 20 ticks, under window_width 4 and ring_min 0. The case "
         f"full_rate_policy1 holds the first {RATE_POLICY1_SINGLES:,} singles of full_rate_policy2 under "
         "ring_min 4, and its rate.hex holds the bound of the record-limited rate instead, one single a cycle "
-        "at most and one record a cycle at most. Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
+        "at most and one record a cycle at most, which the bench prints as a figure for the sign-off goal. "
+        "Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
         f"that no copy is released, and with idle_cycles at {RATE_IDLE_CYCLES}.", 74)
     text += [
         "",

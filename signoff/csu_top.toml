@@ -180,3 +180,14 @@ min    = 0.148
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.093
+
+# ----------------------------------------------------------------------------
+# Record-limited rate
+# ----------------------------------------------------------------------------
+
+# Random singles at the full rate under policy 1 give 0.87 records a single,
+# so the bound of the Normanton-CSU specification (section 2.4) is one single
+# a cycle. The bench measures it over at least 2,500 cycles, within 2%.
+[[goal]]
+figure = "bench_policy1_singles_per_kcycle"
+min    = 980
