@@ -438,10 +438,9 @@ copy that finds the prompt-copy FIFO full is left out and counted in
 ``copy_drops``. Copies leave the delay buffer in the order written. After
 ``delay_offset`` is lowered, the delayed records of the singles accepted
 within the old ``delay_offset`` after the change are free. The prompt window
-never waits for the delay buffer. It waits for the prompt-copy FIFO only when
-the delayed window is held by its record path (section 4.6), so a copy is left
-out only while the delayed window works through released copies faster than
-the delay buffer can read them.
+never waits for the delay buffer. It waits for the prompt-copy FIFO only in
+the cases of section 4.6, so a copy is left out only while the delayed window
+works through released copies faster than the delay buffer can read them.
 
 A delayed copy is released when the newest accepted prompt timestamp is not
 older than its ``ts'``. The delayed window takes the time-ordered merge of
@@ -472,15 +471,33 @@ at least half full, delayed records go first at the output, except a prompt
 first record that no earlier record holds, so that the delayed window drains
 its backlog.
 
-The prompt window holds its input, with no single lost, in four cases:
+A single closes a group with a record when it passes the energy gate and
+lies more than ``window_width`` after the newest member of an open group with
+a valid pair, or is a restart. A single that would join a group of
+``WINDOW_DEPTH`` - 1 members is treated alike, whatever its own pairs. The
+prompt window holds its input, with no single lost, in the cases below. A
+single that only joins a group is held only in the first case and the last
+three.
 
-* while the configuration reload after a reset is pending (section 7)
-* while a multiple would close with the multiple buffer occupied
-* while ``coinc_ready`` low keeps a first record from meeting the five-cycle
-  bound
-* from a cycle in which the prompt-copy FIFO holds 14 or more copies and the
-  delayed window leaves an offered single untaken for its record path, until
-  the FIFO holds fewer than 8
+* While the configuration reload after a reset is pending (section 7).
+* A single that would close a group with a record, while the record path
+  cannot take that group's records in the same cycle. Under policy 1 that is
+  while the multiple buffer holds a record that does not move on to the
+  output in that cycle. Under policies 0, 2 and 3 it is while the multiple
+  buffer or the record being formed is occupied, or while more than one prompt
+  record is queued or was closed in the two cycles before.
+* A single that would close a group with a record, while ``coinc_ready`` was
+  low in the cycle before or a prompt first record has waited two or more
+  cycles in the record queue, so that the five-cycle bound holds.
+* From a cycle in which the prompt-copy FIFO holds 14 or more copies and the
+  delayed window leaves an offered item untaken or holds four or more items
+  waiting or offered by the merge, until the FIFO holds fewer than 8. The
+  delayed window leaves items untaken while its record queue is full and
+  while a copy waits for a place (section 10.5).
+* While a restart waits for the delayed window. The restart single stays at
+  the window stage until the delayed window has taken every accepted prompt
+  copy and released copy and closed its groups (section 10.3).
+* While an idle of the delayed window is pending (section 10.3).
 
 A hold backs up the merge trees and the FIFOs, and then ``mod_ready`` falls.
 
@@ -1057,9 +1074,5 @@ A copy that finds every place taken is handled as listed below.
      - The delayed window holds its input until a place is free, so the
        record path never decides a drop
 
-The delayed window's input also holds while a restart waits for it: the
-restart single stays at the window stage until the delayed window has taken
-every accepted prompt copy and released copy and closed its groups. The hold
-of section 4.6 on the prompt-copy FIFO then applies to these holds as it does
-to the record path, and it also starts while four or more items wait in the
-delayed window or are offered to it by the merge.
+The prompt window's holds that follow from the delayed window, for places,
+for a waiting restart and for a pending idle, are listed in section 4.6.
