@@ -107,8 +107,9 @@ The top merges the four partition streams in two levels of 2:1 nodes. The
 root node keeps the last emitted timestamp and drops late singles. After an
 energy gate each single enters the prompt window and is copied to the delay
 buffer and to the prompt-copy FIFO. The delayed window takes the time-ordered
-merge of released delayed copies and prompt copies. Both windows hand their
-groups to a resolver, and one record output serves both.
+merge of released delayed copies and prompt copies. The prompt window hands
+its groups to a resolver, the delayed window forms its own records, and one
+record output serves both.
 
 The top units are listed in data-flow order.
 
@@ -125,13 +126,16 @@ The top units are listed in data-flow order.
      - Energy gate, sliding window of ``WINDOW_DEPTH`` entries, pair-valid
        matrix
    * - ``csu_delay_buffer``
-     - 256-entry FIFO over two macros on ``core_clk``, prefetched head queue,
-       16-entry prompt-copy FIFO
-   * - ``csu_window`` (delayed)
-     - Same window, two singles a cycle, delayed-first pairs only
+     - 256-entry FIFO over two macros on ``core_clk``, prefetched head queue
+   * - ``csu_copy_fifo``, ``csu_delay_merge``
+     - 16-entry prompt-copy FIFO, time-ordered merge of released and prompt
+       copies
+   * - ``csu_delayed_groups``
+     - Delayed window, one group for each delayed copy among the prompt copies
+       (section 9), its own record forming
    * - ``csu_resolve``
-     - Multiples policy, running best pair, one multiple buffer with a pair
-       register, record forming
+     - Multiples policy of the prompt window, running best pair, one multiple
+       buffer with a pair register, record forming
    * - ``csu_record_out``
      - Record queue for both windows, output register and skid at the east edge
    * - ``csu_apb_regs``, ``csu_cfg_sync``, ``csu_counters``
