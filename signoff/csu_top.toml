@@ -103,9 +103,28 @@ to     = ["u_part*.core_rst_n", "u_part*.link_rst_n"]
 reason = "the port resets pass to the partitions' own reset synchronizers, which the partition's sign-off checks"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["presetn", "core_rst_n", "link_rst_n"]
-reason = "port resets, asserted asynchronously and released through reset synchronizers"
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the port resets straight through, and the tester holds them released while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["link_rst_n"]
+to     = ["u_link_reset.stage"]
+reason = "the link reset reaches the core's merge as a level through a two-flop synchronizer, where it acts as a synchronous flush"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_regs.u_apb_rst_sync.stage"]
+reason = "port reset, asserted asynchronously and released through the APB domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage", "u_cfg_sync.u_core_rst_sync.stage", "u_counters.u_core_rst_sync.stage"]
+reason = "port reset, asserted asynchronously and released through the core domain's reset synchronizers"
 
 # ----------------------------------------------------------------------------
 # Structure
