@@ -7,6 +7,8 @@ module csu_apb_regs (
   input  logic                                presetn,
   input  logic                                core_rst_n,
   input  logic                                test_mode,
+  output logic                                apb_rst_n,
+  output logic                                core_ready,
 
   input  logic                                apb_psel,
   input  logic                                apb_penable,
@@ -59,9 +61,6 @@ module csu_apb_regs (
   // Resets
   // ==========================================================================
 
-  logic apb_rst_n;
-  logic core_rst_apb_n;
-
   csu_reset_sync u_apb_rst_sync (
     .clk        (pclk),
     .rst_n      (presetn),
@@ -69,11 +68,17 @@ module csu_apb_regs (
     .rst_sync_n (apb_rst_n)
   );
 
-  csu_reset_sync u_core_rst_sync (
-    .clk        (pclk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_apb_n)
+  // The core reset reaches this domain only as this level, which the
+  // configuration transfer and the counters share. It resets to 1, so that
+  // an APB reset alone does not show the core in reset.
+  csu_sync #(
+    .STAGES    (2),
+    .RESET_VAL (1'b1)
+  ) u_core_ready_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (core_rst_n),
+    .q     (core_ready)
   );
 
   // ==========================================================================
@@ -112,8 +117,8 @@ module csu_apb_regs (
   assign core_hit     = counter_hit || snapshot_hit;
 
   // Access rules
-  assign cfg_blocked  = !core_rst_apb_n || cfg_busy;
-  assign core_blocked = !core_rst_apb_n || cfg_reloading || snapshot_busy;
+  assign cfg_blocked  = !core_ready || cfg_busy;
+  assign core_blocked = !core_ready || cfg_reloading || snapshot_busy;
 
   assign error = (cfg_hit && apb_pwrite && cfg_blocked)
               || (core_hit && core_blocked);
@@ -128,7 +133,7 @@ module csu_apb_regs (
       ADDR_SELECT:  read_value = {22'd0, cfg_apb.policy, 3'd0, cfg_apb.ring_min};
       ADDR_IDLE:    read_value = {16'd0, cfg_apb.idle_cycles};
       ADDR_RESTART: read_value = cfg_apb.restart_ticks;
-      ADDR_STATUS:  read_value = {29'd0, snapshot_busy, cfg_busy, !core_rst_apb_n};
+      ADDR_STATUS:  read_value = {29'd0, snapshot_busy, cfg_busy, !core_ready};
       default:      read_value = 32'd0;
     endcase
     for (int i = 0; i < csu_pkg::NUM_COUNTERS; i++) begin

@@ -5,10 +5,13 @@
 module csu_cfg_sync (
   input  logic              pclk,
   input  logic              presetn,
+  input  logic              apb_rst_n,
+  input  logic              core_ready,
   input  logic              core_clk,
   input  logic              core_rst_n,
   input  logic              test_mode,
   input  logic              scan_en,
+  output logic              apb_ready,
 
   input  csu_pkg::csu_cfg_t cfg_apb,
   input  logic              cfg_write,
@@ -34,33 +37,26 @@ module csu_cfg_sync (
   // Resets
   // ==========================================================================
 
-  logic any_rst_n;
-  logic apb_end_rst_n;
-  logic core_end_rst_n;
   logic core_rst_core_n;
-
-  // Either reset clears both ends of the handshake
-  assign any_rst_n = presetn && core_rst_n;
-
-  csu_reset_sync u_apb_end_rst_sync (
-    .clk        (pclk),
-    .rst_n      (any_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (apb_end_rst_n)
-  );
-
-  csu_reset_sync u_core_end_rst_sync (
-    .clk        (core_clk),
-    .rst_n      (any_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_end_rst_n)
-  );
 
   csu_reset_sync u_core_rst_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_core_n)
+  );
+
+  // The APB reset reaches this domain only as this level, which the counters
+  // share. It resets to 1, so that a core reset alone does not show the APB
+  // logic in reset.
+  csu_sync #(
+    .STAGES    (2),
+    .RESET_VAL (1'b1)
+  ) u_apb_ready_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_core_n),
+    .d     (presetn),
+    .q     (apb_ready)
   );
 
   // ==========================================================================
@@ -74,20 +70,26 @@ module csu_cfg_sync (
   logic reload_request_apb;
   logic reload_seen;
   logic reload_open;
-  logic apb_ready;
   logic transfer_pending;
   logic reload_due;
 
-  csu_sync u_reload_request_sync (
+  // The toggles take three stages against the reset levels' two, so that
+  // each end sees the other's reset no later than the toggles it clears, and
+  // never takes a cleared toggle for a step of the handshake.
+  csu_sync #(
+    .STAGES (3)
+  ) u_reload_request_sync (
     .clk   (pclk),
-    .rst_n (apb_end_rst_n),
+    .rst_n (apb_rst_n),
     .d     (reload_request),
     .q     (reload_request_apb)
   );
 
-  csu_sync u_load_ack_sync (
+  csu_sync #(
+    .STAGES (3)
+  ) u_load_ack_sync (
     .clk   (pclk),
-    .rst_n (apb_end_rst_n),
+    .rst_n (apb_rst_n),
     .d     (load_ack),
     .q     (load_ack_apb)
   );
@@ -95,16 +97,18 @@ module csu_cfg_sync (
   assign transfer_pending = load_request != load_ack_apb;
   assign reload_due       = (reload_request_apb != reload_seen) && !transfer_pending;
 
-  // Every reset of this end also resets the core end, so a reload is
-  // expected from here on and config writes stay blocked until it is done.
-  always_ff @(posedge pclk or negedge apb_end_rst_n) begin
-    if (!apb_end_rst_n) begin
-      apb_ready    <= 1'b0;
+  // Either reset clears this end, and the core end asks for a reload after
+  // it, so configuration writes stay blocked until that is done.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      reload_open  <= 1'b1;
+      reload_seen  <= 1'b0;
+      load_request <= 1'b0;
+    end else if (!core_ready) begin
       reload_open  <= 1'b1;
       reload_seen  <= 1'b0;
       load_request <= 1'b0;
     end else begin
-      apb_ready <= 1'b1;
       if (cfg_write || reload_due) begin
         load_request <= !load_request;
       end
@@ -117,43 +121,41 @@ module csu_cfg_sync (
     end
   end
 
-  assign cfg_busy      = reload_open || transfer_pending;
-  assign cfg_reloading = reload_open;
+  assign cfg_busy      = !core_ready || reload_open || transfer_pending;
+  assign cfg_reloading = !core_ready || reload_open;
 
   // ==========================================================================
   // Core end
   // ==========================================================================
 
   logic load_request_core;
-  logic apb_ready_core;
   logic load_arrived;
   logic cfg_clk;
 
-  csu_sync u_load_request_sync (
+  csu_sync #(
+    .STAGES (3)
+  ) u_load_request_sync (
     .clk   (core_clk),
-    .rst_n (core_end_rst_n),
+    .rst_n (core_rst_core_n),
     .d     (load_request),
     .q     (load_request_core)
   );
 
-  csu_sync u_apb_ready_sync (
-    .clk   (core_clk),
-    .rst_n (core_end_rst_n),
-    .d     (apb_ready),
-    .q     (apb_ready_core)
-  );
+  assign load_arrived = apb_ready && (load_request_core != load_ack);
 
-  assign load_arrived = load_request_core != load_ack;
-
-  // The reload request rises once per reset, and only when the APB end is
-  // also out of reset. Any load carries every field, so it ends the reload.
-  always_ff @(posedge core_clk or negedge core_end_rst_n) begin
-    if (!core_end_rst_n) begin
+  // Either reset clears this end, and the reload request rises once the APB
+  // reset is over. Any load carries every field, so it ends the reload.
+  always_ff @(posedge core_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
+      cfg_reload_pending <= 1'b1;
+      reload_request     <= 1'b0;
+      load_ack           <= 1'b0;
+    end else if (!apb_ready) begin
       cfg_reload_pending <= 1'b1;
       reload_request     <= 1'b0;
       load_ack           <= 1'b0;
     end else begin
-      if (cfg_reload_pending && apb_ready_core) begin
+      if (cfg_reload_pending) begin
         reload_request <= 1'b1;
       end
       if (load_arrived) begin

@@ -4,9 +4,11 @@
 
 module csu_counters (
   input  logic                                pclk,
-  input  logic                                presetn,
+  input  logic                                apb_rst_n,
+  input  logic                                core_ready,
   input  logic                                core_clk,
   input  logic                                core_rst_n,
+  input  logic                                apb_ready,
   input  logic                                test_mode,
   input  logic                                scan_en,
 
@@ -23,27 +25,7 @@ module csu_counters (
   // Resets
   // ==========================================================================
 
-  logic any_rst_n;
-  logic apb_end_rst_n;
-  logic core_end_rst_n;
   logic core_rst_core_n;
-
-  // Either reset clears both ends of the handshake
-  assign any_rst_n = presetn && core_rst_n;
-
-  csu_reset_sync u_apb_end_rst_sync (
-    .clk        (pclk),
-    .rst_n      (any_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (apb_end_rst_n)
-  );
-
-  csu_reset_sync u_core_end_rst_sync (
-    .clk        (core_clk),
-    .rst_n      (any_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_end_rst_n)
-  );
 
   csu_reset_sync u_core_rst_sync (
     .clk        (core_clk),
@@ -89,20 +71,25 @@ module csu_counters (
   logic                                snapshot_core_clk;
   logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_core;
 
-  csu_sync u_snapshot_request_sync (
+  // The toggles take three stages against the reset levels' two, so that
+  // each end sees the other's reset no later than the toggle it clears.
+  csu_sync #(
+    .STAGES (3)
+  ) u_snapshot_request_sync (
     .clk   (core_clk),
-    .rst_n (core_end_rst_n),
+    .rst_n (core_rst_core_n),
     .d     (snapshot_request),
     .q     (snapshot_request_core)
   );
 
-  assign snapshot_due = snapshot_request_core != snapshot_ack;
+  assign snapshot_due = apb_ready && (snapshot_request_core != snapshot_ack);
 
-  always_ff @(posedge core_clk or negedge core_end_rst_n) begin
-    if (!core_end_rst_n) begin
+  // Either reset clears this end
+  always_ff @(posedge core_clk or negedge core_rst_core_n) begin
+    if (!core_rst_core_n) begin
       snapshot_ack <= 1'b0;
     end else begin
-      snapshot_ack <= snapshot_request_core;
+      snapshot_ack <= apb_ready && snapshot_request_core;
     end
   end
 
@@ -128,27 +115,33 @@ module csu_counters (
 
   logic snapshot_ack_apb;
   logic snapshot_taken;
-  logic snapshot_ready;
   logic copy_due;
   logic snapshot_apb_clk;
 
-  csu_sync u_snapshot_ack_sync (
+  csu_sync #(
+    .STAGES (3)
+  ) u_snapshot_ack_sync (
     .clk   (pclk),
-    .rst_n (apb_end_rst_n),
+    .rst_n (apb_rst_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_apb)
   );
 
-  assign copy_due      = snapshot_ack_apb != snapshot_taken;
-  assign snapshot_busy = !snapshot_ready || (snapshot_request != snapshot_taken);
+  // The core bank holds zeros while the core is in reset, so the read copy
+  // takes them for as long as this end sees that reset. The counters then
+  // read 0 until the first snapshot after it.
+  assign copy_due      = !core_ready || (snapshot_ack_apb != snapshot_taken);
+  assign snapshot_busy = !core_ready || (snapshot_request != snapshot_taken);
 
-  always_ff @(posedge pclk or negedge apb_end_rst_n) begin
-    if (!apb_end_rst_n) begin
-      snapshot_ready   <= 1'b0;
+  // Either reset clears this end
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      snapshot_request <= 1'b0;
+      snapshot_taken   <= 1'b0;
+    end else if (!core_ready) begin
       snapshot_request <= 1'b0;
       snapshot_taken   <= 1'b0;
     end else begin
-      snapshot_ready <= 1'b1;
       if (snapshot_write && !snapshot_busy) begin
         snapshot_request <= !snapshot_request;
       end
@@ -166,8 +159,8 @@ module csu_counters (
     .gated_clk (snapshot_apb_clk)
   );
 
-  always_ff @(posedge snapshot_apb_clk or negedge apb_end_rst_n) begin
-    if (!apb_end_rst_n) begin
+  always_ff @(posedge snapshot_apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       snapshot_data <= '0;
     end else begin
       snapshot_data <= snapshot_core;

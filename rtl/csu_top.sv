@@ -54,12 +54,17 @@ module csu_top
   logic                                snapshot_write;
   logic                                snapshot_busy;
   logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_data;
+  logic                                apb_rst_n;
+  logic                                core_ready;
+  logic                                apb_ready;
 
   csu_apb_regs u_apb_regs (
     .pclk           (pclk),
     .presetn        (presetn),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
+    .apb_rst_n      (apb_rst_n),
+    .core_ready     (core_ready),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -80,10 +85,13 @@ module csu_top
   csu_cfg_sync u_cfg_sync (
     .pclk               (pclk),
     .presetn            (presetn),
+    .apb_rst_n          (apb_rst_n),
+    .core_ready         (core_ready),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
+    .apb_ready          (apb_ready),
     .cfg_apb            (cfg_apb),
     .cfg_write          (cfg_write),
     .cfg_busy           (cfg_busy),
@@ -94,9 +102,11 @@ module csu_top
 
   csu_counters u_counters (
     .pclk           (pclk),
-    .presetn        (presetn),
+    .apb_rst_n      (apb_rst_n),
+    .core_ready     (core_ready),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .apb_ready      (apb_ready),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .counter_inc    (counter_inc_q),

@@ -81,20 +81,21 @@ output_ns = [0.0, 3.0]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_sync.load_request", "u_cfg_sync.load_ack", "u_cfg_sync.reload_request",
-          "u_cfg_sync.apb_ready", "u_counters.snapshot_request", "u_counters.snapshot_ack"]
-reason = "request and acknowledge toggles of the configuration transfer and the counter snapshot, and the APB end's out-of-reset level"
+          "u_counters.snapshot_request", "u_counters.snapshot_ack"]
+stages = 3
+reason = "request and acknowledge toggles of the configuration transfer and the counter snapshot, on one stage more than the reset levels, so that an end sees the other's reset before a toggle that reset cleared"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.cfg_apb"]
 to     = ["u_cfg_sync.cfg"]
-reason = "configuration held stable in the APB domain and loaded under an enable that follows from the synchronized request"
+reason = "configuration held stable in the APB domain and loaded under an enable that follows from the synchronized request and the synchronized APB reset level"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.snapshot_core"]
 to     = ["u_counters.snapshot_data"]
-reason = "snapshot held stable in the core domain and copied under an enable that follows from the synchronized acknowledge"
+reason = "snapshot held stable in the core domain and copied under an enable that follows from the synchronized acknowledge, or from the synchronized core reset level while the core reset holds the snapshot at zero"
 
 [[crossing]]
 scheme = "other"
@@ -113,6 +114,12 @@ scheme = "synchroniser"
 from   = ["link_rst_n"]
 to     = ["u_link_reset.stage"]
 reason = "the link reset reaches the core's merge as a level through a two-flop synchronizer, where it acts as a synchronous flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["presetn", "core_rst_n"]
+to     = ["u_cfg_sync.u_apb_ready_sync.stage", "u_apb_regs.u_core_ready_sync.stage"]
+reason = "each port reset reaches the other domain's end of the configuration transfer and the counter snapshot as a level through a two-flop synchronizer, where it clears that end synchronously"
 
 [[crossing]]
 scheme = "reset"
