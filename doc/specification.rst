@@ -276,7 +276,12 @@ Resets
 Each domain has its own active-low reset (``core_rst_n``, ``link_rst_n``,
 ``presetn``), asserted asynchronously and released through a two-flop reset
 synchronizer in each level. A reset that must clear logic of another domain
-reaches it through a synchronizer of that domain. What each reset clears, its
+reaches it through a synchronizer of that domain, as a level that asserts and
+releases synchronously there. In the top ``presetn`` reaches the core end of
+the configuration transfer and of the counter snapshot as the APB end's
+synchronized ready level, and ``core_rst_n`` reaches their APB ends as the
+core's synchronized ready level, so no reset of one domain is asserted
+asynchronously into running logic of another. What each reset clears, its
 minimum length and the behaviour of the ports are specified in the interface
 specification (section 7).
 
@@ -813,8 +818,10 @@ buffer levels (about 1.7 ns of its 2.39 ns), and a registered copy serves only
 the upstream side. APB read data and ``apb_pslverr`` are registered in the
 setup phase, so no APB path runs from an input to an output in one cycle.
 
-The resets are asynchronous inputs. They reach only reset synchronizers and
-are timed as crossings (one period of the clock they reach). ``test_mode`` and
+The resets are asynchronous inputs. Each reaches the reset synchronizers of
+its own domain and, as a level, the two-flop synchronizers of the other
+domains that it clears (section 3.2). They are timed as crossings (one
+period of the clock they reach). ``test_mode`` and
 ``scan_en`` are constant in each mode.
 
 Partition ports
