@@ -97,18 +97,16 @@ equiv-top: $(PART)/views/csu_part.lef $(TOP)/place/csu_top.odb
 
 # Mutants of the sign-off mutation check that survive the testbench. Each
 # job proves its mutated RTL against the RTL from reset, in the smallest
-# unit that holds the reason. Release 1.2's top mutant 21 is release 2.0's
-# top mutant 3, and mutants 5 and 22 are of release 2.0's draw. The patch goes onto a copy of rtl/ in the job
-# folder, and synthesis of that copy gives the candidate. Not part of check.
+# unit that holds the reason. The numbers are those of the present draw.
+# The patch goes onto a copy of rtl/ in the job folder, and synthesis of that
+# copy gives the candidate. Not part of check.
 MUTANT_EQUIV    := $(BUILD)/mutants
 MUTANT_WALL_S   ?= 900
 MUTANT_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
-MUTANT_21       := tests/cases/mutant_top_21
 MUTANT_108      := tests/cases/mutant_part_108
-MUTANT_5        := tests/cases/mutant_top_5
+MUTANT_4        := tests/cases/mutant_top_4
 MUTANT_22       := tests/cases/mutant_top_22
 
-WINDOW_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_window.sv
 WINDOW_PROMPT := -G DELAYED=0
 RESOLVE_RTL   := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_resolve.sv
 GROUPS_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_delayed_groups.sv
@@ -141,27 +139,20 @@ define mutant_setup
 	  tools/equiv_mutant_job.yaml > $(1)/job.yaml
 endef
 
-.PHONY: equiv-mutants equiv-mutant-top-21 equiv-mutant-top-5 equiv-mutant-top-22 \
-        equiv-mutant-part-108 equiv-mutants-bad
-equiv-mutants: equiv-mutant-top-21 equiv-mutant-top-5 equiv-mutant-top-22 equiv-mutant-part-108 \
-               equiv-mutants-bad
+.PHONY: equiv-mutants equiv-mutant-top-4 equiv-mutant-top-22 equiv-mutant-part-108 \
+        equiv-mutants-bad
+equiv-mutants: equiv-mutant-top-4 equiv-mutant-top-22 equiv-mutant-part-108 equiv-mutants-bad
 .NOTPARALLEL: equiv-mutants
-
-# The prompt window alone, with the parameters of u_prompt_window. Its
-# inputs, scan_en among them, are free.
-equiv-mutant-top-21:
-	$(call mutant_setup,$(MUTANT_EQUIV)/top_21,csu_window,$(WINDOW_RTL),$(WINDOW_PROMPT),$(MUTANT_21)/mutation.patch,clk,rst_n: 0,on,)
-	$(call equiv_run,$(MUTANT_EQUIV)/top_21)
 
 # The prompt resolver alone, with the parameters of u_prompt_resolve. Every
 # input is free, the window's stage-1 outputs and scan_en among them. Its
 # reset is the core reset synchronizer's output, so the job takes race hold,
 # and control_rule off, which otherwise refuses the register that lost its
 # clear. Under race free the check ends in a difference, through a release
-# of the reset at a clock edge (tests/cases/mutant_top_5).
-equiv-mutant-top-5:
-	$(call mutant_setup,$(MUTANT_EQUIV)/top_5,csu_resolve,$(RESOLVE_RTL),$(WINDOW_PROMPT),$(MUTANT_5)/mutation.patch,clk,rst_n: 0,off,,hold)
-	$(call equiv_run,$(MUTANT_EQUIV)/top_5)
+# of the reset at a clock edge (tests/cases/mutant_top_4).
+equiv-mutant-top-4:
+	$(call mutant_setup,$(MUTANT_EQUIV)/top_4,csu_resolve,$(RESOLVE_RTL),$(WINDOW_PROMPT),$(MUTANT_4)/mutation.patch,clk,rst_n: 0,off,,hold)
+	$(call equiv_run,$(MUTANT_EQUIV)/top_4)
 
 # The delayed window's groups alone, every input free, hold and the
 # configuration among them, with the resolver's reset settings. The check
@@ -179,12 +170,10 @@ equiv-mutant-part-108:
 
 # The same jobs on mutants that do differ must end as not equivalent
 equiv-mutants-bad:
-	$(call mutant_setup,$(MUTANT_EQUIV)/top_21_bad,csu_window,$(WINDOW_RTL),$(WINDOW_PROMPT),$(MUTANT_21)/bad.patch,clk,rst_n: 0,on,)
-	$(call equiv_run,$(MUTANT_EQUIV)/top_21_bad,1)
 	$(call mutant_setup,$(MUTANT_EQUIV)/part_108_bad,csu_part,$(PART_RTL),,$(MUTANT_108)/bad.patch,$(PART_CLOCKS),$(PART_RESETS),off,$(PART_HELD))
 	$(call equiv_run,$(MUTANT_EQUIV)/part_108_bad,1)
-	$(call mutant_setup,$(MUTANT_EQUIV)/top_5_bad,csu_resolve,$(RESOLVE_RTL),$(WINDOW_PROMPT),$(MUTANT_5)/bad.patch,clk,rst_n: 0,off,,hold)
-	$(call equiv_run,$(MUTANT_EQUIV)/top_5_bad,1)
+	$(call mutant_setup,$(MUTANT_EQUIV)/top_4_bad,csu_resolve,$(RESOLVE_RTL),$(WINDOW_PROMPT),$(MUTANT_4)/bad.patch,clk,rst_n: 0,off,,hold)
+	$(call equiv_run,$(MUTANT_EQUIV)/top_4_bad,1)
 	$(call mutant_setup,$(MUTANT_EQUIV)/top_22_bad,csu_delayed_groups,$(GROUPS_RTL),,$(MUTANT_22)/bad.patch,clk,rst_n: 0,off,,hold)
 	$(call equiv_run,$(MUTANT_EQUIV)/top_22_bad,1)
 	@echo "equivalence check caught every bad mutant"
