@@ -1388,7 +1388,7 @@ def write_readme(rows):
         "bad_stage (stage report check; its floorplan.log is one typed line, not",
         "a tool log) and rules_routed (rules report and reserved-track view).",
         "",
-        "The folders mutant_top_5, mutant_top_21, mutant_top_22 and mutant_part_108",
+        "The folders mutant_top_4, mutant_top_22 and mutant_part_108",
         "hold the patches of the equivalence jobs for mutants that survive the",
         "testbench, each with a README that gives the mutation, the reason and the",
         "job's outcome.",
