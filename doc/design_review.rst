@@ -485,3 +485,114 @@ RTL and its cases are recorded in R17.
 
 The review also noted that a restart must wait until the delayed window has
 taken every released copy. That hold is now listed with the others.
+
+A fifth review took the changes made after release 2.0, given only the
+requirements and the changed specifications: the prompt window's holds and
+the record path (interface specification, section 4.6; Normanton-CSU
+specification, sections 2.3 and 2.4), the resets' crossings (interface
+specification, section 7; Normanton-CSU specification, section 3.2) and the
+top's grid (Normanton-CSU specification, section 5.7). It worked closes at
+idle with the record path busy, bursts of multiples, each reset in each
+``pclk`` phase of an access and of a transfer, and the grid's arithmetic.
+Rows marked open are not answered by a test yet (R22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R5-1
+     - High
+     - A group with a record closes at idle while the record path cannot
+       take it: under policy 1, a group of 8 closes at ``WINDOW_DEPTH`` and
+       fills the multiple buffer for 28 cycles, and a group of two opened
+       after it closes at idle meanwhile; under policy 0 or 2 with
+       ``coinc_ready`` low, twenty pairs each followed by an idle. No hold
+       covers a close at idle, so the documents leave the outcome open.
+     - State that a close at idle waits under the conditions of the
+       closing single, that the group counts as closed at the idle, and
+       that the next single waits at the window stage until the close is
+       taken.
+     - Directed cases of both kinds under each policy, with ``coinc_ready``
+       high, low and toggling
+     - Open
+   * - R5-2
+     - Medium
+     - Under policy 1 at the upper edge with ``ring_min`` 4 each window gives
+       about 0.87 records a single, so the bound of section 2.4 is 0.57
+       singles a cycle once copies are released, not one.
+     - Section 2.4 states the bound of both windows at the upper edge.
+     - Specification text
+     - Fixed
+   * - R5-3
+     - Low
+     - The table of section 2.4 had rows for 12 and 16 members and section
+       2.3 counted 66 sums for 12 entries, which ``WINDOW_DEPTH`` 8 cannot
+       give.
+     - Table ends at 8 members, a longer burst forms groups of eight, 28
+       sums.
+     - Specification text
+     - Fixed
+   * - R5-4
+     - Medium
+     - ``core_rst_n`` falls just after a ``pclk`` edge. The ``pclk``
+       synchronizer shows it two edges later, so a configuration write, a
+       ``SNAPSHOT`` write or a counter read whose setup cycle falls in that
+       time ends without ``apb_pslverr`` while the core is in reset.
+     - State the latency and the outcome of each access accepted within it,
+       and add the rows to the concurrent requests.
+     - ``core_rst_n`` asserted in each ``pclk`` phase around each access
+     - Open
+   * - R5-5
+     - Medium
+     - ``presetn`` resets the APB copy of the configuration while a core
+       edge takes it in a transfer, and ``core_rst_n`` clears the snapshot
+       bank while the ``pclk`` side copies it, so either side can take a mix
+       of old and reset bits. The reload after ``presetn`` replaces every
+       field within three core cycles, but singles may enter under the mix.
+     - Keep crossing data in registers that the sending side's reset does
+       not change, or hold the receiving side's load until the level arrives.
+     - Each reset swept over every cycle of a transfer and of a snapshot
+     - Open
+   * - R5-6
+     - Low
+     - The reset value of the core's ready level in the ``pclk`` domain was
+       not stated, so ``STATUS`` bit 0 after ``presetn`` released inside a
+       core reset was open.
+     - Interface specification 7.4 states that bit 0 reads 0 for two ``pclk``
+       periods and that accesses are refused meanwhile by bit 1.
+     - Specification text
+     - Fixed
+   * - R5-7
+     - Low
+     - The requirements put the top's power on TopMetal1 and TopMetal2, but
+       the top keeps Metal5 straps over the delay buffer's macros.
+     - The exception and its reason are stated in section 5.7 and its
+       table. Via stacks to TopMetal1 straps over the macros would remove it.
+     - Floorplan check, which allows Metal5 only over the macros
+     - Stated
+   * - R5-8
+     - Low
+     - The IR-drop share is taken against 1.2 V, where the slow corner is
+       1.08 V (16.2 mV for 1.5%, not 18 mV), and the top had no drop figure
+       for the grid without Metal5 straps.
+     - The top's drop with the new grid is measured in R22.
+     - Sign-off's IR check on the top of R22
+     - Open for the basis
+   * - R5-9
+     - Low
+     - The hold under policies 0, 2 and 3 read "more than one prompt record
+       queued or closed", which could hold every third single of
+       back-to-back pairs.
+     - The condition is stated as a count of two or more.
+     - Specification text
+     - Fixed
+
+The review also left open which record goes first while the prompt-copy FIFO
+is below half full, the feed of the short ladder segments under the delay
+buffer's macros, and a Metal5 fill that keeps the reserved tracks free.

@@ -484,8 +484,9 @@ three.
   cannot take that group's records in the same cycle. Under policy 1 that is
   while the multiple buffer holds a record that does not move on to the
   output in that cycle. Under policies 0, 2 and 3 it is while the multiple
-  buffer or the record being formed is occupied, or while more than one prompt
-  record is queued or was closed in the two cycles before.
+  buffer or the record being formed is occupied, or while the prompt records
+  queued and the groups with a record closed in the two cycles before number
+  two or more.
 * A single that would close a group with a record, while ``coinc_ready`` was
   low in the cycle before or a prompt first record has waited two or more
   cycles in the record queue, so that the five-cycle bound holds.
@@ -847,7 +848,10 @@ All resets together
 All three resets asserted together, for at least 200 ns, clear the whole
 block. They may be released in any order. The ports stay as during the single
 resets until each has been released, and the reload starts once both
-``core_rst_n`` and ``presetn`` are released.
+``core_rst_n`` and ``presetn`` are released. Where ``presetn`` is released
+first, ``STATUS`` bit 0 reads 0 for the first two ``pclk`` periods after its
+release, before the core's reset level has passed the ``pclk``
+synchronizer. Accesses are refused meanwhile through ``STATUS`` bit 1.
 
 Whether the first single counts as a restart depends on the order of release
 seen in the core domain. If ``link_rst_n`` is released 8 or more ``core_clk``

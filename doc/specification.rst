@@ -165,7 +165,7 @@ Cycle  Work
 4      Output register
 =====  ===============================================================
 
-A search over all pairs at close does not fit one cycle (66 energy sums for 12
+A search over all pairs at close does not fit one cycle (28 energy sums for 8
 entries), so policy 2 keeps a running best pair that is updated in the cycle
 after each member joins. Later records of a multiple wait in the one multiple
 buffer of ``csu_resolve``, and the records of the window leave in the order in
@@ -204,20 +204,24 @@ n     Records   Records a single    Singles a cycle    M singles/s
 5     10        2.0                 0.50               67.5
 6     15        2.5                 0.40               54.0
 8     28        3.5                 0.29               38.6
-12    66        5.5                 0.18               24.5
-16    120       7.5                 0.13               18.0
 ====  ========  ==================  =================  ================
 
-A burst of full 12-member multiples therefore admits one multiple every 66
-cycles. Under policies 0 and 2 a group gives at most one record, and the rate
-is not record-limited.
+A group closes at its ``WINDOW_DEPTH``-th (8th) member, so a longer burst
+forms groups of eight and admits one every 28 cycles. Under policies 0 and 2
+a group gives at most one record, and the rate is not record-limited.
+
+The bound counts the records of both windows. At the upper edge of the
+operating range (section 9.2) under policy 1 with ``ring_min`` 4, each window
+gives about 0.87 records a single, so the bound is 1/1.74 = 0.57 singles a
+cycle (78 M singles/s) once delayed copies are released. Policy 1 therefore
+cannot take one single a cycle there through a port of one record a cycle.
 
 The one buffer absorbs no burst, so under random traffic the rate stays below
 the bound: a group whose records outlast the singles of the next group holds
 that group's closing single. On the rate case ``full_rate_policy1`` of section
-8 (0.87 records a single) the prompt window takes 0.78 singles a cycle against
-a bound of one. A cycle count of the same stream gives 0.90, 0.96 and 0.98
-singles a cycle with two, three and four buffers taken in turn.
+8 (0.87 records a single, no copy released) the prompt window takes 0.78
+singles a cycle against a bound of one, a miss listed in ``signoff/pending``
+(run record R22).
 
 Delay offset bound
 ------------------
@@ -675,7 +679,8 @@ The power layers are listed by level.
 Level         Straps                     Supply pins     Joined to the level up
 ============  =========================  ==============  ======================
 ``csu_part``  Metal5 and TopMetal1       TopMetal1       TopMetal2 of the top
-``csu_top``   TopMetal1 and TopMetal2    TopMetal2       Chip grid
+``csu_top``   TopMetal1 and TopMetal2,   TopMetal2       Chip grid
+              Metal5 over the macros
 ============  =========================  ==============  ======================
 
 Metal5 straps lie between reserved tracks. A strap there can be at most
@@ -692,7 +697,9 @@ to TopMetal1 only between reserved tracks. In the partition it joins the
 Metal5 straps there. In the top it rises by via stacks alone, one for each
 supply every 50.4 um along the ladder, so the top's core grid has no Metal5
 wire and the free Metal5 tracks over the top stay with the routes. The top's
-Metal5 straps lie only across the delay buffer's macros. The floorplan check
+Metal5 straps lie only across the delay buffer's macros, because the
+macros' supply pins are upright Metal4 stripes that the macros' own Metal5
+straps join to TopMetal1. The floorplan check
 holds the placed top to these layers.
 
 The static IR-drop limit of 3% a rail is shared 1.5% to the partition and 1.5%
