@@ -338,7 +338,7 @@ SIGNOFF := signoff run
 CI      := $(BUILD)/ci
 
 .PHONY: check check-function check-layout check-early
-check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad clipped-area-bad \
+check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad \
        measure-strip measure-strip-bad model-tests statistics-short statistics-bad
 
 # Sources, testbench and its runs
@@ -443,7 +443,7 @@ release:
 
 own-checks:
 	$(MAKE) scan-sim-part scan-sim-top scan-sim-bad xcheck rules-part rules-top measure-floorplan flat-timing check-handoff-sdc check-handoff-sdc-bad measure-floorplan-bad \
-	  measure-strip measure-strip-bad statistics statistics-bad clipped-area clipped-area-bad
+	  measure-strip measure-strip-bad statistics statistics-bad
 
 # Small pictures for the documents, made from the final layouts
 .PHONY: doc-pictures

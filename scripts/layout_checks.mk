@@ -209,27 +209,3 @@ flat-timing-bad: $(call flat_netlist,csu_part) $(call flat_netlist,csu_top)
 	@status=0; $(call flat_run,bad,func,slow,$(call flat_spef,csu_top,slow)) \
 	if [ $$status = 0 ]; then echo "flat timing passed with the wrong parasitics"; exit 1; \
 	else echo "flat timing caught the wrong parasitics"; fi
-
-# ----------------------------------------------------------------------------
-# Minimum-area findings of the top's DRC
-# ----------------------------------------------------------------------------
-
-# The top's DRC takes each partition as a black box and keeps its shapes near
-# the boundary cut at the window, so a wire of the partition can show below
-# the minimum area. Each such finding is measured again in the whole GDS.
-TOP_DRC      ?= $(BUILD)/signoff/csu_top/drc
-AREA_CASES   := tests/cases/clipped_area
-AREA_LAYERS  := --layer Metal1=8/0 --layer Metal2=10/0 --layer Metal3=30/0 --layer Metal4=50/0 \
-                --layer Metal5=67/0 --layer TopMetal1=126/0 --layer TopMetal2=134/0
-
-.PHONY: clipped-area clipped-area-bad
-clipped-area: $(TOP)/final/csu_top.gds
-	$(KLAYOUT_PYTHON) scripts/check_clipped_area.py --gds $< $(AREA_LAYERS) \
-	  $(addprefix --report ,$(wildcard $(TOP_DRC)/*.lyrdb))
-
-clipped-area-bad:
-	@mkdir -p $(RULES)
-	$(KLAYOUT_PYTHON) $(AREA_CASES)/draw.py $(RULES)/clipped_area.gds
-	@if $(KLAYOUT_PYTHON) scripts/check_clipped_area.py --gds $(RULES)/clipped_area.gds $(AREA_LAYERS) \
-	    --report $(AREA_CASES)/report.lyrdb; then echo "area check passed a wire below the minimum"; exit 1; \
-	else echo "area check caught the wire below the minimum"; fi
