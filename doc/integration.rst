@@ -13,8 +13,8 @@ Normanton-CSU is delivered as one hard block, ``csu_top``, with its four
 the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 -40 C) corners. The port list and protocols are given in the Normanton-CSU
 interface specification (section 2). Every built figure below names its run
-record: R20 for release 2.0, and R13 where the figure did not change (the
-partition, the outline and the pins).
+record: R22 for the layout of the head, and R13 where the figure did not
+change (the partition, the outline and the pins).
 
 Outline and pins
 ================
@@ -145,13 +145,13 @@ Sign-off measures the static IR drop of each level from its own supply pins,
 held ideal, as a share of the 1.2 V nominal supply. The two levels' drops add
 within the block, and each level may take 1.5%. The drops of the release
 build are listed below. The chip's own drop to the top's TopMetal2 straps
-comes on top of their sum, at most 0.53% on ``VDD`` and 0.48% on ``VSS``.
+comes on top of their sum, at most 0.56% on ``VDD`` and 0.50% on ``VSS``.
 
 ============  =====================  =====================  ========  ======
 Level         ``VDD``                ``VSS``                Share     Run
 ============  =====================  =====================  ========  ======
 ``csu_part``  0.31% (3.74 mV)        0.27% (3.25 mV)        1.5%      R13
-``csu_top``   0.23% (2.80 mV)        0.23% (2.79 mV)        1.5%      R20
+``csu_top``   0.25% (2.94 mV)        0.23% (2.81 mV)        1.5%      R22
 ============  =====================  =====================  ========  ======
 
 Clocks
@@ -179,7 +179,7 @@ and greatest arrival of the rising edge at the register and memory clock
 pins, in ns. ``make integration-figures`` writes them from the final layout
 of each level into ``build/handoff/figures``, one corner a session, with the
 level's extracted parasitics, the corner's libraries and the level's
-constraints, and without the 5% timing derates (R20). A partition register
+constraints, and without the 5% timing derates (R22). A partition register
 is clocked at the sum of the top's arrival at the partition pin and the
 partition's own insertion delay. The top has no ``link_clk`` register of its
 own. The top's tree is balanced so that the partitions' latest registers
@@ -188,17 +188,17 @@ meet the top's latest flip-flops (Normanton-CSU specification, section 5).
 ==============  ===============================  =====================  =====================  =====================
 Clock           From, to                         Slow                   Typical                Fast
 ==============  ===============================  =====================  =====================  =====================
-``core_clk``    top pin, top registers           2.055 / 2.133 / 2.227  1.315 / 1.367 / 1.428  0.902 / 0.940 / 1.000
-``core_clk``    top pin, partition pins          0.558 / 0.563 / 0.571  0.371 / 0.377 / 0.385  0.265 / 0.274 / 0.282
+``core_clk``    top pin, top registers           2.182 / 2.271 / 2.361  1.378 / 1.442 / 1.508  0.930 / 0.982 / 1.033
+``core_clk``    top pin, partition pins          0.685 / 0.736 / 0.818  0.440 / 0.475 / 0.521  0.304 / 0.329 / 0.358
 ``core_clk``    partition pin, its registers     1.020 / 1.417 / 1.668  0.644 / 0.923 / 1.077  0.435 / 0.637 / 0.734
-``link_clk``    top pin, partition pins          0.576 / 0.577 / 0.577  0.376 / 0.377 / 0.377  0.263 / 0.264 / 0.265
+``link_clk``    top pin, partition pins          0.549 / 0.550 / 0.551  0.360 / 0.361 / 0.361  0.252 / 0.253 / 0.253
 ``link_clk``    partition pin, its registers     0.964 / 1.028 / 1.414  0.611 / 0.646 / 0.922  0.409 / 0.431 / 0.631
-``pclk``        top pin, top registers           0.772 / 0.779 / 0.789  0.488 / 0.496 / 0.507  0.329 / 0.338 / 0.349
+``pclk``        top pin, top registers           0.797 / 0.806 / 0.815  0.506 / 0.513 / 0.518  0.335 / 0.341 / 0.346
 ==============  ===============================  =====================  =====================  =====================
 
-Across both levels the ``core_clk`` arrivals at all 30,611 flip-flops
-spread over 0.400 ns at the slow corner and 0.162 ns at the fast corner
-against a limit of 0.6 ns, as the flat timing measures it (R20). Sign-off
+Across both levels the ``core_clk`` arrivals at all 30,529 flip-flops
+spread over 0.519 ns at the slow corner and 0.203 ns at the fast corner
+against a limit of 0.6 ns, as the flat timing measures it (R22). Sign-off
 takes each pin midway between its early and late arrival with the derates,
 on its own extraction, and the port budgets of section 6 count from these
 means in sign-off.

@@ -74,4 +74,8 @@ R20     csu_top    release     b3774ae     +0.266    0.00      +0.101     0     
 R21     csu_top    function    9e1ee99     n/a       n/a       n/a        n/a       n/a          apb_reload check, mutants 27 of 30, 19 of 20
 R21     csu_part   release     92e8cf9     +0.449    0.00      +0.063     0         0            new machine, PASS
 R21     csu_top    release     92e8cf9     +0.266    0.00      +0.101     0         0            new machine, FAIL on cells alone
+R22     csu_top    function    8f468b1     n/a       n/a       n/a        n/a       n/a          random singles 771 a kcycle, mutants 28 of 30, 20 of 20
+R22     csu_top    route       8f468b1     +0.233    0.00      +0.101     0         0            record path, resets, no Metal5 straps in the core grid
+R22     csu_part   sign-off    8f468b1     +0.449    0.00      +0.063     0         0            make signoff, PASS
+R22     csu_top    sign-off    8f468b1     +0.225    0.00      +0.098     0         0            make signoff, FAIL: rebuilt (views renewed)
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
