@@ -875,6 +875,35 @@ def idle_ready_hold_full():
     return idle_hold_phases(46, (5, 5, 5, 7))
 
 
+def idle_close_phases(policy):
+    config = Config(window_width=8, delay_offset=0xFFFF, ring_min=0, policy=policy, idle_cycles=64)
+
+    # Each phase ends with a pair open at the idle, and the next phase starts
+    # with a single within window_width of it, which must not join it
+    phases = [[Single(0, 100, energy=500), Single(16, 101, energy=600)]]
+    for k in range(5):
+        base = 100 * (k + 2)
+        phases[-1] += [Single(0, base, energy=700 + k), Single(16, base + 1, energy=800 + k)]
+        phases.append([Single(0, base + 3, energy=3000 + k)])
+    phases[-1].append(Single(16, 1000, energy=900))
+    return config, phases
+
+
+@case("idle_close_policy0", "Group with a record open at an idle while the record path is busy (R5-1), policy 0")
+def idle_close_policy0():
+    return idle_close_phases(0)
+
+
+@case("idle_close_policy1", "Group with a record open at an idle while the record path is busy (R5-1), policy 1")
+def idle_close_policy1():
+    return idle_close_phases(1)
+
+
+@case("idle_close_policy2", "Group with a record open at an idle while the record path is busy (R5-1), policy 2")
+def idle_close_policy2():
+    return idle_close_phases(2)
+
+
 @case("delayed_depth", "Delayed groups closed at WINDOW_DEPTH, a copy as the last member")
 def delayed_depth():
     config = Config(window_width=4, delay_offset=100, ring_min=0, policy=1)
@@ -1341,7 +1370,9 @@ def write_readme(rows):
         "same_tick_policy1 and same_tick_policy2 arrive in that order only. Their originals are also taken "
         "in the other order, the higher module ending one phase and the lower starting the next. The case "
         "four_groups_of_five is meant for a run with coinc_ready held low from its first delayed record on, "
-        "as are idle_ready_hold and idle_ready_hold_full, whose next phases follow while the hold still runs.",
+        "as are idle_ready_hold and idle_ready_hold_full, whose next phases follow while the hold still runs. "
+        "The idle_close cases have no delayed record and are meant for a run with coinc_ready held low from their first prompt record on, "
+        "so that each phase ends with a pair that must close at the idle while the record path cannot take it.",
         74)
     text.append("")
     text += textwrap.wrap(
