@@ -518,9 +518,11 @@ Rows marked open are not answered by a test yet (R22).
        closing single, that the group counts as closed at the idle, and
        that the next single waits at the window stage until the close is
        taken.
-     - Directed cases of both kinds under each policy, with ``coinc_ready``
-       high, low and toggling
-     - Open
+     - Cases idle_close_policy0 to idle_close_policy2, with ``coinc_ready``
+       high, toggling and held low from the first prompt record. Under the
+       hold they failed before the mend (the next single joined the group).
+       The group of 8 filling the multiple buffer is not a case of its own.
+     - Fixed
    * - R5-2
      - Medium
      - Under policy 1 at the upper edge with ``ring_min`` 4 each window gives

@@ -477,7 +477,7 @@ a valid pair, or is a restart. A single that would join a group of
 ``WINDOW_DEPTH`` - 1 members is treated alike, whatever its own pairs. The
 prompt window holds its input, with no single lost, in the cases below. A
 single that only joins a group is held only in the first case and the last
-three.
+four.
 
 * While the configuration reload after a reset is pending (section 7).
 * A single that would close a group with a record, while the record path
@@ -499,6 +499,8 @@ three.
   the window stage until the delayed window has taken every accepted prompt
   copy and released copy and closed its groups (section 10.3).
 * While an idle of the delayed window is pending (section 10.3).
+* While a close at idle of the prompt window waits for the record path
+  (section 4.7).
 
 A hold backs up the merge trees and the FIFOs, and then ``mod_ready`` falls.
 
@@ -506,7 +508,11 @@ Idle
 ----
 
 When the root's output turns idle (both its inputs idle and nothing held), the
-prompt window closes its open group. The delayed window closes its open group
+prompt window closes its open group. A group with a record closes at idle
+under the conditions of a single that would close it (section 4.6). While the
+record path cannot take it, the close stays pending even if the idle ends, the
+group keeps the members it had at the idle, and the next single waits at the
+window stage until the close is taken. The delayed window closes its open group
 when the root is idle, the prompt-copy FIFO is empty and every released
 delayed copy has entered it, and no configuration reload is pending (section
 7.3). Delayed copies not yet released stay in the delay buffer until the

@@ -168,12 +168,18 @@ module csu_window
   logic restarting;
   logic fills;
   logic closes_record;
+  logic idle_wait;
+  logic idle_seen;
+
+  // An idle close that the record path refuses stays pending, and no single
+  // enters until it is taken, so the group closes as it stood at the idle
+  assign idle_seen = close_request || idle_wait;
 
   always_comb begin
     restarting    = !DELAYED && in_restart;
     fills         = energy_ok && !far_0 && !restarting && (count == 5'(DEPTH - 1));
     closes_record = (group_pair && (restarting || (energy_ok && far_0))) || fills;
-    take_0        = in_valid[0] && !hold && (close_allowed || !closes_record);
+    take_0        = in_valid[0] && !hold && !idle_wait && (close_allowed || !closes_record);
     take_1        = DELAYED && in_valid[1] && take_0 && (close_allowed || (count == 5'd0));
     restart_0 = take_0 && restarting;
     enter_0   = take_0 && energy_ok;
@@ -192,7 +198,7 @@ module csu_window
     count_1       = open_1 ? 5'd1 : (join_1 ? count_0_after + 5'd1 : count_0_after);
     count_next    = overflow_1 ? 5'd0 : count_1;
 
-    idle_close = !take_0 && close_request && (count != 5'd0)
+    idle_close = !take_0 && idle_seen && (count != 5'd0)
                  && (close_allowed || (count < 5'd2) || !group_pair);
 
     slot_0 = open_0 ? 4'd0 : count[3:0];
@@ -365,10 +371,12 @@ module csu_window
     if (!rst_n) begin
       count        <= '0;
       group_pair   <= 1'b0;
+      idle_wait    <= 1'b0;
       newest_ts    <= '0;
       newest_valid <= 1'b0;
     end else begin
       count      <= idle_close ? 5'd0 : count_next;
+      idle_wait  <= idle_seen && !take_0 && !idle_close && (count != 5'd0);
       group_pair <= !idle_close && (count_next > 5'd1)
                     && (take_1 ? pair_after_1 : (take_0 ? pair_after_0 : group_pair));
       if (member_1) begin
