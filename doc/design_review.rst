@@ -583,9 +583,12 @@ Rows marked open are not answered by a test yet (R22).
      - The IR-drop share is taken against 1.2 V, where the slow corner is
        1.08 V (16.2 mV for 1.5%, not 18 mV), and the top had no drop figure
        for the grid without Metal5 straps.
-     - The top's drop with the new grid is measured in R22.
-     - Sign-off's IR check on the top of R22
-     - Open for the basis
+     - The shares are taken against 1.08 V (16.2 mV a rail), and the
+       specification's section 5.7 converts sign-off's figures. The top's
+       drop with the new grid is measured in R22.
+     - Sign-off's IR check on both levels of R22 (worst 3.67 mV and
+       2.94 mV, 0.34% and 0.27% of 1.08 V)
+     - Fixed
    * - R5-9
      - Low
      - The hold under policies 0, 2 and 3 read "more than one prompt record

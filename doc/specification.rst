@@ -703,8 +703,12 @@ straps join to TopMetal1. The floorplan check
 holds the placed top to these layers.
 
 The static IR-drop limit of 3% a rail is shared 1.5% to the partition and 1.5%
-to the top, because their drops add. Sign-off states the drop against the
-1.2 V nominal supply, so each level's share is 18 mV a rail.
+to the top, because their drops add. The shares are taken against the slow
+corner's 1.08 V supply, so each level may drop 16.2 mV a rail. Sign-off
+states the drop as a share of the 1.2 V nominal supply, so its percentages
+are scaled by 1.2 / 1.08 before they are compared. In R22 the worst drops
+were 3.67 mV (0.34%) in the partition and 2.94 mV (0.27%) in the top, both
+on ``VDD``.
 
 Clock distribution
 ------------------
