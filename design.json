@@ -81,7 +81,7 @@
       "+test=cases +cases=four_groups_of_five,idle_ready_hold,idle_ready_hold_full +ready_hold=2000",
       "+test=resets +seed=1 +ready_random +after_case=random_c",
       "+test=resets +seed=2 +gaps",
-      "+test=sweep_config,sweep_link",
+      "+test=sweep_config,sweep_link,sweep_crossing,core_reset_access",
       "+test=flow,apb_reload,tie_order,rates"
     ]
   },
