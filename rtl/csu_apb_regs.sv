@@ -26,6 +26,7 @@ module csu_apb_regs (
 
   output logic                                snapshot_write,
   input  logic                                snapshot_busy,
+  input  logic                                snapshot_valid,
   input  logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_data
 );
 
@@ -138,7 +139,7 @@ module csu_apb_regs (
     endcase
     for (int i = 0; i < csu_pkg::NUM_COUNTERS; i++) begin
       if (counter_hit && (counter_index == 4'(i))) begin
-        read_value = snapshot_data[32*i +: 32];
+        read_value = snapshot_valid ? snapshot_data[32*i +: 32] : 32'd0;
       end
     end
   end

@@ -63,15 +63,19 @@ module csu_cfg_sync (
   // APB end
   // ==========================================================================
 
-  logic load_request;
-  logic load_ack;
-  logic load_ack_apb;
-  logic reload_request;
-  logic reload_request_apb;
-  logic reload_seen;
-  logic reload_open;
-  logic transfer_pending;
-  logic reload_due;
+  logic              load_request;
+  logic              load_ack;
+  logic              load_ack_apb;
+  logic              reload_request;
+  logic              reload_request_apb;
+  logic              reload_seen;
+  logic              reload_open;
+  logic              write_pending;
+  logic              transfer_pending;
+  logic              reload_due;
+  logic              load_start;
+  logic              transfer_clk;
+  csu_pkg::csu_cfg_t cfg_transfer;
 
   // The toggles take three stages against the reset levels' two, so that
   // each end sees the other's reset no later than the toggles it clears, and
@@ -96,20 +100,25 @@ module csu_cfg_sync (
 
   assign transfer_pending = load_request != load_ack_apb;
   assign reload_due       = (reload_request_apb != reload_seen) && !transfer_pending;
+  assign load_start       = core_ready && (write_pending || reload_due);
 
   // Either reset clears this end, and the core end asks for a reload after
-  // it, so configuration writes stay blocked until that is done.
+  // it, so configuration writes stay blocked until that is done. A write
+  // starts its transfer one cycle later, once the APB copy holds it.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      reload_open  <= 1'b1;
-      reload_seen  <= 1'b0;
-      load_request <= 1'b0;
+      reload_open   <= 1'b1;
+      reload_seen   <= 1'b0;
+      write_pending <= 1'b0;
+      load_request  <= 1'b0;
     end else if (!core_ready) begin
-      reload_open  <= 1'b1;
-      reload_seen  <= 1'b0;
-      load_request <= 1'b0;
+      reload_open   <= 1'b1;
+      reload_seen   <= 1'b0;
+      write_pending <= 1'b0;
+      load_request  <= 1'b0;
     end else begin
-      if (cfg_write || reload_due) begin
+      write_pending <= cfg_write;
+      if (load_start) begin
         load_request <= !load_request;
       end
       if (reload_due) begin
@@ -121,8 +130,22 @@ module csu_cfg_sync (
     end
   end
 
-  assign cfg_busy      = !core_ready || reload_open || transfer_pending;
+  assign cfg_busy      = !core_ready || reload_open || write_pending || transfer_pending;
   assign cfg_reloading = !core_ready || reload_open;
+
+  // Transfer copy. It has no reset because presetn may fall while a core
+  // edge loads from it, and it changes only when a transfer starts, after the
+  // core end has taken or dropped the one before.
+  csu_clock_gate u_transfer_gate (
+    .clk       (pclk),
+    .enable    (load_start),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    cfg_transfer <= cfg_apb;
+  end
 
   // ==========================================================================
   // Core end
@@ -178,7 +201,7 @@ module csu_cfg_sync (
     if (!core_rst_core_n) begin
       cfg <= CFG_RESET;
     end else begin
-      cfg <= cfg_apb;
+      cfg <= cfg_transfer;
     end
   end
 

@@ -18,6 +18,7 @@ module csu_counters (
 
   input  logic                                snapshot_write,
   output logic                                snapshot_busy,
+  output logic                                snapshot_valid,
   output logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_data
 );
 
@@ -101,12 +102,10 @@ module csu_counters (
     .gated_clk (snapshot_core_clk)
   );
 
-  always_ff @(posedge snapshot_core_clk or negedge core_rst_core_n) begin
-    if (!core_rst_core_n) begin
-      snapshot_core <= '0;
-    end else begin
-      snapshot_core <= count;
-    end
+  // No reset, so that a core reset cannot change the bank while the APB end
+  // copies it. Reads go to zero through snapshot_valid instead.
+  always_ff @(posedge snapshot_core_clk) begin
+    snapshot_core <= count;
   end
 
   // ==========================================================================
@@ -127,23 +126,26 @@ module csu_counters (
     .q     (snapshot_ack_apb)
   );
 
-  // The core bank holds zeros while the core is in reset, so the read copy
-  // takes them for as long as this end sees that reset. The counters then
-  // read 0 until the first snapshot after it.
-  assign copy_due      = !core_ready || (snapshot_ack_apb != snapshot_taken);
+  assign copy_due      = core_ready && (snapshot_ack_apb != snapshot_taken);
   assign snapshot_busy = !core_ready || (snapshot_request != snapshot_taken);
 
-  // Either reset clears this end
+  // Either reset clears this end. The counters read 0 from a reset until the
+  // first snapshot after it completes.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       snapshot_request <= 1'b0;
       snapshot_taken   <= 1'b0;
+      snapshot_valid   <= 1'b0;
     end else if (!core_ready) begin
       snapshot_request <= 1'b0;
       snapshot_taken   <= 1'b0;
+      snapshot_valid   <= 1'b0;
     end else begin
       if (snapshot_write && !snapshot_busy) begin
         snapshot_request <= !snapshot_request;
+      end
+      if (copy_due) begin
+        snapshot_valid <= 1'b1;
       end
       snapshot_taken <= snapshot_ack_apb;
     end

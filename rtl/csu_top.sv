@@ -53,6 +53,7 @@ module csu_top
   logic                                cfg_reloading;
   logic                                snapshot_write;
   logic                                snapshot_busy;
+  logic                                snapshot_valid;
   logic [csu_pkg::NUM_COUNTERS*32-1:0] snapshot_data;
   logic                                apb_rst_n;
   logic                                core_ready;
@@ -79,6 +80,7 @@ module csu_top
     .cfg_reloading  (cfg_reloading),
     .snapshot_write (snapshot_write),
     .snapshot_busy  (snapshot_busy),
+    .snapshot_valid (snapshot_valid),
     .snapshot_data  (snapshot_data)
   );
 
@@ -114,6 +116,7 @@ module csu_top
     .drop_add       (drop_add_q),
     .snapshot_write (snapshot_write),
     .snapshot_busy  (snapshot_busy),
+    .snapshot_valid (snapshot_valid),
     .snapshot_data  (snapshot_data)
   );
 

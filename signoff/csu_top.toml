@@ -87,15 +87,15 @@ reason = "request and acknowledge toggles of the configuration transfer and the 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.cfg_apb"]
+from   = ["u_cfg_sync.cfg_transfer"]
 to     = ["u_cfg_sync.cfg"]
-reason = "configuration held stable in the APB domain and loaded under an enable that follows from the synchronized request and the synchronized APB reset level"
+reason = "configuration copied into a transfer register that no reset changes, held stable in the APB domain from the request to the acknowledge, and loaded under an enable that follows from the synchronized request and the synchronized APB reset level"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.snapshot_core"]
 to     = ["u_counters.snapshot_data"]
-reason = "snapshot held stable in the core domain and copied under an enable that follows from the synchronized acknowledge, or from the synchronized core reset level while the core reset holds the snapshot at zero"
+reason = "snapshot bank that no reset changes, held stable in the core domain from its capture to the next request, and copied under an enable that follows from the synchronized acknowledge while the synchronized core reset level is high"
 
 [[crossing]]
 scheme = "other"
