@@ -544,10 +544,13 @@ Rows marked open are not answered by a test yet (R22).
        synchronizer shows it two edges later, so a configuration write, a
        ``SNAPSHOT`` write or a counter read whose setup cycle falls in that
        time ends without ``apb_pslverr`` while the core is in reset.
-     - State the latency and the outcome of each access accepted within it,
-       and add the rows to the concurrent requests.
-     - ``core_rst_n`` asserted in each ``pclk`` phase around each access
-     - Open
+     - Interface specification section 7 states the latency (the second
+       ``pclk`` edge), and section 9 the outcome of each access accepted
+       within it. An accepted configuration write reaches the core with the
+       reload, and STATUS shows the reset from the third edge.
+     - Bench test core_reset_access: ``core_rst_n`` at 40 times from three
+       ``pclk`` cycles before to two after the setup edge of each access
+     - Met. The RTL already gave the stated outcomes
    * - R5-5
      - Medium
      - ``presetn`` resets the APB copy of the configuration while a core
@@ -555,10 +558,14 @@ Rows marked open are not answered by a test yet (R22).
        bank while the ``pclk`` side copies it, so either side can take a mix
        of old and reset bits. The reload after ``presetn`` replaces every
        field within three core cycles, but singles may enter under the mix.
-     - Keep crossing data in registers that the sending side's reset does
-       not change, or hold the receiving side's load until the level arrives.
-     - Each reset swept over every cycle of a transfer and of a snapshot
-     - Open
+     - The core copy loads from a transfer register in the APB domain that
+       no reset changes, taken one ``pclk`` cycle after a write or at the
+       reload. The core's snapshot bank is not reset, and the counters read
+       0 after a reset through a valid flag of the APB side.
+     - Bench test sweep_crossing: each reset at nine or four times in
+       every clock cycle of a transfer and of a snapshot, each load judged
+       against the last change of its data
+     - Met. The test fails on the RTL before the fix
    * - R5-6
      - Low
      - The reset value of the core's ready level in the ``pclk`` domain was

@@ -722,18 +722,23 @@ Counter                Counts
 =====================  =====================================================
 
 A counter read returns the value of the last snapshot. A write to ``SNAPSHOT``
-copies every counter in the same core cycle, and ``STATUS`` bit 2 stays set
+copies every counter in the same core cycle into the core's snapshot bank,
+which the APB side then copies for reading, and ``STATUS`` bit 2 stays set
 until the copy can be read. An increment in the snapshot cycle is in the next
 snapshot. After ``core_rst_n`` or ``presetn`` the counter registers read 0 until
-the first snapshot completes.
+the first snapshot completes. The snapshot bank is not reset, so that a core
+reset never changes it while the APB side copies it.
 
 Configuration transfer
 ----------------------
 
-A write to a configuration register updates the APB copy, and one transfer
+A write to a configuration register updates the APB copy. In the next
+``pclk`` cycle the APB copy is taken into a transfer register, and one transfer
 (request toggle, data held stable, acknowledge toggle) then carries every
-field to the core copy, which changes as a whole in one core cycle. ``STATUS``
-bit 1 is set from the write until the acknowledge returns. After a reset the
+field to the core copy, which changes as a whole in one core cycle. The
+transfer register is not reset, so that ``presetn`` never changes it while the
+core loads it. ``STATUS`` bit 1 is set from the write until the acknowledge
+returns. After a reset the
 core requests a reload of every field, and ``STATUS`` bit 1 stays set until it
 has been carried out. Bit 1 returns to 0 within 16 ``pclk`` periods of the later
 release of ``core_rst_n`` and ``presetn``, or of a configuration write.
@@ -745,6 +750,15 @@ Each domain's reset is asserted asynchronously and released through a
 two-flop synchronizer. Where a reset clears logic of another domain, it
 reaches that logic through a synchronizer of that domain. No port takes a
 transfer while the logic behind it is in reset.
+
+The APB side sees ``core_rst_n`` on the second rising ``pclk`` edge after it
+falls, 25 to 50 ns later, and the core side sees ``presetn`` on the second
+rising ``core_clk`` edge after it falls. Until then each side runs on. An
+access whose setup cycle ends on one of those two ``pclk`` edges is judged as
+if the core ran, with the outcomes listed in section 9. The data that crosses
+with the configuration transfer and the snapshot is held in registers that
+neither reset changes, so a load that one side takes while the other side's
+reset is asserted gets complete old data, never a mix of old and reset bits.
 
 The minimum lengths are listed below. They cover eight periods of every clock
 that the reset must reach, which includes the three periods that a two-flop
@@ -765,13 +779,15 @@ Core reset alone
 every FIFO (read pointers, write-pointer synchronizers, pointer delay lines),
 the heads and idle timers, every merge node, the root's reference and valid
 bit, both windows, both resolvers and the multiple buffer, the record output,
-the delay buffer and the prompt-copy FIFO, the counters and their snapshot,
-and the core configuration copy (to the reset values). Synchronized into
+the delay buffer and the prompt-copy FIFO, the counters, and the core
+configuration copy (to the reset values). It leaves the snapshot bank, which
+no read reaches until the next snapshot. Synchronized into
 ``link_clk`` (with synchronous assertion, so ``mod_ready`` never falls out of step
 with ``link_clk``) it clears the write pointers and holds ``mod_ready`` low. It
 does not clear the link beat count or a held single, which only ``link_rst_n``
-clears. Synchronized into ``pclk`` it sets ``STATUS`` bit 0 and ends counter
-accesses and configuration writes with ``apb_pslverr``.
+clears. Synchronized into ``pclk`` it sets ``STATUS`` bit 0, ends counter
+accesses and configuration writes with ``apb_pslverr``, drops a transfer or
+snapshot in flight and makes the counters read 0.
 
 Every single already written into a FIFO, or further on, is lost. The single
 held in a module's capture slot, and a timestamp beat already taken, survive
@@ -794,10 +810,10 @@ and continue after the reset. The ports behave as listed below.
      - APB copy, no error
      - APB copy, no error
    * - APB configuration writes
-     - ``apb_pslverr``
+     - ``apb_pslverr`` from the third ``pclk`` edge after the fall
      - ``apb_pslverr`` until ``STATUS`` bits 1 and 0 read 0
    * - APB counter and ``SNAPSHOT`` access
-     - ``apb_pslverr``
+     - ``apb_pslverr`` from the third ``pclk`` edge after the fall
      - ``apb_pslverr`` until ``STATUS`` bits 1 and 0 read 0, then counters read 0
 
 After the release the core reloads every configuration field from the APB
@@ -827,8 +843,10 @@ APB reset alone
 
 ``presetn`` sets every APB register to its reset value, clears the APB end of
 the configuration transfer and of the snapshot, and clears the counter read
-copies. Synchronized into ``core_clk`` it clears the core end of both
-handshakes and marks a reload as pending. The counters keep counting.
+copies. It leaves the transfer register, so a load that the core takes before
+it sees the reset gets the complete configuration of the last transfer.
+Synchronized into ``core_clk`` it clears the core end of both handshakes and
+marks a reload as pending. The counters keep counting.
 
 After the release the core reloads the reset values, with the window input
 held until they arrive, so that the behaviour matches what the registers read
@@ -935,6 +953,29 @@ Where the order is free, the verifier must accept every order named.
        idle
    * - ``mod_valid`` high while ``mod_ready`` is 0 in a reset
      - No beat moves. The sender holds the beat until ``mod_ready`` rises
+   * - Configuration write whose setup cycle ends on the first or second
+       ``pclk`` edge after ``core_rst_n`` falls
+     - No ``apb_pslverr``, and the APB copy takes the write. Its transfer is
+       dropped, and the reload after the release carries it to the core with
+       every other field. ``STATUS`` bits 0 and 1 read 1 from the third edge
+       until the reload is complete
+   * - ``SNAPSHOT`` write whose setup cycle ends on the first or second
+       ``pclk`` edge after ``core_rst_n`` falls
+     - No ``apb_pslverr``, and no snapshot is taken. ``STATUS`` bits 0 and 2
+       read 1 from the third edge, and after the release the counters read 0
+       until the next snapshot, as after any core reset
+   * - Counter read whose setup cycle ends on the first or second ``pclk``
+       edge after ``core_rst_n`` falls
+     - No ``apb_pslverr``. The read returns the counter of the last completed
+       snapshot
+   * - ``presetn`` during a configuration transfer
+     - The core copy loads the complete configuration of the transfer or
+       keeps its own, and the reload after the release brings the reset
+       values
+   * - ``core_rst_n`` during a snapshot
+     - The read copy takes the complete snapshot or keeps the one before.
+       From the third ``pclk`` edge after the fall the counters read 0 until
+       the first snapshot after the release
 
 Delayed grouping of release 2.0
 ===============================

@@ -285,7 +285,11 @@ releases synchronously there. In the top ``presetn`` reaches the core end of
 the configuration transfer and of the counter snapshot as the APB end's
 synchronized ready level, and ``core_rst_n`` reaches their APB ends as the
 core's synchronized ready level, so no reset of one domain is asserted
-asynchronously into running logic of another. What each reset clears, its
+asynchronously into running logic of another. The data of both crossings is
+held in registers that no reset changes (the configuration's transfer
+register in the APB domain and the core's snapshot bank), so that a reset
+falling while the other end loads them cannot leave a mix of old and reset
+bits. What each reset clears, its
 minimum length and the behaviour of the ports are specified in the interface
 specification (section 7).
 
@@ -296,8 +300,8 @@ Two modes are timed. ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift``
 has both at 1 and every clock at 40 ns (25 MHz). In ``test_mode`` the reset
 synchronizers pass the port reset straight through. Clock gates are
 ``sg13g2_slgcp_1`` behind ``csu_clock_gate``, with ``scan_en`` on the test
-enable, and they gate wide banks with a common load enable (core configuration
-copy, counter snapshots). Each entry of the prompt-copy FIFO is loaded through
+enable, and they gate wide banks with a common load enable (configuration
+transfer register and core copy, counter snapshots). Each entry of the prompt-copy FIFO is loaded through
 one gate for every seven or eight of its 73 registers, so that a gate drives
 its registers with no tree below it and the entries' clock nets stay leaf
 nets of the main tree. With one gate an entry, the gates' own trees ran up to
