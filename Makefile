@@ -149,7 +149,7 @@ check-top: place-top
 
 SIM := $(BUILD)/sim
 
-.PHONY: scan-sim-part scan-sim-top scan-sim-bad xcheck xcheck-bad
+.PHONY: scan-sim-part scan-sim-top scan-sim-bad bench-taps bench-taps-bad xcheck xcheck-bad
 
 # A random pattern through every chain of the final netlists, after the ECO
 # stage, so that a chain broken by a hold or repair buffer fails. The
@@ -167,6 +167,14 @@ scan-sim-top: $(TOP)/final/csu_top.v $(PART)/final/csu_part.v
 scan-sim-bad: $(PART)/final/csu_part.v
 	python3 scripts/scan_shift_sim.py --module csu_part --netlist $(PART)/final/csu_part.v \
 	  --chains $(PART)/place/scan_chains.rpt --out $(SIM)/scan_bad --cut 1 --simulate '$(simulate_gate)'
+
+# Bench checks that tap registers inside the RTL, and the reset on the
+# configuration's transfer register that they must catch
+bench-taps:
+	python3 scripts/bench_taps.py --out $(SIM)/taps --simulate '$(simulate_rtl)'
+
+bench-taps-bad:
+	python3 scripts/bench_taps.py --bad --out $(SIM)/taps_bad --simulate '$(simulate_rtl)'
 
 # Control outputs known after reset, and caught without one reset
 xcheck:
@@ -339,7 +347,7 @@ CI      := $(BUILD)/ci
 
 .PHONY: check check-function check-layout check-early
 check: check-function check-layout check-early check-bad-cases rules-bad reserved-view-bad measure-floorplan-bad \
-       measure-strip measure-strip-bad model-tests statistics-short statistics-bad
+       measure-strip measure-strip-bad model-tests statistics-short statistics-bad bench-taps bench-taps-bad
 
 # Sources, testbench and its runs
 check-function:
