@@ -494,7 +494,7 @@ specification, section 7; Normanton-CSU specification, section 3.2) and the
 top's grid (Normanton-CSU specification, section 5.7). It worked closes at
 idle with the record path busy, bursts of multiples, each reset in each
 ``pclk`` phase of an access and of a transfer, and the grid's arithmetic.
-Rows marked open are not answered by a test yet (R22).
+The rows that R22 left open were answered in R23, each by the test named.
 
 .. list-table::
    :header-rows: 1

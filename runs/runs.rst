@@ -78,4 +78,16 @@ R22     csu_top    function    8f468b1     n/a       n/a       n/a        n/a   
 R22     csu_top    route       8f468b1     +0.233    0.00      +0.101     0         0            record path, resets, no Metal5 straps in the core grid
 R22     csu_part   sign-off    8f468b1     +0.449    0.00      +0.063     0         0            make signoff, PASS
 R22     csu_top    sign-off    8f468b1     +0.225    0.00      +0.098     0         0            make signoff, FAIL: rebuilt (views renewed)
+R23     csu_top    function    e76c747     n/a       n/a       n/a        n/a       n/a          idle close, crossing data, mutants 28 of 30, 20 of 20
+R23     csu_top    placement   366fdb7     -1.84     n/a       n/a        n/a       n/a          step mends and four buffers in turn
+R23     csu_top    route       366fdb7     n/a       n/a       n/a        37% >100  n/a          global route failed, not kept
+R23     csu_top    placement   a73decf     -0.13     n/a       n/a        n/a       n/a          buffers as a queue, clock tree stopped
+R23     csu_top    route       f329769     -0.700    -19.61    +0.094     0         0            step mends alone, 1,000 not yet
+R23     csu_top    ECO         f329769     -0.304    -30.82    +0.102     0         0            deep step logic, not kept
+R23     csu_top    placement   3097f58     -1.11     n/a       n/a        n/a       n/a          merge drop in the pop loop, not kept
+R23     csu_top    placement   8accd30     +0.19     0.00      n/a        n/a       n/a          decisions from registers
+R23     csu_top    route       8accd30     +0.23     n/a       n/a        11 edges  n/a          global route stopped, not kept
+R23     csu_top    route       e76c747     +0.261    0.00      +0.100     0         0            idle close, crossing data, views renewed
+R23     csu_part   sign-off    1787471     +0.449    0.00      +0.063     0         0            make signoff, PASS
+R23     csu_top    sign-off    1787471     +0.255    0.00      +0.104     0         0            make signoff, FAIL: stale cells row, 44,776
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
