@@ -90,4 +90,12 @@ R23     csu_top    route       8accd30     +0.23     n/a       n/a        11 edg
 R23     csu_top    route       e76c747     +0.261    0.00      +0.100     0         0            idle close, crossing data, views renewed
 R23     csu_part   sign-off    1787471     +0.449    0.00      +0.063     0         0            make signoff, PASS
 R23     csu_top    sign-off    1787471     +0.255    0.00      +0.104     0         0            make signoff, FAIL: stale cells row, 44,776
+R24     csu_top    function    9811c77     n/a       n/a       n/a        n/a       n/a          step mends, bench 1,000, mutants 27 of 30
+R24     csu_top    placement   e02b0ab     +0.41     n/a       n/a        n/a       n/a          step mends, strip at 81.9%
+R24     csu_top    route       e02b0ab     +0.54     n/a       +0.303     1 edge    n/a          CTS core slack; global route stopped
+R24     csu_top    route       9811c77     +0.26     n/a       +0.276     65 edges  n/a          CTS core slack; global route stopped
+R24     csu_top    route       305e8da     -1.45     -137.62   +0.306     2 edges   0            band 1.10, routability; trial route
+R24     csu_top    route       759e714     -0.687    -33.29    +0.281     0         n/a          four buffers in turn, strip at 78.3%
+R24     csu_top    ECO         759e714     -0.106    -1.4      n/a        7 edges   n/a          ECO round stopped, not kept
+R24     csu_top    ECO         4f4e512     +0.217    0.00      +0.100     0         n/a          policy 1 group queue, strip at 74.1%, not kept
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
