@@ -166,4 +166,13 @@ and that top did not place (-25.9 ns). The group queue on top of them reaches
 4. Sign-off of the group queue's top
 ------------------------------------
 
-@@SIGNOFF@@
+``make signoff`` ran on 48456e9 with four layout threads and eight sign-off
+threads, on the pending rows of that commit, which held the top's own cells
+and the throughput goal at the upper edge. The partition gave SIGNOFF PASS
+(30 checks), its layout being release 1.0.1's. Of the top's checks, these
+passed: lock, rebuilt, design, structure, antenna, placement, equiv, grid,
+bench (17 of 17), parasitics, electrical, slack (45 of 45), corners,
+crossings (11 of 11), coverage, routing, lvs, macros, constrained, clocks,
+exceptions, sdc, power, ir and gatesim (24 of 24). Size was open on its
+pending row (47,508 cells against 45,000). The top's mutation and DRC checks
+had not ended when this record was written.
