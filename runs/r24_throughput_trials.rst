@@ -44,8 +44,19 @@ um from the window stage against the plan's 191 um and its limit of 289 um.
 The window's entries now feed the resolver's slot queues as well, and in
 the fence that the prompt window shares with the resolver global placement
 moved the window's cells into the resolver's band. The trial is therefore
-not in the head. Keeping the window in its band needs a fence of its own or
-another order of the bands, and a new layout.
+not in the head. Two placements of the same netlist tried to keep the
+window in its band, each once:
+
+* The prompt window in a fence of its own, held in global placement: the
+  measure passed (170.2 um) and the top placed at +0.35 ns, but global
+  routing failed (GRT-0116) at the fence's east edge, 194% of what detailed
+  routing can fill, where the window's entries cross to the spare banks.
+* The slot queues counted with the prompt window, in its own fence: the
+  window stood 317.8 um from the window stage, 27 cells of the record
+  output left their region, and placement gave -0.94 ns.
+
+The queues' placement needs another arrangement, such as the spare banks
+beside the window's entries with only the buffer's banks by the resolver.
 
 The mutation check of 4f4e512 drew 30 mutants over all modules and 20 in
 control logic, and the bench caught 27 and 20. Mutant 26 is R23's mutant 4
