@@ -180,10 +180,33 @@ and that top did not place (-25.9 ns). The group queue on top of them reaches
 ``make signoff`` ran on 48456e9 with four layout threads and eight sign-off
 threads, on the pending rows of that commit, which held the top's own cells
 and the throughput goal at the upper edge. The partition gave SIGNOFF PASS
-(30 checks), its layout being release 1.0.1's. Of the top's checks, these
-passed: lock, rebuilt, design, structure, antenna, placement, equiv, grid,
-bench (17 of 17), parasitics, electrical, slack (45 of 45), corners,
-crossings (11 of 11), coverage, routing, lvs, macros, constrained, clocks,
-exceptions, sdc, power, ir and gatesim (24 of 24). Size was open on its
-pending row (47,508 cells against 45,000). The top's mutation and DRC checks
-had not ended when this record was written.
+(30 checks), its layout being release 1.0.1's. The top gave SIGNOFF FAIL:
+28 checks passed, size and goals were open on their pending rows, and the
+RTL check failed.
+
+.. code-block:: text
+
+   csu_part  SIGNOFF PASS csu_part: 30 passed
+   csu_top   ERROR  rtl    0 of 1: read_slang: these cells are in no Liberty
+                           file and no [[macro]]: $mem_v2
+             OPEN   size   fail cells: 47508 cells (at most 45000)
+             OPEN   goals  fail bench_singles_per_kcycle: 771 (at least 1000)
+             SIGNOFF FAIL csu_top (not signed off): 28 passed; failed: rtl;
+                    open: size, goals
+   figures: bench_policy1_singles_per_kcycle=983 synth_cells=49472
+            wire_length_um=4.3196e+06 power_mw=187.5 setup_slack_ns=0.25397
+            hold_slack_ns=0.09896
+
+Part of the new RTL is read as a memory by the RTL check's reader, which
+maps no such cell, so it must be written as registers that the reader takes
+before the group queue can be signed off. Which array it is was not
+traced. The mutation
+check reported the same cell as the reason it could not try its survivors
+for equivalence. Slack (45 of 45, +0.254 ns setup and +0.099 ns hold),
+DRC with the extra rules, LVS, IR, crossings (11 of 11), gate-level
+simulation (24 of 24), coverage and mutants (27 of 30 and 20 of 20) passed.
+The project's own scripts were not run after it, since the strip measure
+fails on that top (section 1).
+
+A third placement, with the spare banks counted with the prompt window in
+the shared fence, left the window 432.6 um from the window stage.

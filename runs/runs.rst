@@ -98,4 +98,6 @@ R24     csu_top    route       305e8da     -1.45     -137.62   +0.306     2 edge
 R24     csu_top    route       759e714     -0.687    -33.29    +0.281     0         n/a          four buffers in turn, strip at 78.3%
 R24     csu_top    ECO         759e714     -0.106    -1.4      n/a        7 edges   n/a          ECO round stopped, not kept
 R24     csu_top    ECO         4f4e512     +0.217    0.00      +0.100     0         n/a          policy 1 group queue, strip at 74.1%, not kept
+R24     csu_part   sign-off    48456e9     +0.449    0.00      +0.063     0         0            group queue trial, PASS
+R24     csu_top    sign-off    48456e9     +0.254    0.00      +0.099     0         0            group queue trial, FAIL: rtl check, not kept
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
