@@ -44,7 +44,7 @@ um from the window stage against the plan's 191 um and its limit of 289 um.
 The window's entries now feed the resolver's slot queues as well, and in
 the fence that the prompt window shares with the resolver global placement
 moved the window's cells into the resolver's band. The trial is therefore
-not in the head. Two placements of the same netlist tried to keep the
+not in the head. Three placements of the same netlist tried to keep the
 window in its band, each once:
 
 * The prompt window in a fence of its own, held in global placement: the
@@ -54,9 +54,11 @@ window in its band, each once:
 * The slot queues counted with the prompt window, in its own fence: the
   window stood 317.8 um from the window stage, 27 cells of the record
   output left their region, and placement gave -0.94 ns.
+* The spare banks counted with the prompt window in the shared fence: the
+  window stood 432.6 um from the window stage.
 
-The queues' placement needs another arrangement, such as the spare banks
-beside the window's entries with only the buffer's banks by the resolver.
+The queues and the window need another arrangement before the group queue
+can be laid out within the strip plan.
 
 The mutation check of 4f4e512 drew 30 mutants over all modules and 20 in
 control logic, and the bench caught 27 and 20. Mutant 26 is R23's mutant 4
@@ -66,11 +68,12 @@ proof of R22 covers only the old resolver. Mutant 17 holds bit 0 of the delay
 buffer's queue level with reads in flight at 1, so the head queue stops its
 prefetch one entry earlier. That changes when copies reach the merge but no
 record or counter, and the model gives the delay buffer no read rate, so no
-case tells it apart; it was reasoned, not tested. Mutant 22 is R23's. The run of ``make signoff`` on 48456e9 is given in
-section 4. Four whole multiple buffers taken in turn, the mend tried in R23,
-reach 0.984 but cost 4,815 cells at synthesis and did not close (section 2).
-The commits named in this record are those of branches that are not in the
-head.
+case tells it apart; it was reasoned, not tested. Mutant 22 is R23's.
+
+The run of ``make signoff`` on 48456e9 is given in section 4. Four whole
+multiple buffers taken in turn, the mend tried in R23, reach 0.984 but cost
+4,815 cells at synthesis and did not close (section 2). The commits named in
+this record are those of branches that are not in the head.
 
 2. Layout trials
 ----------------
@@ -199,14 +202,10 @@ RTL check failed.
 
 Part of the new RTL is read as a memory by the RTL check's reader, which
 maps no such cell, so it must be written as registers that the reader takes
-before the group queue can be signed off. Which array it is was not
-traced. The mutation
-check reported the same cell as the reason it could not try its survivors
-for equivalence. Slack (45 of 45, +0.254 ns setup and +0.099 ns hold),
+before the group queue can be signed off. Which array it is was not traced.
+The mutation check reported the same cell as the reason it could not try its
+survivors for equivalence. Slack (45 of 45, +0.254 ns setup and +0.099 ns hold),
 DRC with the extra rules, LVS, IR, crossings (11 of 11), gate-level
 simulation (24 of 24), coverage and mutants (27 of 30 and 20 of 20) passed.
 The project's own scripts were not run after it, since the strip measure
 fails on that top (section 1).
-
-A third placement, with the spare banks counted with the prompt window in
-the shared fence, left the window 432.6 um from the window stage.
