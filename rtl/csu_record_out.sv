@@ -10,6 +10,7 @@ module csu_record_out (
   input  logic         prompt_valid,
   input  logic [127:0] prompt_data,
   input  logic         prompt_first,
+  input  logic         prompt_blocked,
   output logic         prompt_ready,
   output logic [1:0]   prompt_count,
   output logic         prompt_stalled,
@@ -37,7 +38,8 @@ module csu_record_out (
   logic [1:0]   push;
   logic [1:0]   pop;
   logic [1:0]   push_first;
-  logic         push_blocked;
+  logic [1:0]   push_blocked;
+  logic         held_before;
   logic [127:0] push_data    [2];
   logic         skid_valid;
 
@@ -123,7 +125,7 @@ module csu_record_out (
           end
           if (push[w] && (count_after_pop == 3'(e))) begin
             first[e]   <= push_first[w];
-            blocked[e] <= push_blocked;
+            blocked[e] <= push_blocked[w];
             waited[e]  <= '0;
           end
         end
@@ -326,13 +328,15 @@ module csu_record_out (
 
   // A record that reaches the queues is marked when an older record stayed
   // queued or in the skid in one of its cycles before it was sent, counted
-  // from its close three cycles before it is queued
+  // from its close three cycles before it is queued. A prompt first record
+  // whose group waited in the multiple buffer's queue comes marked already.
   logic       held;
   logic [1:0] held_past;
   logic [3:0] ready_streak;
 
   assign held         = skid_valid || ((4'(queue_count[0]) + 4'(queue_count[1])) > {3'd0, send});
-  assign push_blocked = held || (|held_past);
+  assign held_before  = held || (|held_past);
+  assign push_blocked = {held_before, held_before || prompt_blocked};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

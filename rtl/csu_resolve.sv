@@ -33,10 +33,12 @@ module csu_resolve
   output logic                                 rec_valid,
   output logic [127:0]                         rec_data,
   output logic                                 rec_first,
+  output logic                                 rec_blocked,
   input  logic                                 rec_ready,
   input  logic [1:0]                           rec_queued,
 
-  output logic                                 room
+  output logic                                 room,
+  output logic [WINDOW_DEPTH-1:0]              slot_hold
 );
 
   localparam int DEPTH = WINDOW_DEPTH;
@@ -71,6 +73,7 @@ module csu_resolve
   // ==========================================================================
 
   logic [1:0] source;
+  logic       buffer_close;
   logic       buffer_load;
   logic [1:0] s1_source;
 
@@ -85,7 +88,7 @@ module csu_resolve
     end
   end
 
-  assign buffer_load = snap_close && (source == SRC_BUFFER);
+  assign buffer_close = snap_close && (source == SRC_BUFFER);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,15 +248,26 @@ module csu_resolve
   // Multiple buffer
   // ==========================================================================
 
+  // The buffer holds the group whose records are being sent. In the prompt
+  // window the closed groups behind it wait as descriptors in a queue, and
+  // their members in a short queue for each slot that ends in the window's
+  // own entry.
   logic [63:0]      buffer_data  [DEPTH];
   logic [DEPTH-1:0] buffer_pairs [DEPTH];
   logic [4:0]       buffer_count;
   logic             buffer_fresh;
   logic             buffer_active;
+  logic             buffer_room;
   logic             first_due;
   logic [DEPTH-1:0] patch_slot;
   logic [DEPTH-1:0] patch_high;
   logic [63:0]      patch_data   [DEPTH];
+  logic             patch_live;
+
+  logic             queue_take;
+  logic             groups_waiting;
+  logic [4:0]       queue_count;
+  logic [DEPTH-1:0] queue_pairs  [DEPTH];
 
   logic [DEPTH-1:0] pairs_now    [DEPTH];
   logic [DEPTH-1:0] pairs_left   [DEPTH];
@@ -265,11 +279,14 @@ module csu_resolve
   logic             found;
   logic             pair_valid;
   logic             pair_first;
+  logic             pair_blocked;
   logic             pair_taken;
   logic             pair_load;
+  logic             pick_ok;
 
   // Members that joined in the closing cycle come from stage 1. In the
   // prompt window that is only the single that fills it, in the last slot.
+  // A group that had to queue takes the patch in its descriptor instead.
   logic       patch_0;
   logic       patch_1;
   logic [3:0] patch_0_slot;
@@ -277,6 +294,7 @@ module csu_resolve
   assign patch_0      = (s1_source == SRC_BUFFER) && (s1_close_pos != 2'd0) && lane_member[0];
   assign patch_1      = (s1_source == SRC_BUFFER) && (s1_close_pos == 2'd2) && lane_member[1];
   assign patch_0_slot = DELAYED ? s1_slot[3:0] : 4'(DEPTH - 1);
+  assign patch_live   = DELAYED || buffer_fresh;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -284,34 +302,12 @@ module csu_resolve
       patch_slot[k] = (patch_0 && (patch_0_slot == 4'(k))) || patch_high[k];
       patch_data[k] = patch_high[k] ? s1_data[127:64] : s1_data[63:0];
       pairs_now[k]  = buffer_pairs[k];
-      if (patch_high[k]) begin
+      if (patch_live && patch_high[k]) begin
         pairs_now[k] = s1_row[2*DEPTH-1:DEPTH];
-      end else if (patch_slot[k]) begin
+      end else if (patch_live && patch_slot[k]) begin
         pairs_now[k] = s1_row[DEPTH-1:0];
       end
     end
-  end
-
-  // Bank load through one clock gate a slot
-  for (genvar k = 0; k < DEPTH; k++) begin : g_bank
-    logic bank_clk;
-
-    csu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (buffer_load || patch_slot[k]),
-      .scan_en   (scan_en),
-      .gated_clk (bank_clk)
-    );
-
-    logic [63:0] data_q;
-
-    // A patch always follows its own load by one cycle, so the select can
-    // come from a register instead of the late close decision
-    always_ff @(posedge bank_clk) begin
-      data_q <= patch_slot[k] ? patch_data[k] : snap_data[k*64 +: 64];
-    end
-
-    assign buffer_data[k] = data_q;
   end
 
   // Next pair in (i, j) order: lowest i first, then lowest j
@@ -347,6 +343,7 @@ module csu_resolve
     found = (|column_any) && (buffer_fresh || buffer_active);
   end
 
+  assign pick_ok    = !pair_valid || (rec_ready && !tracker_record);
   assign pair_taken = pair_valid && rec_ready && !tracker_record;
   assign pair_load  = found && (!pair_valid || pair_taken);
 
@@ -377,12 +374,11 @@ module csu_resolve
     one_left = !(|row_many) && ((row_any & (row_any - DEPTH'(1))) == '0);
   end
 
-  // Under policy 1 the buffer takes the next group once no pair is left
-  // after this cycle's pick
-  logic buffer_room;
-
-  assign buffer_room = !buffer_fresh
-                       && (!buffer_active || (one_left && (!pair_valid || (rec_ready && !tracker_record))));
+  // The buffer takes the next group once no pair is left after this cycle's
+  // pick, the oldest queued group if there is one
+  assign buffer_room = !buffer_fresh && (!buffer_active || (one_left && pick_ok));
+  assign queue_take  = buffer_room && groups_waiting;
+  assign buffer_load = buffer_close && buffer_room && !groups_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,6 +388,7 @@ module csu_resolve
       first_due     <= 1'b0;
       pair_valid    <= 1'b0;
       pair_first    <= 1'b0;
+      pair_blocked  <= 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
         buffer_pairs[j] <= '0;
       end
@@ -401,9 +398,9 @@ module csu_resolve
       // Size and pairs load in every cycle with room and count only once
       // buffer_fresh follows, which keeps the late close off their select
       if (buffer_room) begin
-        buffer_count <= snap_count;
+        buffer_count <= groups_waiting ? queue_count : snap_count;
         for (int j = 0; j < DEPTH; j++) begin
-          buffer_pairs[j] <= snap_pairs[j*DEPTH +: DEPTH];
+          buffer_pairs[j] <= groups_waiting ? queue_pairs[j] : snap_pairs[j*DEPTH +: DEPTH];
         end
       end else if (buffer_fresh || buffer_active) begin
         for (int j = 0; j < DEPTH; j++) begin
@@ -411,25 +408,307 @@ module csu_resolve
         end
       end
 
-      if (buffer_fresh) begin
+      if (buffer_fresh || queue_take) begin
         buffer_active <= 1'b1;
       end else if (buffer_room || !found) begin
         buffer_active <= 1'b0;
       end
 
-      if (buffer_load) begin
+      if (buffer_load || queue_take) begin
         first_due <= 1'b1;
       end else if (pair_load) begin
         first_due <= 1'b0;
       end
 
+      // A first pair picked later than the cycle after its group's close
+      // waited behind earlier records
       if (pair_load) begin
-        pair_valid <= 1'b1;
-        pair_first <= first_due;
+        pair_valid   <= 1'b1;
+        pair_first   <= first_due;
+        pair_blocked <= first_due && !buffer_fresh;
       end else if (pair_taken) begin
         pair_valid <= 1'b0;
       end
     end
+  end
+
+  // ==========================================================================
+  // Buffer storage
+  // ==========================================================================
+
+  logic [DEPTH-1:0] slot_hold_q;
+  logic             first_free;
+  logic             queue_room;
+  logic [DEPTH-1:0] zero_pairs;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      zero_pairs[j] = (j > 0) && buffer_pairs[j][0];
+    end
+  end
+
+  if (DELAYED) begin : g_single
+
+    assign first_free     = 1'b1;
+    assign queue_room     = buffer_room;
+    assign groups_waiting = 1'b0;
+    assign queue_count    = '0;
+    assign slot_hold_q    = '0;
+
+    always_comb begin
+      for (int j = 0; j < DEPTH; j++) begin
+        queue_pairs[j] = '0;
+      end
+    end
+
+    // Bank load through one clock gate a slot
+    for (genvar k = 0; k < DEPTH; k++) begin : g_bank
+      logic bank_clk;
+
+      csu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (buffer_load || patch_slot[k]),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clk)
+      );
+
+      logic [63:0] data_q;
+
+      // A patch always follows its own load by one cycle, so the select can
+      // come from a register instead of the late close decision
+      always_ff @(posedge bank_clk) begin
+        data_q <= patch_slot[k] ? patch_data[k] : snap_data[k*64 +: 64];
+      end
+
+      assign buffer_data[k] = data_q;
+    end
+
+  end else begin : g_queued
+
+    // ------------------------------------------------------------------------
+    // Queued groups
+    // ------------------------------------------------------------------------
+
+    localparam int QUEUE = 4;
+    localparam int TRI   = DEPTH * (DEPTH - 1) / 2;
+    localparam int LAST  = (DEPTH - 1) * (DEPTH - 2) / 2;
+
+    logic [TRI-1:0] queue_tri  [QUEUE];
+    logic [4:0]     queue_size [QUEUE];
+    logic [1:0]     queue_head;
+    logic [1:0]     queue_tail;
+    logic [2:0]     queue_fill;
+    logic           queue_push;
+    logic           s1_queued;
+    logic [1:0]     s1_queued_at;
+    logic           patch_queued;
+    logic [TRI-1:0] snap_tri;
+
+    // Pairs (i, j), i < j, packed by row j
+    always_comb begin
+      for (int j = 1; j < DEPTH; j++) begin
+        for (int i = 0; i < j; i++) begin
+          snap_tri[j*(j-1)/2 + i] = snap_pairs[j*DEPTH + i];
+        end
+      end
+    end
+
+    assign queue_push     = buffer_close && !buffer_load;
+    assign groups_waiting = queue_fill != 3'd0;
+    assign patch_queued   = patch_0 && s1_queued;
+
+    // The row of a filling single follows its group one cycle later, and
+    // reaches the buffer directly when the group leaves the queue at once
+    always_comb begin
+      queue_count = queue_size[queue_head];
+      for (int j = 0; j < DEPTH; j++) begin
+        queue_pairs[j] = '0;
+        for (int i = 0; i < j; i++) begin
+          queue_pairs[j][i] = queue_tri[queue_head][j*(j-1)/2 + i];
+        end
+      end
+      if (patch_queued && (queue_fill == 3'd1)) begin
+        queue_pairs[DEPTH-1] = s1_row[DEPTH-1:0] & DEPTH'((1 << (DEPTH - 1)) - 1);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head   <= '0;
+        queue_tail   <= '0;
+        queue_fill   <= '0;
+        s1_queued    <= 1'b0;
+        s1_queued_at <= '0;
+      end else begin
+        queue_fill   <= queue_fill + 3'(queue_push) - 3'(queue_take);
+        s1_queued    <= queue_push;
+        s1_queued_at <= queue_tail;
+        if (queue_push) begin
+          queue_tail <= queue_tail + 2'd1;
+        end
+        if (queue_take) begin
+          queue_head <= queue_head + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < QUEUE; e++) begin
+        if (queue_push && (queue_tail == 2'(e))) begin
+          queue_tri[e]  <= snap_tri;
+          queue_size[e] <= snap_count;
+        end else if (patch_queued && (s1_queued_at == 2'(e))) begin
+          queue_tri[e][LAST +: DEPTH-1] <= s1_row[DEPTH-2:0];
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Member queues
+    // ------------------------------------------------------------------------
+
+    // Slot k of every closed group waits in a queue of its own: the buffer
+    // bank at its head, then spare banks, then the window entry itself. A
+    // member moves down from the entry while there is room, and the window
+    // holds a single that would write an entry before its member has moved.
+    // The buffer's group gives a bank back once no pair left needs it.
+    // The spare banks sit where later groups write the window soonest.
+    function automatic int spare_banks(input int k);
+      case (k)
+        0, 1:    return 3;
+        2:       return 2;
+        3:       return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    logic [DEPTH-1:0] held;
+    logic [DEPTH-1:0] involved;
+    logic [DEPTH-1:0] release_slot;
+    logic [DEPTH-1:0] in_entry;
+    logic [DEPTH-1:0] close_member;
+    logic [DEPTH-1:0] store;
+    logic [DEPTH-1:0] room_slot;
+    logic [DEPTH-1:0] full;
+    logic [DEPTH-1:0] size_mask;
+    logic [DEPTH-1:0] queue_mask;
+    logic [2:0]       stored [DEPTH];
+    logic [2:0]       tail   [DEPTH];
+    logic             filler;
+
+    assign filler = snap_count == 5'(DEPTH);
+
+    always_comb begin
+      for (int k = 0; k < DEPTH; k++) begin
+        involved[k] = |(pairs_left[k] & DEPTH'((1 << k) - 1));
+        for (int j = k + 1; j < DEPTH; j++) begin
+          involved[k] = involved[k] || pairs_left[j][k];
+        end
+        release_slot[k] = held[k] && !involved[k];
+        tail[k]         = stored[k] - 3'(release_slot[k] && (stored[k] != 3'd0));
+        room_slot[k]    = tail[k] != 3'(1 + spare_banks(k));
+        close_member[k] = buffer_close && (5'(k) < snap_count) && !(filler && (k == DEPTH - 1));
+        store[k]        = room_slot[k]
+                          && (close_member[k] || (in_entry[k] && !(release_slot[k] && (stored[k] == 3'd0))));
+        full[k]         = stored[k] == 3'(1 + spare_banks(k));
+        size_mask[k]    = 5'(k) < snap_count;
+        queue_mask[k]   = 5'(k) < queue_count;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held     <= '0;
+        in_entry <= '0;
+        for (int k = 0; k < DEPTH; k++) begin
+          stored[k] <= '0;
+        end
+      end else begin
+        if (buffer_load) begin
+          held <= size_mask;
+        end else if (queue_take) begin
+          held <= queue_mask;
+        end else begin
+          held <= held & ~release_slot;
+        end
+        for (int k = 0; k < DEPTH; k++) begin
+          stored[k]   <= tail[k] + 3'(store[k]);
+          in_entry[k] <= (close_member[k] && !room_slot[k])
+                         || (buffer_close && filler && (k == DEPTH - 1))
+                         || (in_entry[k] && !store[k] && !(release_slot[k] && (stored[k] == 3'd0)));
+        end
+      end
+    end
+
+    assign slot_hold_q = in_entry & full;
+
+    // A group's first slot is written over as it closes, so it needs a bank
+    // at once. The buffer's group gives slot 0 back in this cycle when its
+    // last pair with member 0 is picked now, which buffer_pairs shows without
+    // the pick logic.
+    assign first_free = !full[0]
+                        || (held[0] && !buffer_fresh
+                            && ((zero_pairs & (zero_pairs - DEPTH'(1))) == '0)
+                            && ((zero_pairs == '0) || pick_ok));
+    assign queue_room = (queue_fill != 3'(QUEUE)) || buffer_room;
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+      localparam int BANKS = 1 + spare_banks(k);
+
+      logic [63:0] bank [BANKS];
+
+      for (genvar m = 0; m < BANKS; m++) begin : g_bank
+        logic        shift;
+        logic        take;
+        logic        bank_clk;
+        logic [63:0] data_q;
+        logic [63:0] below;
+
+        if (m + 1 < BANKS) begin : g_next
+          assign below = bank[m+1];
+          assign shift = release_slot[k] && (stored[k] > 3'(m + 1));
+        end else begin : g_end
+          assign below = '0;
+          assign shift = 1'b0;
+        end
+
+        assign take = store[k] && (tail[k] == 3'(m));
+
+        csu_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (shift || take),
+          .scan_en   (scan_en),
+          .gated_clk (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+          data_q <= shift ? below : snap_data[k*64 +: 64];
+        end
+
+        assign bank[m] = data_q;
+      end
+
+      assign buffer_data[k] = bank[0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // The first slot of a closing group is written over in its closing cycle
+    first_slot_room: assert property (@(posedge clk) disable iff (!rst_n)
+      buffer_close |-> room_slot[0]);
+
+    queue_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+      queue_push |-> (queue_fill != 3'(QUEUE)) || queue_take);
+
+    // A picked member is at the head of its slot queue
+    for (genvar k = 0; k < DEPTH; k++) begin : g_check
+      member_at_head: assert property (@(posedge clk) disable iff (!rst_n)
+        pair_load && (first_i[k] || first_j[k]) && !(patch_live && patch_slot[k])
+        |-> held[k] && (stored[k] != 3'd0));
+    end
+
   end
 
   // ==========================================================================
@@ -453,10 +732,10 @@ module csu_resolve
       select_i = select_i | (buffer_data[k] & {64{first_i[k]}});
       select_j = select_j | (buffer_data[k][47:0] & {48{first_j[k]}});
     end
-    if (|(patch_slot & first_i)) begin
+    if (patch_live && |(patch_slot & first_i)) begin
       select_i = (|(patch_high & first_i)) ? s1_data[127:64] : s1_data[63:0];
     end
-    if (|(patch_slot & first_j)) begin
+    if (patch_live && |(patch_slot & first_j)) begin
       select_j = (|(patch_high & first_j)) ? s1_data[111:64] : s1_data[47:0];
     end
   end
@@ -478,13 +757,15 @@ module csu_resolve
   // Room for a closing group
   // ==========================================================================
 
+  assign slot_hold = slot_hold_q;
+
   // A tracker record has no place to wait, so its group needs the buffer
   // idle and room in the queue for every record in flight
   logic tracker_room;
 
-  assign tracker_room = !buffer_fresh && !buffer_active && !pair_valid
+  assign tracker_room = !buffer_fresh && !buffer_active && !pair_valid && !groups_waiting
                         && ((3'(rec_queued) + 3'(s1_close) + 3'(s2_close)) <= 3'd1);
-  assign room         = (policy == 2'd1) ? buffer_room : tracker_room;
+  assign room         = (policy == 2'd1) ? (queue_room && first_free) : tracker_room;
 
   // ==========================================================================
   // Record out
@@ -498,13 +779,15 @@ module csu_resolve
 
   always_comb begin
     if (tracker_record) begin
-      rec_valid = 1'b1;
-      rec_first = 1'b1;
-      rec_data  = make_record(s2_first, s2_dt, s2_second, s2_count);
+      rec_valid   = 1'b1;
+      rec_first   = 1'b1;
+      rec_blocked = 1'b0;
+      rec_data    = make_record(s2_first, s2_dt, s2_second, s2_count);
     end else begin
-      rec_valid = pair_valid;
-      rec_first = pair_first;
-      rec_data  = make_record(pair_member_i, pair_dt, pair_member_j[31:0], pair_count);
+      rec_valid   = pair_valid;
+      rec_first   = pair_first;
+      rec_blocked = pair_blocked;
+      rec_data    = make_record(pair_member_i, pair_dt, pair_member_j[31:0], pair_count);
     end
   end
 
@@ -517,7 +800,7 @@ module csu_resolve
 
   // A load never drops a pair of the group before
   buffer_overrun: assert property (@(posedge clk) disable iff (!rst_n)
-    buffer_load |-> buffer_room && !(buffer_active && pairs_remain));
+    (buffer_load || queue_take) |-> buffer_room && !(buffer_active && pairs_remain));
 
   record_collision: assert property (@(posedge clk) disable iff (!rst_n)
     tracker_record |-> !pair_valid);

@@ -378,6 +378,7 @@ module csu_top
   // record leaves in time.
   logic [1:0] prompt_queued;
   logic       prompt_room;
+  logic [WINDOW_DEPTH-1:0] prompt_slot_hold;
   logic       prompt_stalled;
   logic       prompt_close_allowed;
 
@@ -431,6 +432,7 @@ module csu_top
     .energy_high     (cfg.energy_high),
     .hold            (cfg_reload_pending || copy_wait || restart_wait || idle_pending),
     .close_allowed   (prompt_close_allowed),
+    .slot_hold       (prompt_slot_hold),
     .close_request   (stream_idle),
     .in_valid        ({1'b0, stream_valid}),
     .in_data         ({64'd0, stream_data[63:0]}),
@@ -466,6 +468,7 @@ module csu_top
   logic         prompt_rec_valid;
   logic [127:0] prompt_rec_data;
   logic         prompt_rec_first;
+  logic         prompt_rec_blocked;
   logic         prompt_rec_ready;
 
   csu_resolve #(
@@ -493,9 +496,11 @@ module csu_top
     .rec_valid       (prompt_rec_valid),
     .rec_data        (prompt_rec_data),
     .rec_first       (prompt_rec_first),
+    .rec_blocked     (prompt_rec_blocked),
     .rec_ready       (prompt_rec_ready),
     .rec_queued      (prompt_queued),
-    .room            (prompt_room)
+    .room            (prompt_room),
+    .slot_hold       (prompt_slot_hold)
   );
 
   // ==========================================================================
@@ -695,6 +700,7 @@ module csu_top
     .prompt_valid     (prompt_rec_valid),
     .prompt_data      (prompt_rec_data),
     .prompt_first     (prompt_rec_first),
+    .prompt_blocked   (prompt_rec_blocked),
     .prompt_ready     (prompt_rec_ready),
     .prompt_count     (prompt_queued),
     .prompt_stalled   (prompt_stalled),

@@ -18,6 +18,7 @@ module csu_window
 
   input  logic                                 hold,
   input  logic                                 close_allowed,
+  input  logic [WINDOW_DEPTH-1:0]              slot_hold,
   input  logic                                 close_request,
 
   input  logic [1:0]                           in_valid,
@@ -168,6 +169,7 @@ module csu_window
   logic restarting;
   logic fills;
   logic closes_record;
+  logic writes_held;
   logic idle_wait;
   logic idle_seen;
 
@@ -179,7 +181,8 @@ module csu_window
     restarting    = !DELAYED && in_restart;
     fills         = energy_ok && !far_0 && !restarting && (count == 5'(DEPTH - 1));
     closes_record = (group_pair && (restarting || (energy_ok && far_0))) || fills;
-    take_0        = in_valid[0] && !hold && !idle_wait && (close_allowed || !closes_record);
+    writes_held   = slot_hold[count[2:0]] && energy_ok && ((count == 5'd0) || (!far_0 && !restarting));
+    take_0        = in_valid[0] && !hold && !idle_wait && !writes_held && (close_allowed || !closes_record);
     take_1        = DELAYED && in_valid[1] && take_0 && (close_allowed || (count == 5'd0));
     restart_0 = take_0 && restarting;
     enter_0   = take_0 && energy_ok;
