@@ -5,6 +5,7 @@
 
 import os
 import random
+from collections import deque
 import sys
 import textwrap
 
@@ -1146,53 +1147,132 @@ RATE_IDLE_CYCLES = 64
 LONG_RUN_COPY_ROOM = 12
 
 
+# Prompt record path of policy 1: groups queued behind the multiple buffer,
+# and the banks of each slot's member queue, the buffer bank included
+MULTIPLE_QUEUE = 4
+SLOT_BANKS = (4, 4, 3, 2, 1, 1, 1, 1)
+
+
 def closes_of(config, ordered):
-    """Size and records of the prompt group that each single's entry closes."""
+    """Closes that each single's entry makes in the prompt window.
+
+    Each is None or (filled, size, pairs): filled when the single completes
+    its group as the last member, pairs in the (i, j) order of the records.
+    """
     window = model.Window(config, DEPTH, delayed=False)
     closes = []
     for single in ordered:
-        open_size = len(window.members)
+        members = list(window.members)
         records = len(window.records)
         window.push(model.Member(single, single.ts))
         if not window.members:
-            size = open_size + 1
-        elif len(window.members) == 1 and open_size > 0:
-            size = open_size
+            group, filled = members + [model.Member(single, single.ts)], True
+        elif len(window.members) == 1 and members:
+            group, filled = members, False
         else:
-            size = 0
-        closes.append((size, len(window.records) - records))
+            closes.append(None)
+            continue
+        pairs = []
+        if len(group) >= 2:
+            pairs = model.resolve(group, config.policy, window.pair_valid)
+        assert len(pairs) == len(window.records) - records
+        closes.append((filled, len(group), pairs))
     return closes
 
 
 def record_path_rates(config, phase):
     """Singles and records per million cycles of a prompt record path.
 
-    The path sends one record a cycle and holds the window while a multiple
-    would close with the one multiple buffer occupied. It sends a closing
-    group's first record at once, which on evenly spaced groups gives the
-    rate of records sent in close order. The window takes one single a cycle
-    otherwise.
+    The path sends one record a cycle from the group in the multiple buffer
+    and queues up to MULTIPLE_QUEUE closed groups behind it. Slot k of every
+    group that waits keeps its member in the window entry or in one of
+    SLOT_BANKS[k] banks, and the buffer's group gives its bank back once no
+    pair left needs the member. The window takes one single a cycle, and
+    holds it while it would close a group with no queue room or no free bank
+    for the group's first member, or write an entry whose member has no bank
+    yet. Fullness comes from the cycle before, except for the first slot.
     """
     ordered = model.merge_phase(phase)
     closes = closes_of(config, ordered)
+    stored = [0] * DEPTH
+    full = [False] * DEPTH
+    in_entry = [False] * DEPTH
+    held = set()
+    queue = deque()
+    buffer = None
+    fresh = False
+    size = 0
     cycles = 0
     sent = 0
-    waiting = 0
     index = 0
-    while index < len(ordered):
+    while index < len(ordered) or buffer or queue:
         cycles += 1
-        size, records = closes[index]
-        if size > 2 and waiting:
-            waiting -= 1
+        involved_zero = 0
+        started = buffer is not None and not fresh
+        if buffer:
+            involved_zero = sum(1 for pair in buffer if 0 in pair)
+            buffer.pop(0)
             sent += 1
-            continue
-        if records:
-            sent += 1
-            waiting += records - 1
-        elif waiting:
-            waiting -= 1
-            sent += 1
-        index += 1
+        needed = {k for pair in buffer or () for k in pair}
+        release = {k for k in held if k not in needed}
+        room = not fresh and not buffer
+        tail = [stored[k] - (k in release and stored[k] > 0) for k in range(DEPTH)]
+
+        close = closes[index] if index < len(ordered) else None
+        take = index < len(ordered)
+        if take:
+            filled = close is not None and close[0]
+            writes = size if (close is None or filled) else None
+            if writes is not None and in_entry[writes] and full[writes]:
+                take = False
+            if close is not None and (close[2] or filled):
+                first_free = not full[0] or (0 in held and started and involved_zero <= 1)
+                if not (first_free and (len(queue) < MULTIPLE_QUEUE or room)):
+                    take = False
+
+        taken = None
+        if room and queue:
+            taken = queue.popleft()
+        store = [False] * DEPTH
+        for k in range(DEPTH):
+            if in_entry[k] and k in release and stored[k] == 0:
+                in_entry[k] = False
+            elif in_entry[k] and tail[k] < SLOT_BANKS[k]:
+                store[k] = True
+                in_entry[k] = False
+        fresh = False
+        if take and close is not None and close[2]:
+            filled, count, pairs = close
+            if room and taken is None and not queue:
+                taken = (count, list(pairs))
+                fresh = True
+            else:
+                queue.append((count, list(pairs)))
+            for k in range(count):
+                if filled and k == DEPTH - 1:
+                    in_entry[k] = True
+                elif tail[k] < SLOT_BANKS[k]:
+                    store[k] = True
+                else:
+                    in_entry[k] = True
+        for k in range(DEPTH):
+            stored[k] = tail[k] + store[k]
+            full[k] = stored[k] == SLOT_BANKS[k]
+        if taken is not None:
+            buffer = taken[1]
+            held = set(range(taken[0]))
+        else:
+            held -= release
+            if not buffer:
+                buffer = None
+        if take:
+            index += 1
+            if close is None:
+                size += 1
+            elif close[0]:
+                size = 0
+            else:
+                size = 1
     return (len(ordered) * PER_MILLION + cycles // 2) // cycles, (sent * PER_MILLION + cycles // 2) // cycles
 
 
@@ -1388,8 +1468,11 @@ def write_readme(rows):
     text += textwrap.wrap(
         "Each rate case (groups_of_3 to groups_of_8 and full_rate_policy1) also holds rate.hex, the singles and "
         "the records per million core cycles of a prompt record path, counted cycle by cycle on the merged "
-        "singles. Such a path sends one record a cycle and holds the window while a multiple would close with "
-        "the one multiple buffer occupied. The groups cases send groups of n singles in consecutive ticks from "
+        "singles, until the last record has left. Such a path sends one record a cycle from the multiple "
+        f"buffer, queues up to {MULTIPLE_QUEUE} closed groups behind it, and keeps their members in the window "
+        "entries or in the banks of each slot's member queue. It holds the window while a closing group finds "
+        "the queue or the banks of its first slot full, or while a single would write an entry whose member "
+        "has no bank yet. The groups cases send groups of n singles in consecutive ticks from "
         "n different modules, one group every 20 ticks, under window_width 4 and ring_min 0. The case "
         f"full_rate_policy1 holds the first {RATE_POLICY1_SINGLES:,} singles of full_rate_policy2 under "
         "ring_min 4, and its rate.hex holds the bound of the record-limited rate instead, one single a cycle "
