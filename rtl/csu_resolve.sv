@@ -652,43 +652,83 @@ module csu_resolve
                             && ((zero_pairs == '0) || pick_ok));
     assign queue_room = (queue_fill != 3'(QUEUE)) || buffer_room;
 
+    // The spare banks of a slot form a ring that loads from the window entry
+    // alone. Only the buffer bank selects, between the entry and the oldest
+    // spare, through a registered one-hot pointer.
     for (genvar k = 0; k < DEPTH; k++) begin : g_slot
-      localparam int BANKS = 1 + spare_banks(k);
+      localparam int SPARE = spare_banks(k);
 
-      logic [63:0] bank [BANKS];
+      logic        refill;
+      logic        head_take;
+      logic        head_clk;
+      logic [63:0] head_q;
+      logic [63:0] head_next;
 
-      for (genvar m = 0; m < BANKS; m++) begin : g_bank
-        logic        shift;
-        logic        take;
-        logic        bank_clk;
-        logic [63:0] data_q;
-        logic [63:0] below;
+      if (SPARE > 0) begin : g_ring
+        logic [SPARE-1:0] read_at;
+        logic [SPARE-1:0] write_at;
+        logic [63:0]      spare     [SPARE];
+        logic [63:0]      spare_out;
 
-        if (m + 1 < BANKS) begin : g_next
-          assign below = bank[m+1];
-          assign shift = release_slot[k] && (stored[k] > 3'(m + 1));
-        end else begin : g_end
-          assign below = '0;
-          assign shift = 1'b0;
+        always_comb begin
+          spare_out = '0;
+          for (int m = 0; m < SPARE; m++) begin
+            spare_out = spare_out | (spare[m] & {64{read_at[m]}});
+          end
         end
 
-        assign take = store[k] && (tail[k] == 3'(m));
+        for (genvar m = 0; m < SPARE; m++) begin : g_bank
+          logic bank_clk;
 
-        csu_clock_gate u_gate (
-          .clk       (clk),
-          .enable    (shift || take),
-          .scan_en   (scan_en),
-          .gated_clk (bank_clk)
-        );
+          csu_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (store[k] && (tail[k] != 3'd0) && write_at[m]),
+            .scan_en   (scan_en),
+            .gated_clk (bank_clk)
+          );
 
-        always_ff @(posedge bank_clk) begin
-          data_q <= shift ? below : snap_data[k*64 +: 64];
+          always_ff @(posedge bank_clk) begin
+            spare[m] <= snap_data[k*64 +: 64];
+          end
         end
 
-        assign bank[m] = data_q;
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            read_at  <= SPARE'(1);
+            write_at <= SPARE'(1);
+          end else begin
+            for (int m = 0; m < SPARE; m++) begin
+              if (store[k] && (tail[k] != 3'd0)) begin
+                write_at[m] <= write_at[(m + SPARE - 1) % SPARE];
+              end
+              if (refill) begin
+                read_at[m] <= read_at[(m + SPARE - 1) % SPARE];
+              end
+            end
+          end
+        end
+
+        assign refill    = release_slot[k] && (stored[k] > 3'd1);
+        assign head_next = refill ? spare_out : snap_data[k*64 +: 64];
+      end else begin : g_alone
+        assign refill    = 1'b0;
+        assign head_next = snap_data[k*64 +: 64];
       end
 
-      assign buffer_data[k] = bank[0];
+      assign head_take = refill || (store[k] && (tail[k] == 3'd0));
+
+      csu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (head_take),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        head_q <= head_next;
+      end
+
+      assign buffer_data[k] = head_q;
     end
 
     // ------------------------------------------------------------------------
