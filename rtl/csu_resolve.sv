@@ -436,6 +436,17 @@ module csu_resolve
   // Buffer storage
   // ==========================================================================
 
+  // Spare banks of each slot's member queue in the prompt window. They sit
+  // where later groups write the window soonest.
+  function automatic int spare_banks(input int k);
+    case (k)
+      0, 1:    return 3;
+      2:       return 2;
+      3:       return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   logic [DEPTH-1:0] slot_hold_q;
   logic             first_free;
   logic             queue_room;
@@ -572,15 +583,6 @@ module csu_resolve
     // member moves down from the entry while there is room, and the window
     // holds a single that would write an entry before its member has moved.
     // The buffer's group gives a bank back once no pair left needs it.
-    // The spare banks sit where later groups write the window soonest.
-    function automatic int spare_banks(input int k);
-      case (k)
-        0, 1:    return 3;
-        2:       return 2;
-        3:       return 1;
-        default: return 0;
-      endcase
-    endfunction
 
     logic [DEPTH-1:0] held;
     logic [DEPTH-1:0] involved;
