@@ -667,10 +667,10 @@ module csu_resolve
       logic [63:0] head_next;
 
       if (SPARE > 0) begin : g_ring
-        logic [SPARE-1:0] read_at;
-        logic [SPARE-1:0] write_at;
-        logic [63:0]      spare     [SPARE];
-        logic [63:0]      spare_out;
+        logic [SPARE-1:0]       read_at;
+        logic [SPARE-1:0]       write_at;
+        logic [SPARE-1:0][63:0] spare;
+        logic [63:0]            spare_out;
 
         always_comb begin
           spare_out = '0;
@@ -689,9 +689,14 @@ module csu_resolve
             .gated_clk (bank_clk)
           );
 
+          // One register a bank, so that each bank keeps its own clock
+          logic [63:0] bank_q;
+
           always_ff @(posedge bank_clk) begin
-            spare[m] <= snap_data[k*64 +: 64];
+            bank_q <= snap_data[k*64 +: 64];
           end
+
+          assign spare[m] = bank_q;
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
