@@ -69,16 +69,27 @@ set strip_north {
 }
 set strip_north_height 90.0
 
+# Units whose registers the plan spreads over the bands of other units of
+# the shared fence as well, with those bands. The prompt window's entries
+# feed the resolver's slot queues, about 1,100 registers, and stand among
+# them: a fence that held the window in its own band put all those nets
+# and the delayed path's across one edge, which global routing could not
+# carry (R25).
+set strip_spread {
+  prompt_window   {prompt_window prompt_resolve}
+}
+
 # Stream lengths that the plan gives, in um from the stream pins or the
-# unit's centre to the next unit's centre, and the margin of the placed
-# top over them, as a share and in um
+# unit's centre, or the centre of the bands it spreads over, to the next
+# unit's centre, and the margin of the placed top over them, as a share and
+# in um
 set strip_lengths {
   u_part0         merge_a         378
   u_part1         merge_a         1374
   u_part2         merge_b         327
   u_part3         merge_b         798
   root            window_stage    2490
-  window_stage    prompt_window   191
+  window_stage    prompt_window   381
   window_stage    delayed_groups  594
   prompt_resolve  record_out      227
   delayed_groups  record_out      1258

@@ -492,14 +492,19 @@ puts $report [format "%-16s %6d %9.0f %9.0f" free [llength $free] $area $padded_
 puts $report [format "stream_pins %s" [join [lmap x $stream_pins {format %.2f $x}] " "]]
 
 # Stream lengths that the plan gives: from a partition's stream pins or a
-# unit's centre to the next unit's centre
+# unit's centre to the next unit's centre, or to the centre of the bands
+# that the unit spreads over
 foreach {from to figure} $strip_lengths {
   if {[regexp {^u_part(\d+)$} $from -> index]} {
     set start [list [lindex $stream_pins $index] $part_y]
   } else {
     set start [strip_center [dict get $regions $from]]
   }
-  set end [strip_center [dict get $regions $to]]
+  set end_boxes [dict get $regions $to]
+  if {[dict exists $strip_spread $to]} {
+    set end_boxes [concat {*}[lmap unit [dict get $strip_spread $to] {dict get $regions $unit}]]
+  }
+  set end [strip_center $end_boxes]
   puts $report [format "length %-16s %-16s %6.0f  (settings %s)" $from $to \
     [expr {abs([lindex $start 0] - [lindex $end 0]) + abs([lindex $start 1] - [lindex $end 1])}] $figure]
 }
