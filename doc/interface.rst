@@ -465,7 +465,10 @@ Record timing and holds
 The first record of a group is presented on ``coinc_data`` within five core
 cycles of the cycle in which the single that closes the group enters the
 window stage, while ``coinc_ready`` is high and no earlier record waits. Later
-records of a multiple follow from one multiple buffer, one a cycle at most.
+records of a multiple follow from the multiple buffer, one a cycle at most.
+Under policy 1 the closed groups with a record wait behind the group in the
+multiple buffer and send their records in close order, so a first record may
+wait there behind an earlier group.
 The delayed window's records queue four deep. While the prompt-copy FIFO is
 at least half full, delayed records go first at the output, except a prompt
 first record that no earlier record holds, so that the delayed window drains
@@ -476,17 +479,21 @@ lies more than ``window_width`` after the newest member of an open group with
 a valid pair, or is a restart. A single that would join a group of
 ``WINDOW_DEPTH`` - 1 members is treated alike, whatever its own pairs. The
 prompt window holds its input, with no single lost, in the cases below. A
-single that only joins a group is held only in the first case and the last
-four.
+single that only joins a group is held only in the first case, the third
+and the last four.
 
 * While the configuration reload after a reset is pending (section 7).
 * A single that would close a group with a record, while the record path
   cannot take that group's records in the same cycle. Under policy 1 that is
-  while the multiple buffer holds a record that does not move on to the
-  output in that cycle. Under policies 0, 2 and 3 it is while the multiple
-  buffer or the record being formed is occupied, or while the prompt records
-  queued and the groups with a record closed in the two cycles before number
-  two or more.
+  while four closed groups wait behind the group in the multiple buffer and
+  none leaves in that cycle, or while the member queue of the window's first
+  slot is full. Under policies 0, 2 and 3 it is while the multiple buffer or
+  the record being formed is occupied, or while the prompt records queued and
+  the groups with a record closed in the two cycles before number two or
+  more.
+* Under policy 1, a single that would be written into a window slot whose
+  member of a closed group still waits there because that slot's member
+  queue is full (Normanton-CSU specification, section 2.4).
 * A single that would close a group with a record, while ``coinc_ready`` was
   low in the cycle before or a prompt first record has waited two or more
   cycles in the record queue, so that the five-cycle bound holds.

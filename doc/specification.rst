@@ -167,9 +167,9 @@ Cycle  Work
 
 A search over all pairs at close does not fit one cycle (28 energy sums for 8
 entries), so policy 2 keeps a running best pair that is updated in the cycle
-after each member joins. Later records of a multiple wait in the one multiple
-buffer of ``csu_resolve``, and the records of the window leave in the order in
-which their groups close.
+after each member joins. Later records of a multiple wait in the multiple
+buffer of ``csu_resolve``, closed groups wait behind it, and the records of
+the window leave in the order in which their groups close.
 
 Record-limited rate
 -------------------
@@ -180,11 +180,27 @@ pair then goes through the multiple buffer, groups of two included. The buffer
 picks one pair a cycle into a pair register that keeps both members' data, and
 the next group may load the buffer in the cycle in which the last pair of the
 group before is picked, so the output sends one record a cycle while such
-groups follow each other. The window holds only a single that would close a
-group with a valid pair, or fill the window, while the buffer holds a pair
-that the cycle does not pick or the port holds back the records, and singles
-that join a group pass. The sustained singles rate r (singles a core cycle)
-is bounded by
+groups follow each other. Up to four closed groups wait behind the buffer,
+each as its size and pair bits. Their members wait in a short queue for each
+window slot: the buffer's bank at its head, then spare banks, then the
+window's own entry, which the next group overwrites only once its member has
+moved on. The slots hold the spare banks listed below, where later groups
+write the window soonest.
+
+=======  ===========
+Slot     Spare banks
+=======  ===========
+0, 1     3
+2        2
+3        1
+4 to 7   0
+=======  ===========
+
+The window holds a single that would close a group with a valid pair, or
+fill the window, only while four groups wait or the first slot's queue is
+full, and a single that would overwrite a waiting member of a full slot
+queue. Other singles that join a group pass. The sustained singles rate r
+(singles a core cycle) is bounded by
 
    r x (R_prompt + R_delayed) <= 1
 
@@ -216,12 +232,13 @@ gives about 0.87 records a single, so the bound is 1/1.74 = 0.57 singles a
 cycle (78 M singles/s) once delayed copies are released. Policy 1 therefore
 cannot take one single a cycle there through a port of one record a cycle.
 
-The one buffer absorbs no burst, so under random traffic the rate stays below
-the bound: a group whose records outlast the singles of the next group holds
-that group's closing single. On the rate case ``full_rate_policy1`` of section
-8 (0.87 records a single, no copy released) the prompt window takes 0.78
-singles a cycle against a bound of one, a miss listed in ``signoff/pending``
-(run record R22).
+The queued groups absorb bursts of multiples under random traffic. On the
+rate case ``full_rate_policy1`` of section 8 (0.87 records a single, no copy
+released) the prompt window takes 0.983 singles a cycle against a bound of
+one, where one buffer alone gave 0.781 (run record R24). The bench requires
+the bound less 2%. The queues cost 2,790 cells at synthesis, 576 of their
+registers in the nine spare banks. Four whole multiple buffers taken in turn
+gave 0.984 at 4,800 cells and did not close timing in the fixed outline.
 
 Delay offset bound
 ------------------
@@ -596,6 +613,16 @@ length within the plan's figure plus 25% and 50 um. For a partition, the
 placed length runs from its stream pins to the centroid of the first top
 registers that they reach. Long strip wires get a register stage with
 registered ready.
+
+The prompt window's entries feed the resolver's slot queues (section 2.4),
+about 1,100 registers, and global placement puts them among those queues,
+across the resolver's band. A fence that held the window in its own band
+met the stream length but put the entries' nets and the delayed path's
+across one edge, and global routing stopped there at 194% and 196% of what
+detailed routing can fill (R25). The plan therefore lets the window's
+registers spread over its band and the resolver's (``strip_spread`` in
+``flow/settings_top.tcl``), and takes the stream length from the window
+stage to the centre of both bands: 381 um.
 
 Pins
 ----
