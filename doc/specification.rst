@@ -235,8 +235,8 @@ cannot take one single a cycle there through a port of one record a cycle.
 The queued groups absorb bursts of multiples under random traffic. On the
 rate case ``full_rate_policy1`` of section 8 (0.87 records a single, no copy
 released) the prompt window takes 0.983 singles a cycle against a bound of
-one, where one buffer alone gave 0.781 (run record R24). The bench requires
-the bound less 2%. The queues cost 2,790 cells at synthesis, 576 of their
+one, where one buffer alone gave 0.781 (run records R24 and R25). The
+bench requires the bound less 2%. The queues cost 2,790 cells at synthesis, 576 of their
 registers in the nine spare banks. Four whole multiple buffers taken in turn
 gave 0.984 at 4,800 cells and did not close timing in the fixed outline.
 

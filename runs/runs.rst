@@ -100,4 +100,9 @@ R24     csu_top    ECO         759e714     -0.106    -1.4      n/a        7 edge
 R24     csu_top    ECO         4f4e512     +0.217    0.00      +0.100     0         n/a          policy 1 group queue, strip at 74.1%, not kept
 R24     csu_part   sign-off    48456e9     +0.449    0.00      +0.063     0         0            group queue trial, PASS
 R24     csu_top    sign-off    48456e9     +0.254    0.00      +0.099     0         0            group queue trial, FAIL: rtl check, not kept
+R25     csu_top    function    b7dfb3a     n/a       n/a       n/a        n/a       n/a          policy 1 queues, spare banks as registers, 983
+R25     csu_top    route       b7dfb3a     +0.74     n/a       n/a        196%      n/a          window in its own fence, band 1.45, stopped
+R25     csu_top    ECO         377ac29     +0.251    0.00      +0.103     0         n/a          window spread over the resolver's band
+R25     csu_part   sign-off    58d148c     +0.449    0.00      +0.063     0         0            make signoff, PASS
+R25     csu_top    sign-off    58d148c     +0.278    0.00      +0.104     0         0            make signoff, OPEN: cells, goal at the edge
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
