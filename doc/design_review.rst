@@ -105,11 +105,14 @@ R2-1 to R2-6 from the second.
      - Medium
      - A 12-member multiple under policy 1 gives 66 records, and a later group
        overran the resolver while they drained.
-     - One multiple buffer. The window holds when a multiple would close
-       while it is occupied. Record-limited rate stated.
+     - One multiple buffer, with up to four closed groups queued behind it
+       and their members in a queue for each window slot. The window holds
+       a closing single while four groups wait or the first slot's queue is
+       full, and a single that would overwrite a waiting member. Record-limited
+       rate stated.
      - Bursts of full-depth multiples under policy 1, every pair once
-     - Met. Case full_depth_policy1 (bench run 2); the first-record and
-       multiple-buffer assertions hold in every run
+     - Met. Case full_depth_policy1 (bench run 2); the first-record,
+       multiple-buffer and queue assertions hold in every run (R25)
    * - DR-10
      - High
      - Policy 2 searched 66 energy sums at close, about 13 ns against 6.8 ns
