@@ -1135,6 +1135,7 @@ def statistics_policy2():
 RATE_SEED = "cases/full_rate/18"
 RATE_SINGLES = 16_000
 RATE_POLICY1_SINGLES = 6_000
+RATE_DENSE_SINGLES = 8_000
 PER_MILLION = 1_000_000
 
 # Modules that run out at the end of a rate case turn idle after a short
@@ -1329,6 +1330,15 @@ def full_rate_policy1():
     return config, [block_singles(RATE_SEED, RATE_POLICY1_SINGLES, FULL_RATE)]
 
 
+# The same stream under ring_min 2 gives about one record a single, so that
+# the record path has no spare rate at the bound. Its share of the bound is
+# a sign-off goal figure and does not fail the bench.
+@case("dense_rate_policy1", "Random singles at the full rate, window 8, ring_min 2, policy 1", rate="bound")
+def dense_rate_policy1():
+    config = Config(window_width=8, delay_offset=65535, ring_min=2, policy=1, idle_cycles=RATE_IDLE_CYCLES)
+    return config, [block_singles(RATE_SEED, RATE_DENSE_SINGLES, FULL_RATE)]
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -1466,7 +1476,8 @@ def write_readme(rows):
         f"FIFO reaches {LONG_RUN_COPY_ROOM} on the schedule above.", 74)
     text.append("")
     text += textwrap.wrap(
-        "Each rate case (groups_of_3 to groups_of_8 and full_rate_policy1) also holds rate.hex, the singles and "
+        "Each rate case (groups_of_3 to groups_of_8, full_rate_policy1 and dense_rate_policy1) also holds "
+        "rate.hex, the singles and "
         "the records per million core cycles of a prompt record path, counted cycle by cycle on the merged "
         "singles, until the last record has left. Such a path sends one record a cycle from the multiple "
         f"buffer, queues up to {MULTIPLE_QUEUE} closed groups behind it, and keeps their members in the window "
@@ -1477,6 +1488,9 @@ def write_readme(rows):
         f"full_rate_policy1 holds the first {RATE_POLICY1_SINGLES:,} singles of full_rate_policy2 under "
         "ring_min 4, and its rate.hex holds the bound of the record-limited rate instead, one single a cycle "
         "at most and one record a cycle at most, which the bench prints as a figure for the sign-off goal. "
+        f"The case dense_rate_policy1 holds the first {RATE_DENSE_SINGLES:,} singles under ring_min 2, "
+        "about one record a single, and its rate.hex holds the same bound, of which the bench prints the "
+        "measured share as a figure for a sign-off goal without judging it. "
         "Every rate case is under policy 1 with a delay_offset beyond the span of its singles, so "
         f"that no copy is released, and with idle_cycles at {RATE_IDLE_CYCLES}.", 74)
     text += [
