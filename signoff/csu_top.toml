@@ -217,3 +217,9 @@ min    = 0.093
 [[goal]]
 figure = "bench_policy1_singles_per_kcycle"
 min    = 980
+
+# The same stream under ring_min 2 gives about one record a single, so the
+# bound is near one single a cycle; the figure is its share of that bound.
+[[goal]]
+figure = "bench_policy1_dense_singles_per_kcycle"
+min    = 980
