@@ -218,8 +218,8 @@ min    = 0.093
 figure = "bench_policy1_singles_per_kcycle"
 min    = 980
 
-# The same stream under ring_min 2 gives about one record a single, so the
-# bound is near one single a cycle; the figure is its share of that bound.
+# The same stream under ring_min 2 gives about one record a single. The
+# figure is the measured rate's share of its bound, per mille.
 [[goal]]
-figure = "bench_policy1_dense_singles_per_kcycle"
+figure = "bench_policy1_dense_share_per_mille"
 min    = 980
