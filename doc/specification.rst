@@ -240,6 +240,12 @@ bench requires the bound less 2%. The queues cost 2,790 cells at synthesis, 576 
 registers in the nine spare banks. Four whole multiple buffers taken in turn
 gave 0.984 at 4,800 cells and did not close timing in the fixed outline.
 
+Near one record a single the queues fill. On ``dense_rate_policy1``
+(``ring_min`` 2, 1.003 records a single) the prompt window takes 0.933 singles
+a cycle against a bound of 0.997 (run record R26), where a closing single
+finds four groups waiting or the first slot's queue full, or a single would
+write an entry whose member still waits with its slot's queue full.
+
 Delay offset bound
 ------------------
 
@@ -1022,31 +1028,36 @@ rate cases listed below. Every rate case is under policy 1, with
 ``coinc_ready`` high, every module backlogged as in the workload run, and a
 ``delay_offset`` beyond the span of its singles, so that no copy is released.
 The groups cases send groups of n singles in consecutive ticks from n
-different modules, one group every 20 ticks, and ``full_rate_policy1`` holds
-the first 6,000 singles of the workload run's case.
+different modules, one group every 20 ticks. ``full_rate_policy1`` holds
+the first 6,000 singles of the workload run's case, and
+``dense_rate_policy1`` the first 8,000 under ``ring_min`` 2.
 
-=====================  ================  ============  ================  ===============  ===============
-Case                   ``window_width``  ``ring_min``  Records a single  Singles a cycle  Records a cycle
-=====================  ================  ============  ================  ===============  ===============
-``groups_of_3``        4                 0             1.00              1.00             1.00
-``groups_of_4``        4                 0             1.50              0.67             1.00
-``groups_of_5``        4                 0             2.00              0.50             1.00
-``groups_of_6``        4                 0             2.33              0.43             1.00
-``groups_of_8``        4                 0             2.75              0.36             1.00
-``full_rate_policy1``  8                 4             0.87              1.00             0.87
-=====================  ================  ============  ================  ===============  ===============
+======================  ================  ============  ================  ===============  ===============
+Case                    ``window_width``  ``ring_min``  Records a single  Singles a cycle  Records a cycle
+======================  ================  ============  ================  ===============  ===============
+``groups_of_3``         4                 0             1.00              1.00             1.00
+``groups_of_4``         4                 0             1.50              0.67             1.00
+``groups_of_5``         4                 0             2.00              0.50             1.00
+``groups_of_6``         4                 0             2.33              0.43             1.00
+``groups_of_8``         4                 0             2.75              0.36             1.00
+``full_rate_policy1``   8                 4             0.87              1.00             0.87
+``dense_rate_policy1``  8                 2             1.00              1.00             1.00
+======================  ================  ============  ================  ===============  ===============
 
 The rates of the groups cases are those of a record path that sends one
 record a cycle and holds the window only while a multiple would close with
 no room for its records (Normanton-CSU interface specification, section
 4.6). The case generator counts them cycle by cycle. The rates of
-``full_rate_policy1`` are the bound of section 2.4, one single a cycle at its
-0.87 records a single. The singles and records taken are counted as in the
-workload run, over at least 2,500 core cycles. Each measured rate of a
-groups case must reach the table's rate less 2%, and the rate of
-``full_rate_policy1`` is printed as the figure
-``policy1_singles_per_kcycle``, which the sign-off goal holds to 980 or more
-and which does not fail the run. The ends of the
+``full_rate_policy1`` and ``dense_rate_policy1`` are the bound of section
+2.4, one single a cycle at 0.87 records a single and 0.997 at 1.003. The
+singles and records taken are counted as in the workload run, over at least
+2,500 core cycles. Each measured rate of a groups case and of
+``full_rate_policy1`` must reach the table's rate less 2%, and the rate of
+``full_rate_policy1`` is also printed as the figure
+``policy1_singles_per_kcycle`` for a sign-off goal of 980 or more. The rate
+of ``dense_rate_policy1`` is printed as its share of the bound, per mille,
+as the figure ``policy1_dense_share_per_mille``, which the sign-off goal
+holds to 980 or more and which does not fail the run. The ends of the
 stretch and the difference between the stretch and the whole case each move
 a rate by less than 1%. Groups of six and eight span five and seven ticks, so
 at a width of 4 ticks only 14 and 22 of their pairs are valid and their
