@@ -105,4 +105,7 @@ R25     csu_top    route       b7dfb3a     +0.74     n/a       n/a        196%  
 R25     csu_top    ECO         377ac29     +0.251    0.00      +0.103     0         n/a          window spread over the resolver's band
 R25     csu_part   sign-off    58d148c     +0.449    0.00      +0.063     0         0            make signoff, PASS
 R25     csu_top    sign-off    58d148c     +0.278    0.00      +0.104     0         0            make signoff, OPEN: cells, goal at the edge
+R26     csu_top    synthesis   c305e23     +0.02     0.00      n/a        n/a       n/a          cells: top 49,478, head
+R26     csu_top    synthesis   c305e23     +0.09     0.00      n/a        n/a       n/a          cells: top 59,910, step trial patch
+R26     csu_top    synthesis   c305e23     +0.01     0.00      n/a        n/a       n/a          cells: top 62,594, trial at R24's sizes
 ======  =========  ==========  ==========  ========  ========  =========  ========  ===========  ======
