@@ -114,6 +114,26 @@ APB registers               1,003     147
 Configuration transfer      300       240
 ==========================  ========  ===========
 
+Within the delayed window the cells lie mostly in the judge and the
+record forming. Each row below takes one part out of the unit of the row
+before it (the places without time tests, 16,375 cells) and synthesizes it
+alone without timing, so the difference is that part's cost.
+
+==================================================  =============
+Part taken out of the delayed window                Cells saved
+==================================================  =============
+Policy 2 test of the other pairs (beaten)           3,766
+Judge window shifted by the group's lag             1,812
+Partner read from the history for each record       855
+Best later pair of the copy                         651
+Module and address order of one tick's copies       290
+==================================================  =============
+
+Testing each other pair against the copy's bound as one member's energy
+against the bound less the other's, on 14 bits, in place of a sum and a
+comparison, saves 612 of the 3,766 with the same result (whole bench
+passes). It is not in the head.
+
 The size check allows 45,000 of the top's own cells and counts 47,508 in
 the head. The units other than the delayed window take about 30,500 of
 them, and the trial's delay buffer and merge add 3,938. A delayed window
