@@ -167,6 +167,37 @@ stream gives 1.075 records a single and a figure of 959. The head's record
 path, the group queue of R25, is not changed, and ``full_rate_policy1``
 still gives 983 at its 0.872 records a single.
 
+Mends of the record path were tried on this case, each with the whole
+bench or the rates run, and the resolver synthesized alone without timing
+(5,744 cells in the head). The dense figure is that of
+``dense_rate_policy1``, and the figure at ``ring_min`` 4 that of
+``full_rate_policy1``. The generator's rate model of the record path
+follows the bench within about 2 per mille, and with queues of any size it
+gives 996. It needs some 10 to 16 queued groups, or 24 or more spare banks,
+to give 980, so the shortfall is the queues' size, not the conditions on
+which the window holds.
+
+===================================================  ==========  ==========  ===========
+Record path                                          Resolver    Dense       Figure at
+                                                     cells       figure      ring_min 4
+===================================================  ==========  ==========  ===========
+Head                                                 5,744       936         983
+Write into a full slot's entry as the buffer's       5,720       938         984
+group sends its last pair (patch)
+A fifth queued group                                 5,848       936         983
+A spare bank on slot 4, with the write above         5,945       940         987
+One more spare bank on slots 0 and 1, a fifth        6,186       946         985
+queued group, with the write above
+The same and a spare bank on slot 4                  6,432       949         989
+One more spare bank on slots 0 to 3, a fifth         6,516       951         989
+queued group, with the write above
+===================================================  ==========  ==========  ===========
+
+The write into a full slot's entry is kept as ``runs/trials/r26_slot_hold.patch``
+(it changes the generator's rate model to match and no record or counter,
+and the whole bench passes), but it is not in the head, since it alone
+would need a new layout for 2 per mille. Under ``ring_min`` 1 it gives 961.
+
 4. Not run or left open
 -----------------------
 
@@ -175,6 +206,11 @@ still gives 983 at its 0.872 records a single.
 * Defect 1 stays open at 771 singles a kcycle in the head. The trial is
   not in the head, and the patch keeps it for the next structure, which
   must make the delayed window smaller as it doubles its step.
+* Defect 2's mends need thousands of cells of queue, and defect 1's some
+  10,000, while the size bar asks for 2,500 fewer than the head has. The
+  judge and record forming of the delayed window alone take about 7,000
+  cells (section 2), so the three defects are not met together by resizing
+  the present structure of either window.
 * The no-drop rule of the delayed merge was checked by the whole bench
   only. No case places a copy at exactly ``window_width`` + 1 before the
   next prompt copy or after a full group, so the rule's edges are untested.
