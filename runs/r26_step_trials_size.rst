@@ -193,9 +193,9 @@ One more spare bank on slots 0 to 3, a fifth         6,516       951         989
 queued group, with the write above
 ===================================================  ==========  ==========  ===========
 
-The write into a full slot's entry is kept as ``runs/trials/r26_slot_hold.patch``
-(it changes the generator's rate model to match and no record or counter,
-and the whole bench passes), but it is not in the head, since it alone
+The write into a full slot's entry is kept as ``runs/trials/r26_slot_hold.patch``,
+which applies to 129b2fe (it changes the generator's rate model to match
+and no record or counter, and the whole bench passes), but it is not in the head, since it alone
 would need a new layout for 2 per mille. Under ``ring_min`` 1 it gives 961.
 
 4. Not run or left open
