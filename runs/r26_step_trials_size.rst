@@ -69,11 +69,16 @@ the drops give it spare rate.
 The trial was synthesized as the flow does it, on the committed partition
 views, and the delayed window also alone without timing (area only).
 
-.. code-block:: text
+==========================  ========  ===========  ==========================
+Top synthesis               Cells     Registers    Slack by the layout estimate
+==========================  ========  ===========  ==========================
+Head (12, 5, 3, 8)          49,478    11,172       +0.02 ns
+Trial (12, 5, 4, 16)        59,910    11,819       +0.09 ns
+Trial (15, 6, 6, 16)        62,594    12,206       +0.010 ns
+==========================  ========  ===========  ==========================
 
-   head        Note: [FLOW-040] 49478 cells, 11172 of them registers; met with 0.02 ns to spare
-   12,5,4,16   Note: [FLOW-040] 59910 cells, 11819 of them registers; met with 0.09 ns to spare
-   15,6,6,16   Note: [FLOW-040] 62594 cells, 12206 of them registers; met with 0.010 ns to spare
+The units that the trial changes, each synthesized alone, hold the cells
+below.
 
 ==================================================  =============
 Unit alone, area only                               Cells
